@@ -1,0 +1,742 @@
+Lantaura-SOE specification
+==========================
+
+Lantaura-SOE is one of the sixteen set-operation engines of the search filter
+accelerator. It takes two streams of Roaring containers sorted by key, pairs
+them by key, computes AND, OR or ANDNOT on each pair in one of six lanes, and
+returns the result containers in key order with their type and cardinality.
+It is built in ASAP7 at 850 MHz as a top level (``soe_top``) and one lane
+partition (``soe_lane``) that is hardened once and placed six times.
+
+The ports, registers and the outcome of colliding requests are given in
+:doc:`interface`. This document covers the data formats, the operation, the
+micro-architecture, clocks and resets, and the floorplan.
+
+Data
+----
+
+A document ID of 32 bits splits into a 16-bit key (high half) and a 16-bit
+value. Each key owns one container, which travels as 256-bit beats. A full
+container is 8 KB, which is 256 beats.
+
+.. list-table:: Container types
+   :header-rows: 1
+
+   * - Type
+     - Code
+     - Beat contents
+     - Element count
+   * - array
+     - 0
+     - 16 sorted values, element i in bits 16i+15:16i
+     - values, 0 to 4,096
+   * - bitmap
+     - 1
+     - bit j of beat n is value 256n + j
+     - must be 0; always 256 beats
+   * - run
+     - 2
+     - 8 runs, run i in bits 32i+31:32i, start in the low half and
+       length minus one in the high half
+     - runs, 0 to 2,048
+
+A run (s, m) holds the values s to s + m, so (0, 65535) is the full range and
+(n, 0) is the single value n. This is the encoding of the Roaring format, for
+operand and result runs alike. A run with s + m above 65,535 is cut at 65,535.
+
+An array of n values takes max(1, ceil(n / 16)) beats, and a run list of n
+runs takes max(1, ceil(n / 8)) beats. Every container carries at least one
+beat, so an empty one sends a single padded beat. The beat with ``last`` set
+is the only delimiter of a container on the data channel. Padding slots of an
+operand's last beat are ignored. Padding slots of a result's last beat are
+zero.
+
+Within a container, array values must be strictly increasing and runs must be
+sorted and disjoint. The engine does not check this, and the result of a
+container that breaks it is not defined, but it is still well formed and every
+beat is consumed.
+
+Operand descriptors
+~~~~~~~~~~~~~~~~~~~
+
+Every container is announced on its stream's descriptor channel by a 32-bit
+descriptor. A query opens on both streams with an open marker and closes with
+a close marker.
+
+.. list-table:: Container descriptor (bit 31 = 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - 0
+   * - 30:29
+     - type (0 array, 1 bitmap, 2 run, 3 reserved)
+   * - 28:16
+     - element count
+   * - 15:0
+     - key
+
+.. list-table:: Marker descriptor (bit 31 = 1)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - 1
+   * - 30
+     - 0 open, 1 close
+   * - 29:28
+     - operation (0 AND, 1 OR, 2 ANDNOT, 3 reserved); open marker only
+   * - 27:8
+     - zero
+   * - 7:0
+     - query tag; open marker only
+
+Fields marked as open-marker-only are ignored in a close marker.
+
+Result descriptor and completion record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each returned container is announced on the result descriptor channel by a
+64-bit descriptor, and one completion record is written for each query after
+its last result.
+
+.. list-table:: Result descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - key
+   * - 17:16
+     - type (0 array, 1 bitmap, 2 run)
+   * - 19:18
+     - zero
+   * - 36:20
+     - cardinality, 1 to 65,536
+   * - 39:37
+     - zero
+   * - 48:40
+     - beats, 1 to 256
+   * - 55:49
+     - zero
+   * - 63:56
+     - query tag
+
+.. list-table:: Completion record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - query tag
+   * - 11:8
+     - error flags (below)
+   * - 13:12
+     - zero
+   * - 30:14
+     - containers returned in this query
+   * - 63:31
+     - total cardinality of those containers
+
+.. list-table:: Error flags
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 8
+     - key order
+     - a container's key is not above the previous container's key on the same
+       stream within the query
+   * - 9
+     - count
+     - a container's beats disagree with its count
+   * - 10
+     - tag
+     - the two open markers differ in tag or operation
+   * - 11
+     - descriptor
+     - a descriptor has a reserved type or operation, a count out of range
+       (array over 4,096, run over 2,048, bitmap not 0), or a marker or
+       container out of place
+
+Operation
+---------
+
+Query framing
+~~~~~~~~~~~~~
+
+Between queries the dispatcher waits for an open marker at the head of both
+descriptor streams. It then takes the operation and tag from stream A, sets
+the tag flag if stream B's marker differs in either, and opens the query.
+A container or close descriptor that arrives between queries is discarded
+with its beats, and sets the descriptor flag of the next query. A reserved
+operation is taken as AND, with the descriptor flag.
+
+Inside a query the dispatcher treats each stream's head as a key (a
+container) or as the end of the stream. A close marker is an end, and so is an
+open marker, which then also sets the descriptor flag and is left in place
+for the next query. When both heads are ends, the close markers are removed
+and the dispatcher queues the completion record.
+
+Pairing
+~~~~~~~
+
+The key pairing loop compares the keys at the two heads in one cycle:
+
+* equal keys are paired and both heads move on;
+* the smaller key, or a key facing an end, is unpaired, and only its head
+  moves on.
+
+An unpaired container is dropped or passed as the operation requires.
+
+.. list-table:: Unpaired containers
+   :header-rows: 1
+
+   * - Operation
+     - A alone
+     - B alone
+   * - AND
+     - dropped
+     - dropped
+   * - OR
+     - passed
+     - passed
+   * - ANDNOT
+     - passed
+     - dropped
+
+A dropped container's beats are read from its stream and discarded at one
+beat a cycle. A pair or a passed container is a job for a lane. A pair starts
+only when the first beats of both containers are at the heads of their data
+FIFOs, and its A and B beats are then sent together, one of each a cycle,
+until each side has sent its last beat. The next job starts after both sides
+of the current one have finished, with no idle cycle between two jobs whose
+beats are waiting.
+
+Lane choice
+~~~~~~~~~~~
+
+Lanes are numbered 0 to 5, with lanes 0, 1 and 2 in rows 0, 1 and 2 of the
+left column and lanes 3, 4 and 5 in the right column. A lane takes one job at
+a time and is free from the end of its last result until its next job. A job
+goes to the first free lane (with its bit set in the lane enable register)
+after the lane that took the previous job, in the order 0 to 5 and round
+again. With no lane free the job waits. After a reset the search starts at
+lane 0.
+
+Results
+~~~~~~~
+
+For a pair the result set is A AND B, A OR B or A ANDNOT B (the values of A
+that are not in B). Its type follows from its cardinality c:
+
+* c = 0: no result is returned for this key;
+* both operands are runs, the operation is AND, and the result's r maximal
+  runs take fewer bytes than the other form (4r < 2c for c up to 4,096, or
+  4r < 8,192 above it): run;
+* c up to 4,096: array;
+* otherwise: bitmap.
+
+A passed container is returned in its own type with the same values. Its
+cardinality is computed by the lane, and a passed empty container is not
+returned.
+
+A job whose container breaks the count rule or has a bad descriptor returns
+no result, and its key is missing from the output. The flags say so in the
+completion record.
+
+Results leave in the order of their keys' jobs, which is key order for a
+well-formed query. The completion record follows the query's last result.
+Its counts cover the containers returned, so a query whose results are all
+empty still has its record, with zero containers.
+
+Restart after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After rst_n is released, each ingress accepts descriptors and discards them
+until it sees an open marker, and it holds its data channel's ready low until
+that marker has been accepted. So no beat is discarded while ingress waits,
+and the first beat accepted after a reset belongs to the first container of
+the new query. The sources must withdraw every beat and descriptor that they
+offered before the reset, and restart at a query's open marker.
+
+Micro-architecture
+------------------
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - ingress (two)
+     - ``soe_ingress``
+     - pin register slices, count check, descriptor FIFO and data FIFO
+   * - key dispatcher
+     - ``soe_dispatcher``
+     - query framing, pairing loop, drop or pass, lane choice, job commands
+   * - operand distribution
+     - ``soe_distribution``
+     - left and right column head registers of the forward chain
+   * - result collector
+     - ``soe_collector``
+     - lane order FIFO, credits, result FIFO, result descriptor, completion
+       record, output register slices
+   * - register port
+     - ``soe_reg_port``
+     - reg_clk side, request and acknowledge crossing, register bank, counters
+
+Every stream port ends in a flip-flop at the pins, ready outputs included.
+The ingress checks each container's beats against its count. The expected
+number is max(1, ceil(count / 16)) for an array, max(1, ceil(count / 8)) for
+runs, 256 for a bitmap and for a reserved type. Beats past the expected
+number, up to ``last``, are discarded, and a ``last`` before it ends the
+container early. Either way the count flag is set and the container's job is
+marked bad, so that the lane returns no result for it.
+
+The pairing loop compares two 16-bit keys held in flip-flops at the heads of
+the descriptor FIFOs, pops one or both, and loads the next heads in the same
+cycle. Nothing else is in that loop. The lane is chosen in the pairing cycle
+from a registered free-lane vector.
+
+Lane status reaches the top as toggles rather than levels. The dispatcher
+keeps a toggle for each lane that it flips when it sends the lane a job, and a
+lane is free when the lane's done toggle equals it. The collector keeps a
+toggle for each lane that it flips when it has sent the last credit for a
+result, and a result is waiting when the lane's ready toggle differs from it.
+A status bit that is a few cycles old can then only make a lane look busy, or
+a result look not yet ready, never the other way round.
+
+Forward and return chains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes stand in two columns of three above a band of top logic along the
+south edge. Each lane registers the forward chain at its south edge, uses it,
+and drives the same register out at its north edge, so that a command and its
+beats climb one lane per cycle. The forward chain of a column carries:
+
+.. list-table:: Forward chain (``fwd_``)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - lane
+     - 3
+     - the target lane of the command and beats, as lane_id
+   * - cmd_valid, cmd
+     - 1 + 58
+     - a job command (below), sent with the job's first beats
+   * - a_valid, a_last, a_error
+     - 3
+     - an A beat, the container's last beat, and its bad flag (on the last
+       beat)
+   * - b_valid, b_last, b_error
+     - 3
+     - the same for B
+   * - credit_valid, credit_lane, credit_release
+     - 5
+     - one credit for a result beat of a lane, or the release of an empty
+       result
+   * - a_data, b_data
+     - 2 x 256
+     - the beats
+
+.. list-table:: Job command
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - job (0 pair, 1 pass A, 2 pass B)
+     - 2
+   * - operation
+     - 2
+   * - A type, A count
+     - 2 + 13
+   * - B type, B count
+     - 2 + 13
+   * - key
+     - 16
+   * - query tag
+     - 8
+
+Lane_id is {column, row}: bit 2 is the column and bits 1:0 the row, 0 at the
+band. A lane acts only on commands, beats and credits whose lane field equals
+its lane_id. The lane writes its A and B beats at consecutive addresses from 0
+as they arrive.
+
+Results and lane status descend the same way on the return chain. It carries
+one beat a cycle (valid, first, last, the 64-bit result descriptor with the
+first beat, and the data) and one status slot for each row of the column:
+
+.. list-table:: Lane status slot
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - done_toggle
+     - 1
+     - flips when the lane has finished a job, including its result
+   * - ready_toggle
+     - 1
+     - flips when the lane holds a result ready to drain
+   * - beats
+     - 9
+     - the result's beats, valid from the ready flip; 0 for an empty result
+
+The return chain is paced by credits. The collector sends one credit for each
+beat that it wants, on the forward chain of the lane's column. A lane in row
+r holds each credit back for 2 x (2 - r) cycles, reads its result buffer, and
+puts the beat into its return register, from which it descends. Every beat
+then reaches the collector's return register exactly RETURN_LATENCY (8) edges
+after its credit entered the column head register, whatever the row:
+
+.. list-table:: Credit round trip, lane in row r
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - e
+     - credit loaded into the column head register
+   * - e + 1 + r
+     - credit captured by the lane's forward register
+   * - e + 5 - r
+     - credit leaves the lane's delay line; result buffer address applied
+   * - e + 6 - r
+     - result buffer read
+   * - e + 7 - r
+     - beat loaded into the lane's return register
+   * - e + 7
+     - beat in row 0's return register
+   * - e + 8
+     - beat in the collector's return register
+
+So the collector can credit the next lane in the cycle after the last credit
+of the previous one, beats arrive in credit order, and two beats never meet in
+one return register. For an empty result (beats = 0) the collector sends one
+credit with release set, which frees the result and returns no beat. The
+collector's result FIFO has room for the beats of every credit in flight plus
+the output slice, so the result stream keeps one beat a cycle under
+back-pressure.
+
+Valid, command and status bits of the chains run on ungated clocks, and every
+clock-gate enable includes the local reset. Only the wide data registers are
+gated, so that a lane's status always reaches the top and synchronous reset
+reaches every control flip-flop.
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - chain
+     - ``soe_lane_chain``
+     - forward and return registers, lane select, credit delay, status slots,
+       reset pipeline
+   * - buffers (three)
+     - ``soe_lane_buffer``
+     - A, B and R, each two ``soe_sram_256x128`` side by side as 256 words of
+       256 bits
+   * - bitmap and run unit
+     - ``soe_bitmap_unit``
+     - 256-bit AND, OR and ANDNOT per cycle, run-to-mask expansion,
+       population count and run count of the result words
+   * - array merge unit
+     - ``soe_array_merge``
+     - galloping search, MERGE_WINDOW by MERGE_WINDOW compare window with
+       match compaction, MERGE_WINDOW array values against one bitmap word
+   * - type converter
+     - ``soe_type_convert``
+     - array to bitmap words (expansion), bitmap to array and bitmap to runs
+   * - lane control
+     - ``soe_lane_ctrl``
+     - phase sequencing, buffer port steering, result descriptor, status
+
+A job runs in up to four phases, in series because the buffers are
+single-port: load, compute, convert and drain. The method depends on the
+types and the operation.
+
+.. list-table:: Lane methods
+   :header-rows: 1
+
+   * - Job
+     - Compute
+     - Result in
+   * - bitmap op bitmap
+     - during load: each A and B beat pair is combined as it arrives and
+       written to R, with its population count
+     - R, or A after conversion
+   * - array AND array, array ANDNOT array
+     - merge: window compare of A and B, matches (or A's values without a
+       match) compacted into R
+     - R
+   * - array AND bitmap, array ANDNOT bitmap, bitmap AND array
+     - probe: the array's values tested against the bitmap word that holds
+       them, MERGE_WINDOW values a cycle
+     - R
+   * - every other pair
+     - word stream: for each word index, the A and B words (a bitmap word,
+       an expanded run word, or an expanded array word) are combined and
+       written to R with the population and run counts
+     - R, or A after conversion
+   * - pass
+     - during load: population count (bitmap) or run lengths (runs)
+     - A or B
+
+After a bitmap result of the word stream or of a bitmap pair, the lane knows
+the cardinality and the number of runs, and chooses the result type as the
+Results section says. If the type is array or run, the type converter reads R
+and writes the converted result into A. Drain then reads the buffer that
+holds the result.
+
+A lane's buffers hold one job, so a lane is free again only when its result
+has been drained. Six lanes at 1,100 cycles a job still take a pair every 184
+cycles, well under the 256 cycles that the input streams need for a pair of
+full containers.
+
+The merge window is MERGE_WINDOW values of each side, which is one beat at
+16. At each step all MERGE_WINDOW x MERGE_WINDOW pairs are compared, matching
+values are compacted and appended to the result, and the side whose window
+ends lower moves on (both move on when they end equal). Galloping skips
+beats of one side whose last value lies below the other side's window.
+
+Throughput and latency
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (bench FIGURE line)
+     - Target
+     - Definition
+   * - pair_interval_cycles
+     - at most 256
+     - Steady-state cycles per pair of full containers at the result port:
+       the cycles between the last result beats of pair 12 and pair N, over
+       N minus 12, with N at least 60. Taken for each type-pair stretch of
+       the workload and reported as the worst.
+   * - lane_turnaround_cycles
+     - at most 1,100
+     - The most cycles from a lane's first operand write to its last result
+       beat leaving the lane, for a full pair of any types, with the result
+       stream never stalled.
+   * - descriptor_latency_cycles
+     - at most 8
+     - The most cycles from a descriptor's acceptance at the pins to the
+       first operand write in the lane that it was paired to, with no
+       contention, for each of the six lanes.
+
+The input streams deliver one beat a cycle, so a pair of full containers
+takes 256 cycles to arrive and sets the pair interval. The dispatcher and the
+collector must add no cycle between jobs or containers for the interval to
+stay at 256.
+
+Lane turnaround, full containers, no stall at the result port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Load
+     - Compute
+     - Convert
+     - Drain
+     - Total (with about 30 cycles of pipeline fill)
+   * - bitmap OR bitmap (c over 4,096)
+     - 256
+     - 0
+     - 0
+     - 256
+     - about 540
+   * - bitmap AND bitmap, c = 4,096, values clustered
+     - 256
+     - 0
+     - at most 496
+     - 256
+     - about 1,040
+   * - array AND array, no match (A even, B odd values)
+     - 256
+     - 512 at a window of 16
+     - 0
+     - 1
+     - about 800
+   * - array AND array, all matching
+     - 256
+     - 256
+     - 0
+     - 256
+     - about 800
+   * - array OR array, random values
+     - 256
+     - about 370
+     - 0
+     - 256
+     - about 910
+   * - array AND bitmap
+     - 256
+     - at most 512
+     - 0
+     - at most 256
+     - at most about 1,050
+
+The converter takes max(1, ceil(p / 16)) cycles for a word that holds p
+values. With 4,096 values that is at most 496 cycles (240 words of 17 values
+and 16 others). The word stream takes one cycle a word when each operand word
+holds at most 16 array values or 8 run boundaries, and more for denser
+words. Clustered array and run operands in the word stream, such as two
+arrays of 4,096 values that each fill 16 words, can take up to 1,500 cycles,
+which misses the 1,100-cycle target. Those cases are listed as open, with
+their measured figures, in the project's pending list.
+
+A descriptor for a top-row lane with its first beat behind it takes this
+path:
+
+.. list-table:: Descriptor latency budget
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - pin register (descriptor accepted)
+   * - 1
+     - descriptor FIFO head
+   * - 2
+     - job register (paired, lane chosen)
+   * - 3
+     - column head register
+   * - 4, 5, 6
+     - forward registers of rows 0, 1 and 2
+   * - 7
+     - SRAM write of the first beat
+
+That is 7 of the 8 cycles. The SRAM wrapper has no input register, so the
+forward register drives the SRAM pins across the lane. The one spare cycle is
+left for the long wires from the band to the right column head.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+   * - clk
+     - 1.176 ns (850 MHz)
+     - 10 ns
+   * - reg_clk
+     - 5.0 ns (200 MHz), asynchronous to clk
+     - 10 ns
+
+rst_n and reg_rst_n are asserted asynchronously and released through a reset
+synchronizer (``soe_reset_sync``) in their own domain. Logic after the
+synchronizers uses synchronous reset, because ASAP7 has no scan flip-flop
+with an asynchronous reset. The core reset reaches the lanes through a
+pipeline that the top drives up each column, one lane per cycle (rst_n in,
+rst_out_n out). In test mode the synchronizers pass their reset input
+straight through, so that a tester controls every reset.
+
+Each side sees the other's reset through two ordinary flip-flops
+(``soe_sync``) in its own clock, for both edges, before any logic uses it.
+Every ready and acknowledge output is low while the logic behind it is in
+reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must cover
+   * - rst_n
+     - 40 ns
+     - 2 clk edges of synchronizer, 4 of lane reset pipeline, the collector
+       and dispatcher, and 3 reg_clk edges for the register side to see it
+       (15 ns), with margin
+   * - reg_rst_n
+     - 40 ns
+     - 2 reg_clk edges of synchronizer and 2 clk edges for the core side to
+       see it, with margin
+
+A core reset alone clears the ingress units, dispatcher, lanes, collector and
+register bank. The register side drops reg_ack by the third reg_clk edge
+after rst_n falls, and holds any new request until the core side is out of
+reset. A register reset alone clears the register side; the core side drops
+its acknowledge and the stream traffic goes on. :doc:`interface` states the
+outcome of a transfer cut in each phase.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The sign-off modes are func (scan_en = 0, test_mode = 0) and shift
+(scan_en = 1, test_mode = 1). Scan is full and muxed. Synthesis maps plain
+flip-flops, and the flow swaps them for scan flip-flops after the floorplan
+and stitches chains by location after global placement, each chain in one
+clock domain. A lane has four chains (scan_in[3:0] to scan_out[3:0]). The top
+has 32: the six lanes' 24 on scan_in[23:0], seven clk chains and one reg_clk
+chain. Clock gates (``soe_clock_gate``, the ASAP7 ICG) take scan_en as their
+test enable.
+
+Floorplan
+---------
+
+The lane is about 148 x 112 um. Its six SRAMs (16.72 x 84 um each) stand
+upright in a row along the north edge as three facing pairs (A, B and R), with
+their pins on the inner edges of each pair and a pin channel of about 14 um
+between them, so that a buffer's 256-bit word leaves through one channel. The
+compare window, population count and control sit in the band below the row.
+The forward chain enters on the south edge and leaves on the north edge at the
+same x, and the return chain the other way, so that chain wires between lanes
+in a column cross the 12 um channel straight.
+
+.. list-table:: Lane area
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - 6 SRAMs
+     - 8,430
+   * - 26,000 cells at about 0.145 um2
+     - about 3,800
+   * - free area at 54% utilization
+     - about 7,000
+
+The die is about 309 x 401 um (1.3 to 1). Lanes stand in two columns of
+three with 12 um channels, over a band of top logic along the south edge
+about 40 um tall. The left column is mirrored (MY), so that each lane's clock
+pin faces the vertical channel where the clock trunk climbs. The completion
+and register logic sits at the band's west end, next to their pins. The
+channels hold rows for clock buffers and repeaters only.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply
+     - IR-drop share
+   * - soe_lane
+     - M1 to M6
+     - up to M6, pins on M6
+     - 1.0%
+   * - soe_top
+     - M1 to M7
+     - M8 and M9 mesh over the die
+     - 2.0%
+
+The drops of the two levels add, so the 3% of the requirements is shared as
+above. Each SRAM is taken as drawing 3 mW.
