@@ -180,12 +180,12 @@ are 60% of the clock period each way.
      - forward chain to the lane above
    * - ret_in_ctrl, ret_in_data, ret_in_status
      - in
-     - 67, 256, 33
+     - 67, 256, 36
      - north
      - return chain from the lane above
    * - ret_out_ctrl, ret_out_data, ret_out_status
      - out
-     - 67, 256, 33
+     - 67, 256, 36
      - south
      - return chain to the lane below or the collector
    * - scan_en, test_mode
@@ -282,7 +282,21 @@ crossings.
      - CLEAR
      - W
      - n/a
-     - writing bit 0 as 1 clears the counters at 0x0C to 0x20; reads 0
+     - writing bit 0 as 1 clears the counters at 0x0C to 0x20, 0x2C and
+       0x30; reads 0
+   * - 0x2C
+     - DESC_LATENCY
+     - R
+     - 0
+     - bits 7:0, the most cycles since the last clear from the acceptance at
+       the pins of the later descriptor of a job to the job's first operand
+       write in its lane
+   * - 0x30
+     - TURNAROUND
+     - R
+     - 0
+     - bits 15:0, the most cycles since the last clear from a lane's first
+       operand write to the last beat of its result leaving the lane
 
 Counters are 32 bits and wrap. A read of any other address returns 0, and a
 write to it, or to a read-only register, has no effect. Every access is

@@ -381,9 +381,13 @@ first beat, and the data) and one status slot for each row of the column:
    * - Field
      - Bits
      - Meaning
+   * - write_toggle
+     - 1
+     - flips when the lane writes the first operand beat of a job
    * - done_toggle
      - 1
-     - flips when the lane has finished a job, including its result
+     - flips when the last beat of the lane's result leaves its return
+       register, or when an empty result is released
    * - ready_toggle
      - 1
      - flips when the lane holds a result ready to drain
@@ -536,6 +540,16 @@ Throughput and latency
      - The most cycles from a descriptor's acceptance at the pins to the
        first operand write in the lane that it was paired to, with no
        contention, for each of the six lanes.
+
+The bench measures the pair interval at the result port. The other two
+figures are measured by the engine itself and read through the register
+port (DESC_LATENCY and TURNAROUND in :doc:`interface`). The top sees each
+lane's write and done toggles a fixed r + 1 cycles after the lane flips them,
+so the turnaround is the difference of the two arrival times, and the
+descriptor latency is the arrival of the write toggle less r + 1, less the
+cycle in which the later of the job's descriptors was accepted at the pins.
+The bench clears both registers, runs traffic without contention or without
+result stalls, and prints what it reads.
 
 The input streams deliver one beat a cycle, so a pair of full containers
 takes 256 cycles to arrive and sets the pair interval. The dispatcher and the

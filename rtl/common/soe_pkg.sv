@@ -94,6 +94,7 @@ package soe_pkg;
 
   // Lane status slot on the return chain
   typedef struct packed {
+    logic write_toggle;
     logic done_toggle;
     logic ready_toggle;
     logic [8:0] beats;
