@@ -262,7 +262,8 @@ crossings.
      - DROPS
      - R
      - 0
-     - containers dropped
+     - unpaired containers dropped inside a query (containers discarded
+       between queries are not counted)
    * - 0x1C
      - RESULTS
      - R

@@ -173,7 +173,9 @@ descriptor streams. It then takes the operation and tag from stream A, sets
 the tag flag if stream B's marker differs in either, and opens the query.
 A container or close descriptor that arrives between queries is discarded
 with its beats, and sets the descriptor flag of the next query. A reserved
-operation is taken as AND, with the descriptor flag.
+operation in either open marker sets the descriptor flag, and the query then
+runs as AND when the reserved operation is A's. A count fault of a container
+discarded between queries sets the count flag of the next query.
 
 Inside a query the dispatcher treats each stream's head as a key (a
 container) or as the end of the stream. A close marker is an end, and so is an
@@ -241,8 +243,8 @@ that are not in B). Its type follows from its cardinality c:
 * otherwise: bitmap.
 
 A passed container is returned in its own type with the same values. Its
-cardinality is computed by the lane, and a passed empty container is not
-returned.
+cardinality is computed by the lane, a passed run that reaches past 65,535 is
+returned cut at 65,535, and a passed empty container is not returned.
 
 A job whose container breaks the count rule or has a bad descriptor returns
 no result, and its key is missing from the output. The flags say so in the
@@ -295,9 +297,11 @@ Top
 Every stream port ends in a flip-flop at the pins, ready outputs included.
 The ingress checks each container's beats against its count. The expected
 number is max(1, ceil(count / 16)) for an array, max(1, ceil(count / 8)) for
-runs, 256 for a bitmap and for a reserved type. Beats past the expected
-number, up to ``last``, are discarded, and a ``last`` before it ends the
-container early. Either way the count flag is set and the container's job is
+runs, 256 for a bitmap and for a reserved type, computed from the count as
+given even where a count out of range makes it more than 256. Beats past the
+expected number, up to ``last``, are discarded, and a ``last`` before it ends
+the container early. A lane stores at most 256 beats of a container, and a
+job with more is bad anyway. Either way the count flag is set and the container's job is
 marked bad, so that the lane returns no result for it.
 
 The pairing loop compares two 16-bit keys held in flip-flops at the heads of

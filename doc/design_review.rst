@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by people who had no part in it,
+given only the requirements and the plan. Each row is a failing case that they
+showed, the fix that went into the specification, and the test or run that
+covers it. The status column says what has been run so far.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A merge window chosen for cell count alone could fall to 8, and a full
+       array pair (A even values, B odd) then needs 256 + 1,024 + 256 =
+       1,536 cycles against the 1,100 limit
+     - high
+     - The window is chosen nearest the planned size only among values that
+       keep every throughput target (14 or more); the phases run in series
+     - workload run, all-array stretch (pair_interval_cycles and
+       lane_turnaround_cycles); the first synthesis record in runs/
+   * - DR-2
+     - ANDNOT with a dropped full B container ahead of the pair loads A and B
+       256 cycles apart, and the pair's result leaves near 1,280 cycles
+     - high
+     - A pair starts only when the first beats of both operands are at the
+       data FIFO heads, and A and B are then written in lockstep
+     - dropped_first run (dropped_first_turnaround_cycles)
+   * - DR-3
+     - Return round trips that grow with the row make beats of two lanes
+       collide, or cost about ten idle cycles at each change of lane
+     - high
+     - A lane in row r holds each credit 2 x (2 - r) cycles, so every beat
+       returns after the same 8 cycles and the collector credits back to
+       back
+     - workload run, all-bitmap OR stretch with lanes in every order; lane
+       unit test of the return latency per row; the bench check that each
+       container's beats are contiguous
+   * - DR-4
+     - The descriptor path used all 8 cycles, with two long wires still to
+       absorb
+     - medium
+     - Lane chosen in the pairing cycle from a registered free vector, no
+       input register in the SRAM wrapper, path budgeted at 7 of 8 cycles
+     - workload run, descriptor_latency_cycles for each of the six lanes
+   * - DR-5
+     - With gated chain registers, reset never reaches valid and command
+       flops, and an all-empty AND query never frees its lanes
+     - high
+     - Valid, command and status bits on ungated clocks; every gate enable
+       includes the local reset; only wide data registers are gated
+     - four-state reset simulation; the edge case with an all-empty query
+   * - DR-6
+     - About 860 wires crossing a 24 um band fill 86% of its tracks
+     - medium
+     - Band about 40 um tall, die about 309 x 401 um
+     - the top's global route, overflow and congestion map in runs/
+   * - DR-7
+     - Clock, reset and test nets climb about 310 um with no buffer sites
+     - medium
+     - Channels keep rows for clock buffers and repeaters; the core reset
+       climbs the columns through the lanes
+     - sign-off electrical checks at both levels; the channel-width check
+   * - DR-8
+     - An empty array has no beat to carry last, and a core reset in
+       mid-container leaves the source's tail mistaken for a new container
+     - high
+     - Every container carries at least one beat, last is the only
+       delimiter, counts are checked against beats, ingress waits for an
+       open marker after a core reset
+     - edge case (empty containers on each stream); resets run (core reset
+       in mid-container, then a new query)
+   * - DR-9
+     - reg_ack could rise several nanoseconds into a core reset, with data
+       from logic in reset
+     - medium
+     - reg_ack is forced low within three reg_clk edges of rst_n falling,
+       and the outcome of a cut transfer is stated for each phase
+     - resets run (rst_n in each cycle of a register transfer, alone and
+       with reg_rst_n)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - After a core reset a source offers the open marker and the first
+       container's beat in one cycle; ingress discards the beat, and every
+       later container takes its successor's data
+     - high
+     - Ingress holds data ready low until the open marker is accepted and
+       never discards a beat while it waits; sources withdraw all beats from
+       before the reset
+     - resets run (marker and first beat offered together after a reset)
+   * - SR-2
+     - Lane status read as levels is several cycles stale, so the collector
+       drains a result that does not exist yet and the dispatcher reuses a
+       busy lane
+     - high
+     - Status travels as toggles compared with the top's own toggles, so a
+       stale bit can only delay
+     - workload run (short pairs to one lane back to back); basic and lanes
+       cases
+   * - SR-3
+     - An asynchronously asserted reset of one domain reaches synchronous
+       logic of the other inside its setup window
+     - high
+     - Each domain sees the other's reset through two plain flip-flops, both
+       edges; the reg_ack window and reset lengths are stated to match
+     - resets run; the crossing check of sign-off
+   * - SR-4
+     - Bitmap AND bitmap with 4,096 clustered result values needs 1,249
+       cycles when conversion waits for a separate compute pass, and run OR
+       run with clustered runs about 1,248
+     - high
+     - Bitmap pairs are combined and counted during load; conversion takes
+       max(1, ceil(p / 16)) cycles a word; clustered word-stream cases are
+       measured and listed where they miss
+     - clustered run (clustered_turnaround_cycles)
+   * - SR-5
+     - A 16-bit run length cannot hold the full range, and differs by one
+       from the Roaring encoding
+     - high
+     - The second field is length minus one, for operand and result runs
+     - edge case (full-range run and single-value runs)

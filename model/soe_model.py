@@ -1,0 +1,505 @@
+"""Transaction-level reference model of the Lantaura-SOE set-operation engine."""
+
+from collections import deque
+from dataclasses import dataclass, field
+
+# Container types
+ARRAY = 0
+BITMAP = 1
+RUN = 2
+RESERVED_TYPE = 3
+
+# Operations
+AND = 0
+OR = 1
+ANDNOT = 2
+RESERVED_OP = 3
+
+# Jobs
+JOB_PAIR = 0
+JOB_PASS_A = 1
+JOB_PASS_B = 2
+
+# Completion record error flags, as bits of the 4-bit field
+ERR_KEY_ORDER = 1
+ERR_COUNT = 2
+ERR_TAG = 4
+ERR_DESCRIPTOR = 8
+
+# Sizes
+LANES = 6
+LANE_ENABLE_ALL = 0x3F
+BEAT_BITS = 256
+BEAT_BYTES = 32
+BEATS_MAX = 256
+VALUES = 65536
+ARRAY_MAX = 4096
+RUNS_MAX = 2048
+
+TYPE_NAMES = {ARRAY: "array", BITMAP: "bitmap", RUN: "run", RESERVED_TYPE: "reserved"}
+OP_NAMES = {AND: "AND", OR: "OR", ANDNOT: "ANDNOT", RESERVED_OP: "reserved"}
+
+
+# Descriptors
+
+def container_desc(ctype, count, key):
+    return (ctype & 3) << 29 | (count & 0x1FFF) << 16 | key & 0xFFFF
+
+
+def open_desc(op, tag):
+    return 1 << 31 | (op & 3) << 28 | tag & 0xFF
+
+
+def close_desc(op=0, tag=0):
+    return 1 << 31 | 1 << 30 | (op & 3) << 28 | tag & 0xFF
+
+
+def is_marker(desc):
+    return desc >> 31 & 1 == 1
+
+
+def is_open(desc):
+    return is_marker(desc) and desc >> 30 & 1 == 0
+
+
+def desc_type(desc):
+    return desc >> 29 & 3
+
+
+def desc_count(desc):
+    return desc >> 16 & 0x1FFF
+
+
+def desc_key(desc):
+    return desc & 0xFFFF
+
+
+def marker_op(desc):
+    return desc >> 28 & 3
+
+
+def marker_tag(desc):
+    return desc & 0xFF
+
+
+def result_desc(key, ctype, cardinality, beats, tag):
+    return (tag & 0xFF) << 56 | (beats & 0x1FF) << 40 | (cardinality & 0x1FFFF) << 20 | (ctype & 3) << 16 | key & 0xFFFF
+
+
+def completion_record(tag, flags, containers, cardinality):
+    return (cardinality & (1 << 33) - 1) << 31 | (containers & 0x1FFFF) << 14 | (flags & 0xF) << 8 | tag & 0xFF
+
+
+def expected_beats(ctype, count):
+    if ctype == ARRAY:
+        return max(1, -(-count // 16))
+    if ctype == RUN:
+        return max(1, -(-count // 8))
+    return BEATS_MAX
+
+
+def descriptor_fault(ctype, count):
+    if ctype == ARRAY:
+        return count > ARRAY_MAX
+    if ctype == RUN:
+        return count > RUNS_MAX
+    if ctype == BITMAP:
+        return count != 0
+    return True
+
+
+# Beat packing
+
+def pack_slots(slots, width):
+    per_beat = BEAT_BITS // width
+    beats = []
+    for first in range(0, max(len(slots), 1), per_beat):
+        beat = 0
+        for index, slot in enumerate(slots[first:first + per_beat]):
+            beat |= slot << width * index
+        beats.append(beat)
+    return beats
+
+
+def unpack_slots(beats, count, width):
+    per_beat = BEAT_BITS // width
+    mask = (1 << width) - 1
+    return [beats[index // per_beat] >> width * (index % per_beat) & mask for index in range(count)]
+
+
+# Value sets as 65,536-bit integers
+
+def bits_from_values(values):
+    buffer = bytearray(VALUES // 8)
+    for value in values:
+        buffer[value >> 3] |= 1 << (value & 7)
+    return int.from_bytes(buffer, "little")
+
+
+def values_from_bits(bits):
+    text = format(bits, "b")[::-1]
+    values = []
+    position = text.find("1")
+    while position >= 0:
+        values.append(position)
+        position = text.find("1", position + 1)
+    return values
+
+
+def run_last(start, length):
+    return min(start + length, VALUES - 1)
+
+
+def bits_from_runs(runs):
+    bits = 0
+    for start, length in runs:
+        bits |= (1 << run_last(start, length) - start + 1) - 1 << start
+    return bits
+
+
+def runs_from_bits(bits):
+    starts = values_from_bits(bits & ~(bits << 1))
+    lasts = values_from_bits(bits & ~(bits >> 1))
+    return [(start, last - start) for start, last in zip(starts, lasts)]
+
+
+def bits_from_bitmap(beats):
+    return int.from_bytes(b"".join(beat.to_bytes(BEAT_BYTES, "little") for beat in beats), "little")
+
+
+def bitmap_beats(bits):
+    raw = bits.to_bytes(VALUES // 8, "little")
+    return [int.from_bytes(raw[BEAT_BYTES * n:BEAT_BYTES * (n + 1)], "little") for n in range(BEATS_MAX)]
+
+
+def array_beats(values):
+    return pack_slots(list(values), 16)
+
+
+def run_beats(runs):
+    return pack_slots([start | length << 16 for start, length in runs], 32)
+
+
+def unpack_runs(beats, count):
+    return [(slot & 0xFFFF, slot >> 16) for slot in unpack_slots(beats, count, 32)]
+
+
+def container_bits(ctype, count, beats):
+    if ctype == ARRAY:
+        return bits_from_values(unpack_slots(beats, count, 16))
+    if ctype == RUN:
+        return bits_from_runs(unpack_runs(beats, count))
+    return bits_from_bitmap(beats)
+
+
+# Stream items: (descriptor, beats sent)
+
+def open_marker(op, tag):
+    return (open_desc(op, tag), [])
+
+
+def close_marker(op=0, tag=0):
+    return (close_desc(op, tag), [])
+
+
+def array_container(key, values):
+    values = sorted(values)
+    return (container_desc(ARRAY, len(values), key), array_beats(values))
+
+
+def run_container(key, runs):
+    return (container_desc(RUN, len(runs), key), run_beats(runs))
+
+
+def bitmap_container(key, bits):
+    return (container_desc(BITMAP, 0, key), bitmap_beats(bits))
+
+
+# Result typing
+
+def result_type(cardinality, runs, run_form):
+    if cardinality == 0:
+        return None
+    if run_form:
+        limit = 2 * cardinality if cardinality <= ARRAY_MAX else 2 * ARRAY_MAX
+        if 4 * runs < limit:
+            return RUN
+    return ARRAY if cardinality <= ARRAY_MAX else BITMAP
+
+
+def encode(ctype, bits):
+    if ctype == ARRAY:
+        return array_beats(values_from_bits(bits))
+    if ctype == RUN:
+        return run_beats(runs_from_bits(bits))
+    return bitmap_beats(bits)
+
+
+@dataclass
+class Result:
+    key: int
+    ctype: int
+    cardinality: int
+    beats: list
+    tag: int
+
+    @property
+    def desc(self):
+        return result_desc(self.key, self.ctype, self.cardinality, len(self.beats), self.tag)
+
+
+def pair_result(op, a_type, a_bits, b_type, b_bits, key, tag):
+    if op == AND:
+        bits = a_bits & b_bits
+    elif op == OR:
+        bits = a_bits | b_bits
+    else:
+        bits = a_bits & ~b_bits
+    cardinality = bits.bit_count()
+    run_form = op == AND and a_type == RUN and b_type == RUN
+    runs = len(runs_from_bits(bits)) if run_form and cardinality else 0
+    ctype = result_type(cardinality, runs, run_form)
+    if ctype is None:
+        return None
+    return Result(key, ctype, cardinality, encode(ctype, bits), tag)
+
+
+def pass_result(ctype, count, beats, key, tag):
+    # A passed run that reaches past 65,535 is returned cut, so that every
+    # returned run is a legal Roaring run.
+    if ctype == ARRAY:
+        cardinality = count
+        result_beats = array_beats(unpack_slots(beats, count, 16))
+    elif ctype == RUN:
+        runs = [(start, run_last(start, length) - start) for start, length in unpack_runs(beats, count)]
+        cardinality = sum(length + 1 for _, length in runs)
+        result_beats = run_beats(runs)
+    else:
+        cardinality = bits_from_bitmap(beats).bit_count()
+        result_beats = list(beats)
+    if cardinality == 0:
+        return None
+    return Result(key, ctype, cardinality, result_beats, tag)
+
+
+def passes(op, side):
+    return op == OR or op == ANDNOT and side == "a"
+
+
+# Lane choice
+
+def next_lane(previous, enable=LANE_ENABLE_ALL):
+    for step in range(1, LANES + 1):
+        lane = (previous + step) % LANES
+        if enable >> lane & 1:
+            return lane
+    raise ValueError("no lane enabled")
+
+
+def predict_lanes(jobs, enable=LANE_ENABLE_ALL, previous=LANES - 1):
+    """Lane of each of the next jobs when every enabled lane is free at its turn."""
+    lanes = []
+    for _ in range(jobs):
+        previous = next_lane(previous, enable)
+        lanes.append(previous)
+    return lanes
+
+
+# Engine
+
+@dataclass
+class Entry:
+    desc: int
+    beats: list
+    count_fault: bool = False
+
+    @property
+    def ctype(self):
+        return desc_type(self.desc)
+
+    @property
+    def count(self):
+        return desc_count(self.desc)
+
+    @property
+    def key(self):
+        return desc_key(self.desc)
+
+    @property
+    def bad(self):
+        return self.count_fault or descriptor_fault(self.ctype, self.count)
+
+
+@dataclass
+class Job:
+    kind: int
+    key: int
+    op: int
+    tag: int
+    query: int
+    a: Entry
+    b: Entry
+    bad: bool
+    lane: int
+    result: Result = None
+
+
+@dataclass
+class QueryRecord:
+    tag: int
+    op: int
+    flags: int
+    results: list = field(default_factory=list)
+
+    @property
+    def cardinality(self):
+        return sum(result.cardinality for result in self.results)
+
+    @property
+    def record(self):
+        return completion_record(self.tag, self.flags, len(self.results), self.cardinality)
+
+
+@dataclass
+class Outcome:
+    queries: list = field(default_factory=list)
+    jobs: list = field(default_factory=list)
+    drops: int = 0
+    discards: int = 0
+    pending_flags: int = 0
+    leftover: int = 0
+
+    @property
+    def results(self):
+        return [result for query in self.queries for result in query.results]
+
+    @property
+    def completions(self):
+        return [query.record for query in self.queries]
+
+    @property
+    def counters(self):
+        return {
+            "QUERIES": len(self.queries),
+            "PAIRS": sum(job.kind == JOB_PAIR for job in self.jobs),
+            "PASSES": sum(job.kind != JOB_PAIR for job in self.jobs),
+            "DROPS": self.drops,
+            "RESULTS": len(self.results),
+            "ERRORS": sum(query.flags != 0 for query in self.queries),
+        }
+
+
+def ingress(items):
+    entries = deque()
+    for desc, beats in items:
+        if is_marker(desc):
+            if beats:
+                raise ValueError("marker with beats")
+            entries.append(Entry(desc, []))
+            continue
+        if not beats:
+            raise ValueError("a container carries at least one beat")
+        expected = expected_beats(desc_type(desc), desc_count(desc))
+        entries.append(Entry(desc, list(beats[:expected]), len(beats) != expected))
+    if entries and not is_open(entries[0].desc):
+        raise ValueError("a stream must begin with an open marker")
+    return entries
+
+
+def run(a_items, b_items, enable=LANE_ENABLE_ALL):
+    streams = {"a": ingress(a_items), "b": ingress(b_items)}
+    outcome = Outcome()
+    lane = LANES - 1
+    pending = 0
+
+    while True:
+        # discard until both heads are open markers
+        for stream in streams.values():
+            while stream and not is_open(stream[0].desc):
+                entry = stream.popleft()
+                pending |= ERR_DESCRIPTOR
+                if not is_marker(entry.desc) and entry.count_fault:
+                    pending |= ERR_COUNT
+                outcome.discards += 1
+        if not streams["a"] or not streams["b"]:
+            break
+
+        # open
+        open_a = streams["a"].popleft().desc
+        open_b = streams["b"].popleft().desc
+        flags = pending
+        pending = 0
+        if marker_op(open_a) != marker_op(open_b) or marker_tag(open_a) != marker_tag(open_b):
+            flags |= ERR_TAG
+        if marker_op(open_a) == RESERVED_OP or marker_op(open_b) == RESERVED_OP:
+            flags |= ERR_DESCRIPTOR
+        op = AND if marker_op(open_a) == RESERVED_OP else marker_op(open_a)
+        query = QueryRecord(marker_tag(open_a), op, 0)
+        previous_key = {"a": None, "b": None}
+
+        def take(side):
+            nonlocal flags
+            entry = streams[side].popleft()
+            if previous_key[side] is not None and entry.key <= previous_key[side]:
+                flags |= ERR_KEY_ORDER
+            previous_key[side] = entry.key
+            if entry.count_fault:
+                flags |= ERR_COUNT
+            if descriptor_fault(entry.ctype, entry.count):
+                flags |= ERR_DESCRIPTOR
+            return entry
+
+        def start_job(kind, key, a_entry, b_entry):
+            nonlocal lane
+            lane = next_lane(lane, enable)
+            bad = any(entry is not None and entry.bad for entry in (a_entry, b_entry))
+            job = Job(kind, key, op, query.tag, len(outcome.queries), a_entry, b_entry, bad, lane)
+            if not bad:
+                if kind == JOB_PAIR:
+                    job.result = pair_result(op, a_entry.ctype, container_bits(a_entry.ctype, a_entry.count, a_entry.beats),
+                                             b_entry.ctype, container_bits(b_entry.ctype, b_entry.count, b_entry.beats),
+                                             key, query.tag)
+                else:
+                    entry = a_entry if kind == JOB_PASS_A else b_entry
+                    job.result = pass_result(entry.ctype, entry.count, entry.beats, key, query.tag)
+            outcome.jobs.append(job)
+            if job.result is not None:
+                query.results.append(job.result)
+
+        # pairing loop
+        while True:
+            if not streams["a"] or not streams["b"]:
+                raise ValueError("query not closed on both streams")
+            head_a = streams["a"][0].desc
+            head_b = streams["b"][0].desc
+            end_a = is_marker(head_a)
+            end_b = is_marker(head_b)
+            if end_a and end_b:
+                break
+            if not end_a and not end_b and desc_key(head_a) == desc_key(head_b):
+                a_entry = take("a")
+                b_entry = take("b")
+                start_job(JOB_PAIR, a_entry.key, a_entry, b_entry)
+                continue
+            side = "a" if end_b or not end_a and desc_key(head_a) < desc_key(head_b) else "b"
+            entry = take(side)
+            if passes(op, side):
+                if side == "a":
+                    start_job(JOB_PASS_A, entry.key, entry, None)
+                else:
+                    start_job(JOB_PASS_B, entry.key, None, entry)
+            else:
+                outcome.drops += 1
+
+        # close; an open marker stays for the next query
+        for stream in streams.values():
+            if is_open(stream[0].desc):
+                flags |= ERR_DESCRIPTOR
+            else:
+                stream.popleft()
+        query.flags = flags
+        outcome.queries.append(query)
+
+    outcome.pending_flags = pending
+    outcome.leftover = len(streams["a"]) + len(streams["b"])
+    return outcome
