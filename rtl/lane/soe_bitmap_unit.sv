@@ -1,0 +1,313 @@
+// Bitmap and run unit. In load mode it combines the A and B beats of a bitmap
+// pair as they arrive, writes the result words to R and counts them, or counts
+// a passed bitmap or run list. In word stream mode it walks the word index
+// from 0 to 255. Each side offers its word as a buffer word, or as fields of
+// run or array beats that the expansion pipeline turns into a mask, and each
+// word is combined, written to R and counted. A step is issued when both
+// sides are ready, and the word moves on when both have finished it.
+module soe_bitmap_unit
+  import soe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  // Load mode
+  input  logic         load_start,
+  input  logic         load_valid,
+  input  logic [7:0]   load_index,
+  input  logic [255:0] load_a,
+  input  logic [255:0] load_b,
+  input  logic         load_write,
+  input  logic         load_last,
+  // Word stream mode
+  input  logic         stream_start,
+  input  logic [1:0]   op,
+  input  logic [1:0]   a_type,
+  input  logic [1:0]   b_type,
+  input  logic [12:0]  a_count,
+  input  logic [12:0]  b_count,
+  output logic         rd_a_en,
+  output logic [7:0]   rd_a_addr,
+  input  logic [255:0] rd_a_data,
+  output logic         rd_b_en,
+  output logic [7:0]   rd_b_addr,
+  input  logic [255:0] rd_b_data,
+  output logic         wr_en,
+  output logic [7:0]   wr_addr,
+  output logic [255:0] wr_data,
+  output logic         done,
+  output logic [16:0]  cardinality,
+  output logic [15:0]  runs
+);
+
+  localparam logic [1:0] OP_A_ALONE = 2'd3;
+
+  // Job parameters
+  logic [1:0]  job_op;
+  logic        a_bitmap;
+  logic        b_bitmap;
+  logic        a_runs;
+  logic        b_runs;
+  logic        run_pass;
+  logic [12:0] pass_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_op <= OP_AND;
+      a_bitmap <= 1'b0;
+      b_bitmap <= 1'b0;
+      a_runs <= 1'b0;
+      b_runs <= 1'b0;
+      run_pass <= 1'b0;
+      pass_count <= '0;
+    end else if (load_start || stream_start) begin
+      job_op <= op;
+      a_bitmap <= a_type == TYPE_BITMAP;
+      b_bitmap <= b_type == TYPE_BITMAP && op != OP_A_ALONE;
+      a_runs <= a_type == TYPE_RUN;
+      b_runs <= b_type == TYPE_RUN;
+      run_pass <= load_start && a_type == TYPE_RUN && op == OP_A_ALONE;
+      pass_count <= a_count;
+    end
+  end
+
+  // Step control
+  logic       streaming;
+  logic [7:0] word;
+  logic       first_step;
+  logic       ready_a;
+  logic       ready_b;
+  logic       done_a;
+  logic       done_b;
+  logic       issue;
+  logic       advance;
+
+  assign issue = streaming && ready_a && ready_b;
+  assign advance = issue && done_a && done_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      streaming <= 1'b0;
+      word <= '0;
+      first_step <= 1'b0;
+    end else if (stream_start) begin
+      streaming <= 1'b1;
+      word <= '0;
+      first_step <= 1'b1;
+    end else begin
+      if (advance && word == 8'd255) begin
+        streaming <= 1'b0;
+      end
+      if (advance) begin
+        word <= word + 8'd1;
+      end
+      if (issue) begin
+        first_step <= advance;
+      end
+    end
+  end
+
+  // Word sources
+  logic [15:0]      a_field_en;
+  logic [15:0][7:0] a_field_code;
+  logic [15:0]      b_field_en;
+  logic [15:0][7:0] b_field_code;
+
+  soe_word_source source_a (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(stream_start),
+    .enable(1'b1),
+    .source_type(a_type),
+    .count(a_count),
+    .active(streaming),
+    .word(word),
+    .issue(issue),
+    .advance(advance),
+    .ready(ready_a),
+    .done(done_a),
+    .field_en(a_field_en),
+    .field_code(a_field_code),
+    .rd_en(rd_a_en),
+    .rd_addr(rd_a_addr),
+    .rd_data(rd_a_data)
+  );
+
+  soe_word_source source_b (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(stream_start),
+    .enable(op != OP_A_ALONE),
+    .source_type(b_type),
+    .count(b_count),
+    .active(streaming),
+    .word(word),
+    .issue(issue),
+    .advance(advance),
+    .ready(ready_b),
+    .done(done_b),
+    .field_en(b_field_en),
+    .field_code(b_field_code),
+    .rd_en(rd_b_en),
+    .rd_addr(rd_b_addr),
+    .rd_data(rd_b_data)
+  );
+
+  // Expansion
+  logic [255:0] a_mask;
+  logic [255:0] b_mask;
+
+  soe_bitmap_expand expand_a (
+    .clk(clk),
+    .rst_n(rst_n),
+    .run_mode(a_runs),
+    .step_valid(issue),
+    .step_first(first_step),
+    .field_en(a_field_en),
+    .field_code(a_field_code),
+    .mask(a_mask)
+  );
+
+  soe_bitmap_expand expand_b (
+    .clk(clk),
+    .rst_n(rst_n),
+    .run_mode(b_runs),
+    .step_valid(issue),
+    .step_first(first_step),
+    .field_en(b_field_en),
+    .field_code(b_field_code),
+    .mask(b_mask)
+  );
+
+  // Finished words, two cycles behind the step that ends them. A bitmap
+  // side's buffer word arrives on its read port in the same cycle.
+  logic       word_end_1;
+  logic       word_end_2;
+  logic       final_1;
+  logic       final_2;
+  logic [7:0] word_1;
+  logic [7:0] word_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_end_1 <= 1'b0;
+      word_end_2 <= 1'b0;
+      final_1 <= 1'b0;
+      final_2 <= 1'b0;
+    end else begin
+      word_end_1 <= advance;
+      word_end_2 <= word_end_1;
+      final_1 <= advance && word == 8'd255;
+      final_2 <= final_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_1 <= word;
+    word_2 <= word_1;
+  end
+
+  // Combine
+  logic         combine;
+  logic         combine_write;
+  logic         combine_final;
+  logic [7:0]   combine_index;
+  logic [1:0]   combine_op;
+  logic [255:0] operand_a;
+  logic [255:0] operand_b;
+  logic [255:0] result;
+
+  always_comb begin
+    combine = word_end_2 || load_valid;
+    combine_write = word_end_2 || load_write;
+    combine_final = word_end_2 ? final_2 : load_last;
+    combine_index = word_end_2 ? word_2 : load_index;
+    combine_op = load_start ? op : job_op;
+    if (load_valid) begin
+      operand_a = load_a;
+      operand_b = load_b;
+    end else begin
+      operand_a = a_bitmap ? rd_a_data : a_mask;
+      operand_b = b_bitmap ? rd_b_data : b_mask;
+    end
+    case (combine_op)
+      OP_AND: result = operand_a & operand_b;
+      OP_OR: result = operand_a | operand_b;
+      OP_ANDNOT: result = operand_a & ~operand_b;
+      default: result = operand_a;
+    endcase
+  end
+
+  // Write and count
+  // The final word is written a second time, a cycle later, so that done
+  // follows the last write with the counts of that word final. A passed run
+  // list has no writes, and its done comes when its sum is final.
+  logic       count_valid;
+  logic       count_final;
+  logic [7:0] count_index;
+  logic       previous_top;
+  logic       sum_valid;
+  logic       sum_final;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_en <= 1'b0;
+      count_valid <= 1'b0;
+      count_final <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_final <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      wr_en <= (combine && combine_write) || (wr_en && count_valid && count_final);
+      count_valid <= combine;
+      count_final <= combine && combine_final;
+      sum_valid <= count_valid;
+      sum_final <= count_valid && count_final;
+      done <= sum_valid && sum_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (combine) begin
+      wr_data <= result;
+      wr_addr <= combine_index;
+      count_index <= combine_index;
+    end
+    if (count_valid) begin
+      previous_top <= wr_data[255];
+    end
+  end
+
+  logic [8:0]  population;
+  logic [7:0]  run_starts;
+  logic [16:0] pass_length;
+  logic [3:0]  pass_runs;
+
+  soe_popcount count_word (
+    .clk(clk),
+    .data(wr_data),
+    .carry_in(count_index != 8'd0 && previous_top),
+    .population(population),
+    .run_starts(run_starts)
+  );
+
+  soe_bitmap_runlength count_runs (
+    .clk(clk),
+    .beat(load_a),
+    .index(load_index),
+    .count(load_start ? a_count : pass_count),
+    .held_beat(wr_data),
+    .length(pass_length),
+    .run_count(pass_runs)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || load_start || stream_start) begin
+      cardinality <= '0;
+      runs <= '0;
+    end else if (sum_valid) begin
+      cardinality <= cardinality + (run_pass ? pass_length : 17'(population));
+      runs <= runs + (run_pass ? 16'(pass_runs) : 16'(run_starts));
+    end
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+// Segment population counts of the word at the head of the read queue
+module soe_convert_count (
+  input  logic             runs_mode,
+  input  logic             previous,
+  input  logic [255:0]     word,
+  output logic [15:0][4:0] counts,
+  output logic [3:0][6:0]  quarter_counts
+);
+
+  // Set bits, or run starts in run mode
+  logic [255:0] marks;
+
+  assign marks = runs_mode ? (word & ~{word[254:0], previous}) : word;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      counts[s] = 5'd0;
+      for (int b = 0; b < 16; b++) begin
+        counts[s] = counts[s] + 5'(marks[16 * s + b]);
+      end
+    end
+  end
+
+  // Quarters of four segments, so that the bound stage starts from their sums
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quarter_counts[q] = 7'(counts[4 * q]) + 7'(counts[4 * q + 1]) + 7'(counts[4 * q + 2]) + 7'(counts[4 * q + 3]);
+    end
+  end
+
+endmodule

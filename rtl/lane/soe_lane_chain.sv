@@ -1,0 +1,164 @@
+// Lane end of the forward and return chains. The forward register passes
+// every command, beat and credit on to the lane above and flags the ones
+// addressed to this lane. Credits then wait 2 x (2 - row) cycles so that all
+// rows answer in the same number of edges. The return register takes the
+// lane's own beat in place of the chain's when a credit comes due, and the
+// lane's status slot every cycle.
+module soe_lane_chain
+  import soe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  output logic lane_rst_n,
+  input  logic [2:0] lane_id,
+  input  logic scan_en,
+
+  input  fwd_ctrl_t fwd_in_ctrl,
+  input  logic [255:0] fwd_in_a_data,
+  input  logic [255:0] fwd_in_b_data,
+  output fwd_ctrl_t fwd_out_ctrl,
+  output logic [255:0] fwd_out_a_data,
+  output logic [255:0] fwd_out_b_data,
+
+  input  ret_ctrl_t ret_in_ctrl,
+  input  logic [255:0] ret_in_data,
+  input  lane_status_t [ROWS-1:0] ret_in_status,
+  output ret_ctrl_t ret_out_ctrl,
+  output logic [255:0] ret_out_data,
+  output lane_status_t [ROWS-1:0] ret_out_status,
+
+  output logic command_arrive,
+  output lane_cmd_t command,
+  output logic a_hit,
+  output logic a_last,
+  output logic a_error,
+  output logic b_hit,
+  output logic b_last,
+  output logic b_error,
+  output logic credit_take,
+  output logic release_hit,
+
+  input  logic beat_valid,
+  input  logic beat_first,
+  input  logic beat_last,
+  input  result_desc_t beat_desc,
+  input  logic [255:0] beat_data,
+  input  lane_status_t status
+);
+
+  logic [1:0] row;
+  logic lane_match;
+  logic credit_match;
+  logic credit_now;
+  logic [3:0] credit_delay;
+  logic forward_clk;
+  logic return_clk;
+
+  assign row = lane_id[1:0];
+
+  // Reset pipeline
+  always_ff @(posedge clk) begin
+    lane_rst_n <= rst_n;
+  end
+
+  // Lane select
+  assign lane_match = fwd_in_ctrl.lane == lane_id;
+  assign credit_match = fwd_in_ctrl.credit_valid && fwd_in_ctrl.credit_lane == lane_id;
+  assign credit_now = credit_match && !fwd_in_ctrl.credit_release;
+  assign command_arrive = fwd_in_ctrl.cmd_valid && lane_match;
+  assign command = fwd_in_ctrl.cmd;
+
+  // Forward register, control part
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n) begin
+      fwd_out_ctrl <= '0;
+      a_hit <= 1'b0;
+      b_hit <= 1'b0;
+      release_hit <= 1'b0;
+    end else begin
+      fwd_out_ctrl <= fwd_in_ctrl;
+      a_hit <= fwd_in_ctrl.a_valid && lane_match;
+      b_hit <= fwd_in_ctrl.b_valid && lane_match;
+      release_hit <= credit_match && fwd_in_ctrl.credit_release;
+    end
+  end
+
+  assign a_last = fwd_out_ctrl.a_last;
+  assign a_error = fwd_out_ctrl.a_error;
+  assign b_last = fwd_out_ctrl.b_last;
+  assign b_error = fwd_out_ctrl.b_error;
+
+  // Forward register, data part
+  soe_clock_gate forward_gate (
+    .clk(clk),
+    .enable(fwd_in_ctrl.a_valid || fwd_in_ctrl.b_valid || !lane_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    fwd_out_a_data <= fwd_in_a_data;
+    fwd_out_b_data <= fwd_in_b_data;
+  end
+
+  // Credit delay line
+  // A credit enters at stage 0 in row 0, at stage 2 in row 1 and straight at
+  // the output in row 2, so that credit_take always comes from a flip-flop.
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n) begin
+      credit_delay <= '0;
+      credit_take <= 1'b0;
+    end else begin
+      credit_delay[0] <= credit_now && row == 2'd0;
+      credit_delay[1] <= credit_delay[0];
+      credit_delay[2] <= credit_delay[1] || (credit_now && row == 2'd1);
+      credit_delay[3] <= credit_delay[2];
+      credit_take <= credit_delay[3] || (credit_now && row[1]);
+    end
+  end
+
+  // Return register, control and status
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n) begin
+      ret_out_ctrl <= '0;
+      ret_out_status <= '0;
+    end else begin
+      if (beat_valid) begin
+        ret_out_ctrl.valid <= 1'b1;
+        ret_out_ctrl.first <= beat_first;
+        ret_out_ctrl.last <= beat_last;
+        ret_out_ctrl.desc <= beat_desc;
+      end else begin
+        ret_out_ctrl <= ret_in_ctrl;
+      end
+      for (int slot = 0; slot < ROWS; slot++) begin
+        if (row == slot[1:0]) begin
+          ret_out_status[slot] <= status;
+        end else begin
+          ret_out_status[slot] <= ret_in_status[slot];
+        end
+      end
+    end
+  end
+
+  // Return register, data
+  soe_clock_gate return_gate (
+    .clk(clk),
+    .enable(ret_in_ctrl.valid || beat_valid || !lane_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    if (beat_valid) begin
+      ret_out_data <= beat_data;
+    end else begin
+      ret_out_data <= ret_in_data;
+    end
+  end
+
+  // The collector's credit timing keeps the return chain free for our beat
+  beat_slot_free: assert property (@(posedge clk) disable iff (!lane_rst_n)
+    !(beat_valid && ret_in_ctrl.valid));
+
+endmodule

@@ -1,0 +1,341 @@
+// One side of the word stream. A bitmap side reads buffer word w once the
+// step control has finished the word, in time for the combine stage. An array
+// or run side streams its beats in order into an arrival register, which
+// feeds a head and a next register, and offers in each step the fields of the
+// head that meet word w. When the head ends in w and the next beat's leading
+// fields for w sit in slots that the head leaves free, those are taken in the
+// same step, so that a word spread over two beats still takes one cycle.
+module soe_word_source
+  import soe_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             start,
+  input  logic             enable,
+  input  logic [1:0]       source_type,
+  input  logic [12:0]      count,
+  input  logic             active,
+  input  logic [7:0]       word,
+  input  logic             issue,
+  input  logic             advance,
+  output logic             ready,
+  output logic             done,
+  output logic [15:0]      field_en,
+  output logic [15:0][7:0] field_code,
+  output logic             rd_en,
+  output logic [7:0]       rd_addr,
+  input  logic [255:0]     rd_data
+);
+
+  // Job parameters
+  logic        bitmap_mode;
+  logic        beat_mode;
+  logic        run_mode;
+  logic [8:0]  beat_count;
+  logic [15:0] final_valid;
+  logic [3:0]  final_field;
+
+  logic [13:0] start_round;
+  logic [8:0]  start_beats;
+  logic [15:0] start_valid;
+  logic [3:0]  start_field;
+
+  always_comb begin
+    if (source_type == TYPE_RUN) begin
+      start_round = (14'(count) + 14'd7) >> 3;
+      start_valid = count[2:0] == 3'd0 ? 16'hFFFF : (16'h1 << {count[2:0], 1'b0}) - 16'h1;
+      start_field = {count[2:0] - 3'd1, 1'b1};
+    end else begin
+      start_round = (14'(count) + 14'd15) >> 4;
+      start_valid = count[3:0] == 4'd0 ? 16'hFFFF : (16'h1 << count[3:0]) - 16'h1;
+      start_field = count[3:0] - 4'd1;
+    end
+    start_beats = start_round > 14'd256 ? 9'd256 : start_round[8:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bitmap_mode <= 1'b0;
+      beat_mode <= 1'b0;
+      run_mode <= 1'b0;
+      beat_count <= '0;
+      final_valid <= '0;
+      final_field <= '0;
+    end else if (start) begin
+      bitmap_mode <= enable && source_type == TYPE_BITMAP;
+      beat_mode <= enable && source_type != TYPE_BITMAP;
+      run_mode <= source_type == TYPE_RUN;
+      beat_count <= enable && source_type != TYPE_BITMAP ? start_beats : 9'd0;
+      final_valid <= start_valid;
+      final_field <= start_field;
+    end
+  end
+
+  // Beat registers
+  // The arrival register holds a beat as read. The head and next registers
+  // hold it with each run's length replaced by its end value, cut at 65,535,
+  // and with the summary that the step decision needs.
+  logic                  arrival_valid;
+  logic                  arrival_last;
+  logic [15:0][15:0]     arrival;
+  logic                  head_valid;
+  logic                  head_last;
+  logic [15:0][15:0]     head;
+  logic [7:0]            head_last_word;
+  logic [15:0]           head_tail;
+  logic                  next_valid;
+  logic                  next_last;
+  logic [15:0][15:0]     next;
+  logic [7:0]            next_last_word;
+  logic [15:0]           next_lead;
+  logic [15:0]           next_tail;
+
+  // Arrival ends and summary
+  logic [15:0][15:0] arrival_ends;
+  logic [15:0]       arrival_fields;
+  logic [7:0]        arrival_last_word;
+  logic [7:0]        arrival_first_word;
+  logic [15:0]       arrival_lead;
+  logic [15:0]       arrival_tail;
+  logic [16:0]       run_end;
+
+  always_comb begin
+    arrival_ends = arrival;
+    run_end = '0;
+    for (int run = 0; run < 8; run++) begin
+      run_end = 17'(arrival[2 * run]) + 17'(arrival[2 * run + 1]);
+      if (run_mode) begin
+        arrival_ends[2 * run + 1] = run_end[16] ? 16'hFFFF : run_end[15:0];
+      end
+    end
+    arrival_fields = arrival_last ? final_valid : 16'hFFFF;
+    arrival_last_word = arrival_ends[arrival_last ? final_field : 4'd15][15:8];
+    arrival_first_word = arrival[0][15:8];
+    // The tail of a container's last beat is never used, because a last
+    // head takes no next beat, so the tail compares against field 15.
+    for (int field = 0; field < 16; field++) begin
+      arrival_tail[field] = arrival_ends[run_mode ? field | 1 : field][15:8] == arrival_ends[15][15:8];
+      arrival_lead[field] = arrival_fields[field]
+                            && arrival[run_mode ? field & 14 : field][15:8] == arrival_first_word;
+    end
+  end
+
+  // Step decision
+  logic        waiting;
+  logic        exhausted;
+  logic        next_here;
+  logic [7:0]  next_first_word;
+  logic [15:0] next_lead_now;
+  logic        pop;
+  logic        fits;
+  logic        join_next;
+  logic        finished;
+  logic        take_next;
+  logic        consume;
+  logic [8:0]  captured;
+
+  always_comb begin
+    exhausted = !head_valid && !next_valid && !arrival_valid && captured == beat_count;
+    next_here = next_valid || arrival_valid;
+    next_first_word = next_valid ? next[0][15:8] : arrival_first_word;
+    next_lead_now = next_valid ? next_lead : arrival_lead;
+    pop = head_valid && head_last_word <= word;
+    // The head's tail is never empty, so a next beat that fits and is not
+    // the container's last also runs past word w, and the word ends here.
+    fits = (head_tail & next_lead_now) == '0;
+    join_next = next_first_word == word && fits;
+    finished = !beat_mode || exhausted
+               || (head_valid && (!pop || head_last || (next_here && (next_first_word > word || join_next))));
+    take_next = head_valid && pop && !head_last && next_here && join_next;
+    ready = !beat_mode || head_valid || exhausted;
+    done = waiting || finished;
+    consume = issue && pop && !waiting;
+  end
+
+  // A side that has finished the word waits, with no pops and no fields,
+  // until the other side has finished it too
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      waiting <= 1'b0;
+    end else if (advance) begin
+      waiting <= 1'b0;
+    end else if (issue && finished) begin
+      waiting <= 1'b1;
+    end
+  end
+
+  // Head fields
+  logic [15:0]      head_fields;
+  logic [15:0]      head_match;
+  logic [15:0]      head_order;
+  logic [7:0]       head_meets;
+  logic [15:0]      head_en;
+  logic [15:0][7:0] head_code;
+
+  always_comb begin
+    head_fields = head_last ? final_valid : 16'hFFFF;
+    for (int field = 0; field < 16; field++) begin
+      head_match[field] = head[field][15:8] == word;
+      head_order[field] = field % 2 == 0 ? head[field][15:8] <= word : head[field][15:8] >= word;
+    end
+    for (int run = 0; run < 8; run++) begin
+      head_meets[run] = head_valid && head_fields[2 * run] && head_order[2 * run] && head_order[2 * run + 1];
+    end
+    for (int field = 0; field < 16; field++) begin
+      if (!run_mode) begin
+        head_en[field] = head_valid && head_fields[field] && head_match[field];
+        head_code[field] = head[field][7:0];
+      end else if (field % 2 == 0) begin
+        head_en[field] = head_meets[field / 2];
+        head_code[field] = head_match[field] ? head[field][7:0] : 8'd0;
+      end else begin
+        head_en[field] = head_meets[field / 2] && head_match[field] && head[field][7:0] != 8'hFF;
+        head_code[field] = head[field][7:0] + 8'd1;
+      end
+    end
+  end
+
+  // Next fields, taken only in the slots of its lead
+  logic [15:0][7:0] next_low;
+  logic [7:0][7:0]  next_end_word;
+  logic [15:0]      next_en;
+  logic [15:0][7:0] next_code;
+
+  always_comb begin
+    for (int field = 0; field < 16; field++) begin
+      next_low[field] = next_valid ? next[field][7:0] : arrival_ends[field][7:0];
+    end
+    for (int run = 0; run < 8; run++) begin
+      next_end_word[run] = next_valid ? next[2 * run + 1][15:8] : arrival_ends[2 * run + 1][15:8];
+    end
+    for (int field = 0; field < 16; field++) begin
+      if (run_mode && field % 2 == 1) begin
+        next_en[field] = next_end_word[field / 2] == next_first_word && next_low[field] != 8'hFF;
+        next_code[field] = next_low[field] + 8'd1;
+      end else begin
+        next_en[field] = 1'b1;
+        next_code[field] = next_low[field];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int field = 0; field < 16; field++) begin
+      if (take_next && next_lead_now[field]) begin
+        field_en[field] = !waiting && next_en[field];
+        field_code[field] = next_code[field];
+      end else begin
+        field_en[field] = !waiting && head_en[field];
+        field_code[field] = head_code[field];
+      end
+    end
+  end
+
+  // Register moves
+  logic       shift;
+  logic       head_from_next;
+  logic       head_from_arrival;
+  logic       next_from_arrival;
+  logic       arrival_moves;
+  logic       capture;
+  logic       arrival_valid_next;
+  logic       next_valid_next;
+  logic [8:0] captured_next;
+
+  logic       pending_valid;
+  logic [7:0] pending_tag;
+  logic       read_q;
+  logic [8:0] read_address;
+  logic [8:0] read_address_next;
+  logic       read_next;
+  logic       sure;
+
+  always_comb begin
+    shift = consume || !head_valid;
+    head_from_next = shift && next_valid;
+    head_from_arrival = shift && !next_valid && arrival_valid;
+    next_from_arrival = arrival_valid && (shift ? next_valid : !next_valid);
+    arrival_moves = head_from_arrival || next_from_arrival;
+    capture = pending_valid && {1'b0, pending_tag} == captured && (!arrival_valid || arrival_moves);
+    arrival_valid_next = capture || (arrival_valid && !arrival_moves);
+    next_valid_next = next_from_arrival || (next_valid && !shift);
+    captured_next = captured + 9'(capture);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+      arrival_valid <= 1'b0;
+      captured <= '0;
+    end else begin
+      if (shift) begin
+        head_valid <= next_valid || arrival_valid;
+      end
+      next_valid <= next_valid_next;
+      arrival_valid <= arrival_valid_next;
+      captured <= captured_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_next) begin
+      head <= next;
+      head_last <= next_last;
+      head_last_word <= next_last_word;
+      head_tail <= next_tail;
+    end else if (head_from_arrival) begin
+      head <= arrival_ends;
+      head_last <= arrival_last;
+      head_last_word <= arrival_last_word;
+      head_tail <= arrival_tail;
+    end
+    if (next_from_arrival) begin
+      next <= arrival_ends;
+      next_last <= arrival_last;
+      next_last_word <= arrival_last_word;
+      next_lead <= arrival_lead;
+      next_tail <= arrival_tail;
+    end
+    if (capture) begin
+      arrival <= rd_data;
+      arrival_last <= captured == beat_count - 9'd1;
+    end
+  end
+
+  // Read ahead
+  // Beats are read in order, one a cycle, while the arrival register is
+  // sure to be free when the data comes back. Otherwise the next beat that
+  // is due is read again, and a copy that finds no room is dropped.
+  always_comb begin
+    sure = !arrival_valid_next || !next_valid_next;
+    if (read_q && read_address == captured_next && sure) begin
+      read_address_next = read_address + 9'd1;
+    end else begin
+      read_address_next = captured_next;
+    end
+    read_next = beat_mode && active && read_address_next < beat_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+      read_address <= '0;
+      pending_valid <= 1'b0;
+      pending_tag <= '0;
+    end else if (start) begin
+      read_q <= enable && source_type != TYPE_BITMAP && count != '0;
+      read_address <= '0;
+      pending_valid <= 1'b0;
+    end else begin
+      read_q <= bitmap_mode ? active && advance : read_next;
+      read_address <= bitmap_mode ? {1'b0, word} : read_address_next;
+      pending_valid <= read_q && beat_mode;
+      pending_tag <= read_address[7:0];
+    end
+  end
+
+  assign rd_en = read_q;
+  assign rd_addr = read_address[7:0];
+
+endmodule
