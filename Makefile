@@ -1,0 +1,182 @@
+# Lantaura-SOE: synthesis and layout through placement
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+CPUS ?= 0-3
+OPENROAD ?= openroad
+
+LANE := build/soe_lane
+TOP := build/soe_top
+
+# Stage targets of one level: make place LEVEL=soe_top
+LEVEL ?= soe_lane
+LEVEL_DIR := build/$(LEVEL)
+
+.PHONY: all lane top synth floorplan grid place abstract images check-floorplan clean FORCE
+all: lane top
+
+lane: $(LANE)/3_place.def $(LANE)/soe_lane.lef
+top: $(TOP)/3_place.def
+synth: $(LEVEL_DIR)/1_synth.v
+floorplan: $(LEVEL_DIR)/2_1_floorplan.odb
+grid: $(LEVEL_DIR)/2_floorplan.odb
+place: $(LEVEL_DIR)/3_place.def
+abstract: $(LANE)/soe_lane.lef
+
+# Platform views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+corner_libs = $(foreach vt,L R,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
+SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# The platform's own bars, and DFFHQx4, which has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export PLATFORM_DIR THREADS DONT_USE
+export LIBS := $(SLOW_LIBS)
+
+# Sources
+COMMON_RTL := rtl/common/soe_pkg.sv $(filter-out rtl/common/soe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+LANE_LEFS := $(PLATFORM_LEFS)
+TOP_LEFS := $(PLATFORM_LEFS) $(LANE)/soe_lane.lef
+
+lane_env = DESIGN=soe_lane LEVEL_DIR=$(LANE) FLOW_SDC=constraints/soe_lane_flow.sdc \
+  LEFS='$(LANE_LEFS)' MACRO_LIBS='$(SRAM_LIB)'
+top_env = DESIGN=soe_top LEVEL_DIR=$(TOP) FLOW_SDC=constraints/soe_top_flow.sdc \
+  LEFS='$(TOP_LEFS)' MACRO_LIBS='$(SRAM_LIB) $(LANE)/soe_lane_slow.lib'
+
+# A stage runs again when the content of its inputs or settings changes, not
+# their dates: its stamp holds their checksums and is rewritten only when
+# these differ.
+define stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# Runs a tool with its output in logs/, shown in part if it fails
+log = > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; false; }
+
+FLOW_COMMON := flow/common/setup.tcl
+FLOORPLAN_COMMON := $(FLOW_COMMON) flow/common/pins.tcl flow/common/scan_swap.tcl
+PLACE_COMMON := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/report_timing.tcl
+
+# Lane: synthesis
+$(LANE)/synth.stamp: $(LANE_RTL) tools/synth.tcl constraints/soe_lane_flow.sdc FORCE
+	$(call stamp,$(LIBS) $(SRAM_LIB) $(DONT_USE))
+
+$(LANE)/1_synth.v: $(LANE)/synth.stamp
+	@echo '$(LANE): synthesis'
+	@$(lane_env) RTL_FILES='$(LANE_RTL)' $(synthesize) $(call log,1_synth)
+
+# Lane: floorplan, power grid, placement
+$(LANE)/floorplan.stamp: $(LANE)/1_synth.v $(FLOORPLAN_COMMON) flow/soe_lane/settings.tcl \
+    flow/soe_lane/floorplan.tcl constraints/soe_lane_flow.sdc FORCE
+	$(call stamp,$(LIBS) $(LANE_LEFS) $(DONT_USE))
+
+$(LANE)/2_1_floorplan.odb: $(LANE)/floorplan.stamp
+	@echo '$(LANE): floorplan'
+	@$(lane_env) $(run_layout) flow/soe_lane/floorplan.tcl $(call log,2_1_floorplan)
+
+$(LANE)/grid.stamp: $(LANE)/2_1_floorplan.odb $(FLOW_COMMON) flow/soe_lane/settings.tcl flow/soe_lane/grid.tcl FORCE
+	$(call stamp,)
+
+$(LANE)/2_floorplan.odb: $(LANE)/grid.stamp
+	@echo '$(LANE): power grid'
+	@$(lane_env) $(run_layout) flow/soe_lane/grid.tcl $(call log,2_2_grid)
+
+$(LANE)/place.stamp: $(LANE)/2_floorplan.odb $(PLACE_COMMON) flow/soe_lane/settings.tcl flow/soe_lane/place.tcl FORCE
+	$(call stamp,)
+
+$(LANE)/3_place.odb $(LANE)/3_place.def &: $(LANE)/place.stamp
+	@echo '$(LANE): placement'
+	@$(lane_env) $(run_layout) flow/soe_lane/place.tcl $(call log,3_place)
+
+# Lane: abstract for the top, one corner a session
+$(LANE)/abstract.stamp: $(LANE)/3_place.odb $(FLOW_COMMON) flow/soe_lane/abstract.tcl constraints/soe_lane_flow.sdc FORCE
+	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
+
+$(LANE)/soe_lane.lef $(LANE)/soe_lane_slow.lib $(LANE)/soe_lane_fast.lib $(LANE)/soe_lane_typical.lib &: $(LANE)/abstract.stamp
+	@echo '$(LANE): abstract'
+	@$(lane_env) CORNER=slow LIBS='$(SLOW_LIBS)' $(run_layout) flow/soe_lane/abstract.tcl $(call log,4_abstract_slow)
+	@$(lane_env) CORNER=fast LIBS='$(FAST_LIBS)' $(run_layout) flow/soe_lane/abstract.tcl $(call log,4_abstract_fast)
+	@$(lane_env) CORNER=typical LIBS='$(TYPICAL_LIBS)' $(run_layout) flow/soe_lane/abstract.tcl $(call log,4_abstract_typical)
+
+# Top: synthesis against the lane's slow view
+$(TOP)/synth.stamp: $(TOP_RTL) tools/synth.tcl constraints/soe_top_flow.sdc $(LANE)/soe_lane_slow.lib FORCE
+	$(call stamp,$(LIBS) $(SRAM_LIB) $(DONT_USE))
+
+$(TOP)/1_synth.v: $(TOP)/synth.stamp
+	@echo '$(TOP): synthesis'
+	@$(top_env) RTL_FILES='$(TOP_RTL)' $(synthesize) $(call log,1_synth)
+
+# Top: floorplan, power grid, placement
+$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(FLOORPLAN_COMMON) flow/soe_top/settings.tcl \
+    flow/soe_top/floorplan.tcl constraints/soe_top_flow.sdc $(LANE)/soe_lane.lef FORCE
+	$(call stamp,$(LIBS) $(TOP_LEFS) $(DONT_USE))
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.stamp
+	@echo '$(TOP): floorplan'
+	@$(top_env) $(run_layout) flow/soe_top/floorplan.tcl $(call log,2_1_floorplan)
+
+$(TOP)/grid.stamp: $(TOP)/2_1_floorplan.odb $(FLOW_COMMON) flow/soe_top/settings.tcl flow/soe_top/grid.tcl FORCE
+	$(call stamp,)
+
+$(TOP)/2_floorplan.odb: $(TOP)/grid.stamp
+	@echo '$(TOP): power grid'
+	@$(top_env) $(run_layout) flow/soe_top/grid.tcl $(call log,2_2_grid)
+
+$(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(PLACE_COMMON) flow/soe_top/settings.tcl flow/soe_top/place.tcl \
+    flow/soe_top/channel_repeaters.tcl \
+    $(LANE)/soe_lane_slow.lib FORCE
+	$(call stamp,)
+
+$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/place.stamp
+	@echo '$(TOP): placement'
+	@$(top_env) $(run_layout) flow/soe_top/place.tcl $(call log,3_place)
+
+# Pictures of the placed levels, from their DEF
+# The picture is drawn large, so that cells show, and then scaled down.
+images: doc/images/soe_lane_placed.png doc/images/soe_top_placed.png
+
+draw = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3000 $(OPENROAD) -no_init -exit flow/common/image.tcl
+
+doc/images/soe_lane_placed.png: $(LANE)/3_place.def flow/common/image.tcl
+	@mkdir -p $(@D)
+	LEFS='$(LANE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(LANE)/reports/placed.png $(draw) > $(LANE)/logs/image.log 2>&1
+	convert $(LANE)/reports/placed.png -resize 900x -colors 64 $@
+
+doc/images/soe_top_placed.png: $(TOP)/3_place.def flow/common/image.tcl
+	@mkdir -p $(@D)
+	LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(TOP)/reports/placed.png $(draw) > $(TOP)/logs/image.log 2>&1
+	convert $(TOP)/reports/placed.png -resize 900x -colors 64 $@
+
+# Floorplan and scan targets of a placed level
+check-floorplan: $(LEVEL_DIR)/3_place.def
+	LEVEL=$(LEVEL) DEF=$< LEFS='$(if $(filter soe_top,$(LEVEL)),$(TOP_LEFS),$(LANE_LEFS))' \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(LEVEL_DIR)
+
+FORCE:

@@ -1,0 +1,15 @@
+# soe_lane abstract for the top, one corner a session
+
+source flow/common/setup.tcl
+
+# The view is written without port drivers, since a driver on the clock
+# port would be counted into every arc.
+set ::env(SDC_NO_DRIVERS) 1
+load_stage $level_dir/3_place.odb
+estimate_parasitics -placement
+
+set corner $::env(CORNER)
+write_timing_model -library_name soe_lane_$corner -cell_name soe_lane $level_dir/soe_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $level_dir/soe_lane.lef
+}
