@@ -14,7 +14,22 @@ sdc = ["constraints/soe_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/soe_lane_shift.sdc"]
 
-# the plain write of the SRAM, as the macro's datasheet intends
+# every lane port is registered inside, so each side of the boundary
+# takes 60% of the period
+[[timing.port]]
+name = ["fwd_in_*", "ret_in_*", "rst_n", "lane_id*", "scan_in*", "fwd_out_*", "ret_out_*", "rst_out_n", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# the plain write of the SRAM, as the macro is meant to behave
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
