@@ -1,0 +1,355 @@
+// Operand ingress of one stream. Pin registers take descriptors and beats, a
+// descriptor FIFO feeds the key dispatcher, and a short data FIFO holds raw
+// beats until the count check moves them into the beat head register. The
+// check numbers the beats of each container against the count of its
+// descriptor, ends the container at the expected beat or at an early last,
+// and flags the beat that ends it when the two disagree.
+module soe_ingress
+  import soe_pkg::*;
+#(
+  parameter int TIME_BITS = 10
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic [TIME_BITS-1:0] cycle,
+
+  // Pins
+  input  logic desc_valid,
+  output logic desc_ready,
+  input  logic [31:0] desc,
+  input  logic data_valid,
+  output logic data_ready,
+  input  logic [BEAT_BITS-1:0] data,
+  input  logic data_last,
+
+  // Descriptor head
+  output logic head_valid,
+  output logic [31:0] head_desc,
+  output logic head_bad,
+  output logic [TIME_BITS-1:0] head_time,
+  input  logic head_pop,
+
+  // Beat head
+  output logic beat_valid,
+  output logic [BEAT_BITS-1:0] beat_data,
+  output logic beat_last,
+  output logic beat_error,
+  input  logic beat_pop,
+
+  output logic waiting
+);
+
+  localparam int DESC_DEPTH = 2;
+  localparam int DESC_SPACE = DESC_DEPTH + 1;
+  localparam int COUNT_DEPTH = 2;
+  localparam int COUNT_SPACE = COUNT_DEPTH + 1;
+  localparam int DATA_DEPTH = 2;
+  localparam int INDEX_BITS = 10;
+  localparam int DESC_WIDTH = 32 + 1 + TIME_BITS;
+
+  // Descriptor pin registers
+  logic desc_offered;
+  logic desc_ready_seen;
+  logic [31:0] desc_pin;
+  logic [TIME_BITS-1:0] desc_pin_time;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_offered <= 1'b0;
+      desc_ready_seen <= 1'b0;
+    end else begin
+      desc_offered <= desc_valid;
+      desc_ready_seen <= desc_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_pin <= desc;
+    desc_pin_time <= cycle;
+  end
+
+  // Descriptor checks
+  container_desc_t pin_container;
+  logic desc_taken;
+  logic pin_marker;
+  logic pin_open;
+  logic desc_keep;
+  logic container_keep;
+  logic pin_bad;
+  logic [12:0] count_less_one;
+  logic [INDEX_BITS-1:0] last_index;
+
+  assign pin_container = desc_pin;
+  assign desc_taken = desc_offered && desc_ready_seen;
+  assign pin_marker = desc_pin[31];
+  assign pin_open = pin_marker && !desc_pin[30];
+  assign desc_keep = desc_taken && (!waiting || pin_open);
+  assign container_keep = desc_keep && !pin_marker;
+
+  always_comb begin
+    case (pin_container.ctype)
+      TYPE_ARRAY: pin_bad = pin_container.count > 13'd4096;
+      TYPE_BITMAP: pin_bad = pin_container.count != 13'd0;
+      TYPE_RUN: pin_bad = pin_container.count > 13'd2048;
+      default: pin_bad = 1'b1;
+    endcase
+  end
+
+  // Expected beats less one: 16 values or 8 runs a beat, at least one beat
+  assign count_less_one = pin_container.count - 13'd1;
+
+  always_comb begin
+    last_index = '0;
+    case (pin_container.ctype)
+      TYPE_ARRAY: begin
+        if (pin_container.count != 13'd0) begin
+          last_index = INDEX_BITS'(count_less_one[12:4]);
+        end
+      end
+      TYPE_RUN: begin
+        if (pin_container.count != 13'd0) begin
+          last_index = INDEX_BITS'(count_less_one[12:3]);
+        end
+      end
+      default: last_index = INDEX_BITS'(BEATS_MAX - 1);
+    endcase
+  end
+
+  // Open marker wait after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b1;
+    end else if (desc_taken && pin_open) begin
+      waiting <= 1'b0;
+    end
+  end
+
+  // Descriptor FIFO
+  logic [DESC_WIDTH-1:0] desc_head_entry;
+  logic [$clog2(DESC_SPACE + 1)-1:0] desc_level;
+
+  soe_fifo #(
+    .WIDTH(DESC_WIDTH),
+    .DEPTH(DESC_DEPTH)
+  ) desc_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(1'b0),
+    .push(desc_keep),
+    .push_data({desc_pin_time, pin_bad && !pin_marker, desc_pin}),
+    .pop(head_pop),
+    .hold(1'b0),
+    .head_valid(head_valid),
+    .head_data(desc_head_entry),
+    .head_load(),
+    .peek_valid(),
+    .peek_data(),
+    .level(desc_level)
+  );
+
+  assign head_desc = desc_head_entry[31:0];
+  assign head_bad = desc_head_entry[32];
+  assign head_time = desc_head_entry[DESC_WIDTH-1:33];
+
+  // Expected beats of the containers still arriving
+  logic count_valid;
+  logic [INDEX_BITS-1:0] count_last_index;
+  logic count_pop;
+  logic [$clog2(COUNT_SPACE + 1)-1:0] count_level;
+
+  soe_fifo #(
+    .WIDTH(INDEX_BITS),
+    .DEPTH(COUNT_DEPTH)
+  ) count_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(1'b0),
+    .push(container_keep),
+    .push_data(last_index),
+    .pop(count_pop),
+    .hold(1'b0),
+    .head_valid(count_valid),
+    .head_data(count_last_index),
+    .head_load(),
+    .peek_valid(),
+    .peek_data(),
+    .level(count_level)
+  );
+
+  // The ready flip-flop leaves room for a descriptor in the pin register and
+  // one more that may be taken at the next edge, with no credit for a pop.
+  logic desc_room;
+
+  assign desc_room = 32'(desc_level) + 32'(desc_keep) + 32'(desc_ready) < DESC_SPACE
+    && 32'(count_level) + 32'(container_keep) + 32'(desc_ready) < COUNT_SPACE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_ready <= 1'b0;
+    end else begin
+      desc_ready <= desc_room;
+    end
+  end
+
+  // Data pin registers
+  logic data_offered;
+  logic data_ready_seen;
+  logic [BEAT_BITS-1:0] data_pin;
+  logic data_pin_last;
+  logic beat_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_offered <= 1'b0;
+      data_ready_seen <= 1'b0;
+    end else begin
+      data_offered <= data_valid;
+      data_ready_seen <= data_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_pin <= data;
+    data_pin_last <= data_last;
+  end
+
+  assign beat_taken = data_offered && data_ready_seen;
+
+  // Raw beat storage
+  logic [BEAT_BITS:0] storage [DATA_DEPTH];
+  logic write_pointer;
+  logic read_pointer;
+  logic [1:0] stored;
+  logic [1:0] stored_next;
+  logic stored_any;
+  logic source_valid;
+  logic [BEAT_BITS-1:0] source_data;
+  logic source_last;
+
+  assign stored_any = stored != 2'd0;
+  assign source_valid = stored_any || beat_taken;
+  assign source_data = stored_any ? storage[read_pointer][BEAT_BITS-1:0] : data_pin;
+  assign source_last = stored_any ? storage[read_pointer][BEAT_BITS] : data_pin_last;
+
+  // Count check
+  logic discarding;
+  logic [INDEX_BITS-1:0] beat_index;
+  logic head_free;
+  logic source_take;
+  logic head_load;
+  logic at_expected;
+  logic container_end;
+  logic storage_read;
+  logic storage_write;
+
+  assign head_free = !beat_valid || beat_pop;
+  assign source_take = source_valid && (discarding || (count_valid && head_free));
+  assign head_load = source_take && !discarding;
+  assign at_expected = beat_index == count_last_index;
+  assign container_end = source_last || at_expected;
+  assign count_pop = head_load && container_end;
+  assign storage_read = source_take && stored_any;
+  assign storage_write = beat_taken && !(source_take && !stored_any);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discarding <= 1'b0;
+      beat_index <= '0;
+    end else begin
+      if (head_load) begin
+        beat_index <= container_end ? '0 : beat_index + 1'b1;
+        discarding <= at_expected && !source_last;
+      end else if (source_take && source_last) begin
+        discarding <= 1'b0;
+      end
+    end
+  end
+
+  // Beat head register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (head_free) begin
+      beat_valid <= head_load;
+    end
+  end
+
+  logic head_clk;
+
+  soe_clock_gate head_gate (
+    .clk(clk),
+    .enable(head_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    beat_data <= source_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_last <= 1'b0;
+      beat_error <= 1'b0;
+    end else if (head_load) begin
+      beat_last <= container_end;
+      beat_error <= source_last != at_expected;
+    end
+  end
+
+  // Raw storage, each entry on its own gated clock
+  for (genvar entry = 0; entry < DATA_DEPTH; entry++) begin : gen_entry
+    logic entry_clk;
+    logic [BEAT_BITS:0] entry_data;
+
+    soe_clock_gate entry_gate (
+      .clk(clk),
+      .enable((beat_taken && write_pointer == 1'(entry)) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= {data_pin_last, data_pin};
+    end
+
+    assign storage[entry] = entry_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (storage_write) begin
+        write_pointer <= !write_pointer;
+      end
+      if (storage_read) begin
+        read_pointer <= !read_pointer;
+      end
+      stored <= stored_next;
+    end
+  end
+
+  // Data ready. The storage must take the beat that may be accepted at this
+  // edge and one more, because the head register waits while a count is
+  // missing; the pop of this cycle is counted so that two entries suffice.
+  logic data_room;
+
+  assign stored_next = stored + 2'(storage_write) - 2'(storage_read);
+  assign data_room = 32'(stored_next) + 32'(data_ready) < DATA_DEPTH;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_ready <= 1'b0;
+    end else begin
+      data_ready <= data_room && !(waiting && !(desc_taken && pin_open));
+    end
+  end
+
+  storage_room: assert property (@(posedge clk) disable iff (!rst_n)
+    !(storage_write && !storage_read && stored == 2'(DATA_DEPTH)));
+
+endmodule
