@@ -12,7 +12,9 @@ All stream ports are valid/ready channels on clk. A transfer happens on a
 rising edge of clk at which valid and ready are both high. A source holds
 valid and its payload until the transfer, and ready may fall without a
 transfer. Every input is captured by a flip-flop at the pins and every output,
-ready included, comes from one.
+ready included, comes from one. The exception is the ready input of an output
+channel (res_desc_ready, res_ready, cmp_ready), which enables the load of that
+channel's output register, because a registered ready would halve the rate.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +134,8 @@ ready included, comes from one.
 A result's descriptor and its beats travel on separate channels. The
 descriptor of a result is offered no later than its first beat, and the
 descriptors and beats of successive results keep one order. The consumer may
-take them in any interleaving.
+take them in any interleaving. cmp_valid rises only after every result of its
+query has been taken on both result channels.
 
 Lane ports
 ----------
@@ -151,7 +154,7 @@ are 60% of the clock period each way.
    * - clk
      - in
      - 1
-     - facing the vertical channel
+     - west
      - core clock
    * - rst_n
      - in
@@ -291,13 +294,14 @@ crossings.
      - 0
      - bits 7:0, the most cycles since the last clear from the acceptance at
        the pins of the later descriptor of a job to the job's first operand
-       write in its lane
+       write in its lane; saturates at 255
    * - 0x30
      - TURNAROUND
      - R
      - 0
      - bits 15:0, the most cycles since the last clear from a lane's first
-       operand write to the last beat of its result leaving the lane
+       operand write to the last beat of its result leaving the lane;
+       saturates at 65,535
 
 Counters are 32 bits and wrap. A read of any other address returns 0, and a
 write to it, or to a read-only register, has no effect. Every access is

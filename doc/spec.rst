@@ -247,7 +247,9 @@ cardinality is computed by the lane, a passed run that reaches past 65,535 is
 returned cut at 65,535, and a passed empty container is not returned.
 
 A job whose container breaks the count rule or has a bad descriptor returns
-no result, and its key is missing from the output. The flags say so in the
+no result, and its key is missing from the output. In a pass job the type and
+count of the other side are not defined, and the lane reads only the side that
+the job names. The flags say so in the
 completion record.
 
 Results leave in the order of their keys' jobs, which is key order for a
@@ -288,8 +290,8 @@ Top
      - left and right column head registers of the forward chain
    * - result collector
      - ``soe_collector``
-     - lane order FIFO, credits, result FIFO, result descriptor, completion
-       record, output register slices
+     - lane order FIFO, completion token FIFO, credits, result FIFO,
+       result descriptor, completion record, output register slices
    * - register port
      - ``soe_reg_port``
      - reg_clk side, request and acknowledge crossing, register bank, counters
@@ -609,10 +611,12 @@ Lane turnaround, full containers, no stall at the result port:
      - at most about 1,050
 
 The converter takes max(1, ceil(p / 16)) cycles for a word that holds p
-values. With 4,096 values that is at most 496 cycles (240 words of 17 values
-and 16 others). The word stream takes one cycle a word when each operand word
-holds at most 16 array values or 8 run boundaries, and more for denser
-words. Clustered array and run operands in the word stream, such as two
+values, plus about 8 cycles of pipeline fill. With 4,096 values that is at most
+504 cycles (240 words of 17 values and 16 others). The word stream takes one cycle a word when each operand word
+meets at most 16 array values or 8 runs, whether or not they span two beats,
+and more for denser words. A run-run AND whose result is returned as runs
+needs the word stream and then a conversion to runs, which measured 1,290
+cycles for 2,000 result runs in the lane's unit test. Clustered array and run operands in the word stream, such as two
 arrays of 4,096 values that each fill 16 words, can take up to 1,500 cycles,
 which misses the 1,100-cycle target. Those cases are listed as open, with
 their measured figures, in the project's pending list.
@@ -702,38 +706,50 @@ The sign-off modes are func (scan_en = 0, test_mode = 0) and shift
 flip-flops, and the flow swaps them for scan flip-flops after the floorplan
 and stitches chains by location after global placement, each chain in one
 clock domain. A lane has four chains (scan_in[3:0] to scan_out[3:0]). The top
-has 32: the six lanes' 24 on scan_in[23:0], seven clk chains and one reg_clk
-chain. Clock gates (``soe_clock_gate``, the ASAP7 ICG) take scan_en as their
+has 32: the six lanes' 24 on scan_in[23:0], seven clk chains on 24 to 30 and
+one reg_clk chain on 31. Clock gates (``soe_clock_gate``, the ASAP7 ICG) take scan_en as their
 test enable.
 
 Floorplan
 ---------
 
-The lane is about 148 x 112 um. Its six SRAMs (16.72 x 84 um each) stand
+The lane is 201.3 x 158.5 um. Its six SRAMs (16.72 x 84 um each) stand
 upright in a row along the north edge as three facing pairs (A, B and R), with
-their pins on the inner edges of each pair and a pin channel of about 14 um
-between them, so that a buffer's 256-bit word leaves through one channel. The
+their pins on the inner edges of each pair and a pin channel between them, so
+that a buffer's 256-bit word leaves through one channel. The
 compare window, population count and control sit in the band below the row.
 The forward chain enters on the south edge and leaves on the north edge at the
 same x, and the return chain the other way, so that chain wires between lanes
 in a column cross the 12 um channel straight.
 
-.. list-table:: Lane area
+.. list-table:: Lane area, first synthesis
    :header-rows: 1
 
    * - Item
      - um2
    * - 6 SRAMs
-     - 8,430
-   * - 26,000 cells at about 0.145 um2
-     - about 3,800
+     - 8,427
+   * - 66,438 cells (0.131 um2 a cell)
+     - 8,717
+   * - allowance for placement repair and scan, 15%
+     - 1,308
    * - free area at 54% utilization
-     - about 7,000
+     - about 17,000
 
-The die is about 309 x 401 um (1.3 to 1). Lanes stand in two columns of
+The plan estimated 26,000 cells a lane. The first synthesis gave 66,438,
+because the three engines that keep the lane within its cycle budget at a
+merge window of 16 are larger than planned (array merge unit about 18,000,
+bitmap and run unit about 23,500, type converter about 15,000). A window of
+8 would save about 8,600 cells but needs about 1,536 cycles for a full array
+pair, so the window stays at 16 and the planned sizes are corrected here: about
+66,000 cells a lane, 20,000 for the top's own logic, and 418,000 in all.
+The lane is widened rather than made taller, so that the die keeps its 1.3 to 1
+shape.
+The die is 416.8 x 541.9 um (1.3 to 1). Lanes stand in two columns of
 three with 12 um channels, over a band of top logic along the south edge
-about 40 um tall. The left column is mirrored (MY), so that each lane's clock
-pin faces the vertical channel where the clock trunk climbs. The completion
+about 40 um tall. The left column is mirrored (MY), and the lane's clock pin is
+on its west edge, so that in both columns it faces the vertical channel where
+the clock trunk climbs. The completion
 and register logic sits at the band's west end, next to their pins. The
 channels hold rows for clock buffers and repeaters only.
 
