@@ -219,8 +219,9 @@ The register port is a four-phase handshake on levels, on reg_clk:
 3. The initiator lowers reg_req.
 4. The engine lowers reg_ack. A new request may be raised after that.
 
-reg_ack rises no sooner than 6 reg_clk edges after reg_req, for the two
-crossings.
+reg_ack rises no sooner than the fifth rising edge of reg_clk at which
+reg_req is high, because the request and the acknowledge each pass a
+synchronizer.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -243,7 +244,7 @@ crossings.
    * - 0x08
      - STATUS
      - R
-     - 0
+     - 0x600
      - bits 5:0 lane busy, bit 8 query open, bits 9 and 10 ingress A and B
        waiting for an open marker after reset
    * - 0x0C

@@ -262,7 +262,7 @@ Restart after a core reset
 
 After rst_n is released, each ingress accepts descriptors and discards them
 until it sees an open marker, and it holds its data channel's ready low until
-that marker has been accepted. So no beat is discarded while ingress waits,
+that marker has been accepted. Descriptors discarded there set no flag. So no beat is discarded while ingress waits,
 and the first beat accepted after a reset belongs to the first container of
 the new query. The sources must withdraw every beat and descriptor that they
 offered before the reset, and restart at a query's open marker.
@@ -672,8 +672,8 @@ straight through, so that a tester controls every reset.
 
 Each side sees the other's reset through two ordinary flip-flops
 (``soe_sync``) in its own clock, for both edges, before any logic uses it.
-Every ready and acknowledge output is low while the logic behind it is in
-reset.
+Every ready, valid and acknowledge output is low while the logic behind it is
+in reset.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
