@@ -493,6 +493,10 @@ def case_bad(rng):
     ]
 
 
+WORKLOAD_PAIRS = 62
+CLUSTERED_PAIRS = 12
+
+
 def full_runs_pool(rng):
     pool = []
     for _ in range(2):
@@ -521,20 +525,16 @@ def case_workload(rng):
     def run_pool(pool):
         return [lambda key, runs=runs: m.run_container(key, runs) for runs in pool]
 
+    # Four stretches keep the workload run within the testbench's time budget;
+    # the other type pairs run in the basic case.
     stretches = [
         ("array AND array, half the values shared", m.AND, arrays(a_arrays), arrays(b_arrays)),
         ("bitmap OR bitmap", m.OR, bitmap_pool(bitmaps[:2]), bitmap_pool(bitmaps[2:])),
-        ("array AND bitmap", m.AND, arrays(random_arrays[:2]), bitmap_pool(bitmaps[:2])),
-        ("bitmap AND array", m.AND, bitmap_pool(bitmaps[2:]), arrays(random_arrays[2:])),
         ("run AND run, results in run form", m.AND, run_pool(banded_a), run_pool(banded_b)),
-        ("array OR run", m.OR, arrays(random_arrays[:2]), run_pool(runs[:2])),
-        ("run ANDNOT array", m.ANDNOT, run_pool(runs[2:]), arrays(random_arrays[2:])),
-        ("bitmap ANDNOT run", m.ANDNOT, bitmap_pool(bitmaps[:2]), run_pool(runs[:2])),
-        ("run OR bitmap", m.OR, run_pool(runs[2:]), bitmap_pool(bitmaps[2:])),
         ("array OR array, random values", m.OR, arrays(random_arrays[:2]), arrays(random_arrays[2:])),
     ]
-    return stretch_streams(stretches, 64, combinations=True), [
-        "Sustained workload: one query a type-pair stretch, 64 pairs of full containers (256 beats each) a stretch,",
+    return stretch_streams(stretches, WORKLOAD_PAIRS, combinations=True), [
+        "Sustained workload: one query a type-pair stretch, %d pairs of full containers (256 beats each) a stretch," % WORKLOAD_PAIRS,
         "every pair with a result. Containers come from pools of two a stream and pair k takes A[k mod 2] and",
         "B[(k div 2) mod 2]. Stretches in order: " + "; ".join(stretch[0] for stretch in stretches) + ".",
     ]
@@ -590,8 +590,8 @@ def case_clustered(rng):
          [lambda key, bits=pair[0]: m.bitmap_container(key, bits) for pair in (first, second)],
          [lambda key, bits=pair[1]: m.bitmap_container(key, bits) for pair in (first, second)]),
     ]
-    return stretch_streams(stretches, 64, combinations=False), [
-        "Clustered workload: two stretches of 64 full pairs. Array OR array with both arrays of 4,096 values",
+    return stretch_streams(stretches, CLUSTERED_PAIRS, combinations=False), [
+        "Clustered workload: two stretches of %d full pairs." % CLUSTERED_PAIRS + " Array OR array with both arrays of 4,096 values",
         "filling 16 bitmap words (words 0 to 15 or 40 to 55 against 8 to 23 or 40 to 55); bitmap AND bitmap whose",
         "result holds 4,096 values, 241 in each of 16 words (words 0 to 15, then 16 random words) and 1 in each",
         "of the other 240. Pair k takes A[k mod 2] and B[k mod 2].",

@@ -338,7 +338,7 @@ def test_lane_prediction():
 # Case files
 
 def test_committed_cases():
-    folders = sorted(path for path in CASES.iterdir() if path.is_dir()) if CASES.is_dir() else []
+    folders = [CASES / name for name, _, _ in make_cases.CASES]
     for folder in folders:
         a_items, b_items, results, completions = make_cases.read_case(folder)
         outcome = m.run(a_items, b_items)
