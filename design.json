@@ -1,20 +1,79 @@
 {
   "top": "soe_top",
-  "files": ["rtl/common/soe_pkg.sv", "rtl/common/*.sv", "rtl/lane/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/common/soe_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/lane/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "soe_tb", "files": ["tb/models/*.sv", "tb/soe_tb_*.sv", "tb/soe_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=basic"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "soe_tb",
+    "files": [
+      "tb/models/*.sv",
+      "tb/soe_tb_*.sv",
+      "tb/soe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic +stall +seed=2",
+      "+test=edge +stall +seed=3",
+      "+test=bad +stall +seed=4",
+      "+test=workload",
+      "+test=clustered",
+      "+test=dropped_first",
+      "+test=registers +stall +seed=5",
+      "+test=resets +stall +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_phases"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/soe_model.py",
-  "macros": ["fakeram_256x128", "soe_lane"],
+  "macros": [
+    "fakeram_256x128",
+    "soe_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/soe_top_func.sdc"]},
-  "goal": {"figure": "bench_pair_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/soe_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
