@@ -1,9 +1,9 @@
 // Lane end of the forward and return chains. The forward register passes
-// every command, beat and credit on to the lane above and flags the ones
-// addressed to this lane. Credits then wait 2 x (2 - row) cycles so that all
-// rows answer in the same number of edges. The return register takes the
-// lane's own beat in place of the chain's when a credit comes due, and the
-// lane's status slot every cycle.
+// every command, beat and credit on to the lane above, and the lane decodes
+// the ones addressed to it from that register. Credits then wait
+// 2 x (2 - row) cycles so that all rows answer in the same number of edges.
+// The return register takes the lane's own beat in place of the chain's when
+// a credit comes due, and the lane's status slot every cycle.
 module soe_lane_chain
   import soe_pkg::*;
 (
@@ -46,42 +46,43 @@ module soe_lane_chain
   input  lane_status_t status
 );
 
+  logic [2:0] lane_number;
   logic [1:0] row;
   logic lane_match;
   logic credit_match;
   logic credit_now;
-  logic [3:0] credit_delay;
+  logic [3:1] credit_delay;
+  logic credit_due;
   logic forward_clk;
   logic return_clk;
 
-  assign row = lane_id[1:0];
-
-  // Reset pipeline
+  // Reset pipeline and lane number
+  // The lane number is tied at the top, so it needs no reset.
   always_ff @(posedge clk) begin
     lane_rst_n <= rst_n;
+    lane_number <= lane_id;
   end
 
-  // Lane select
-  assign lane_match = fwd_in_ctrl.lane == lane_id;
-  assign credit_match = fwd_in_ctrl.credit_valid && fwd_in_ctrl.credit_lane == lane_id;
-  assign credit_now = credit_match && !fwd_in_ctrl.credit_release;
-  assign command_arrive = fwd_in_ctrl.cmd_valid && lane_match;
-  assign command = fwd_in_ctrl.cmd;
+  assign row = lane_number[1:0];
 
   // Forward register, control part
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
       fwd_out_ctrl <= '0;
-      a_hit <= 1'b0;
-      b_hit <= 1'b0;
-      release_hit <= 1'b0;
     end else begin
       fwd_out_ctrl <= fwd_in_ctrl;
-      a_hit <= fwd_in_ctrl.a_valid && lane_match;
-      b_hit <= fwd_in_ctrl.b_valid && lane_match;
-      release_hit <= credit_match && fwd_in_ctrl.credit_release;
     end
   end
+
+  // Lane select
+  assign lane_match = fwd_out_ctrl.lane == lane_number;
+  assign credit_match = fwd_out_ctrl.credit_valid && fwd_out_ctrl.credit_lane == lane_number;
+  assign credit_now = credit_match && !fwd_out_ctrl.credit_release;
+  assign release_hit = credit_match && fwd_out_ctrl.credit_release;
+  assign command_arrive = fwd_out_ctrl.cmd_valid && lane_match;
+  assign command = fwd_out_ctrl.cmd;
+  assign a_hit = fwd_out_ctrl.a_valid && lane_match;
+  assign b_hit = fwd_out_ctrl.b_valid && lane_match;
 
   assign a_last = fwd_out_ctrl.a_last;
   assign a_error = fwd_out_ctrl.a_error;
@@ -102,20 +103,22 @@ module soe_lane_chain
   end
 
   // Credit delay line
-  // A credit enters at stage 0 in row 0, at stage 2 in row 1 and straight at
-  // the output in row 2, so that credit_take always comes from a flip-flop.
+  // The forward register is the first stage of the delay. A credit enters
+  // the line at stage 1 in row 0 and at stage 3 in row 1. Row 2 has no delay,
+  // so its credit is taken straight from the forward register.
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
       credit_delay <= '0;
-      credit_take <= 1'b0;
+      credit_due <= 1'b0;
     end else begin
-      credit_delay[0] <= credit_now && row == 2'd0;
-      credit_delay[1] <= credit_delay[0];
-      credit_delay[2] <= credit_delay[1] || (credit_now && row == 2'd1);
-      credit_delay[3] <= credit_delay[2];
-      credit_take <= credit_delay[3] || (credit_now && row[1]);
+      credit_delay[1] <= credit_now && row == 2'd0;
+      credit_delay[2] <= credit_delay[1];
+      credit_delay[3] <= credit_delay[2] || (credit_now && row == 2'd1);
+      credit_due <= credit_delay[3];
     end
   end
+
+  assign credit_take = credit_due || (credit_now && row[1]);
 
   // Return register, control and status
   always_ff @(posedge clk) begin

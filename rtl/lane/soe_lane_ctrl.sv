@@ -1,9 +1,9 @@
 // Lane control runs one job at a time through load, compute, convert and
 // drain, and steers each buffer to the unit that owns it in the phase. The
-// method is decoded from the command as it enters the forward register, so
-// that the first beats can be written and folded in the next cycle. A result
-// is published through the lane's status slot and drained one beat for every
-// credit that leaves the chain's delay line.
+// command comes with the first beats, so the cycle that accepts it also
+// writes and folds them, with the decoded command standing in for the job
+// register. A result is published through the lane's status slot and drained
+// one beat for every credit that leaves the chain's delay line.
 module soe_lane_ctrl
   import soe_pkg::*;
 (
@@ -138,6 +138,8 @@ module soe_lane_ctrl
   logic cmd_merge;
   logic cmd_first_in_b;
   logic [1:0] cmd_first_type;
+  logic [12:0] cmd_first_count;
+  logic [1:0] cmd_second_type;
 
   assign cmd_pair = command.job == JOB_PAIR;
   assign cmd_pass_b = command.job == JOB_PASS_B;
@@ -152,6 +154,8 @@ module soe_lane_ctrl
   assign cmd_fold = cmd_pair && cmd_a_bitmap && cmd_b_bitmap;
   assign cmd_first_in_b = cmd_pass_b || cmd_probe_swapped;
   assign cmd_first_type = cmd_first_in_b ? command.b_type : command.a_type;
+  assign cmd_first_count = cmd_first_in_b ? command.b_count : command.a_count;
+  assign cmd_second_type = cmd_first_in_b ? command.a_type : command.b_type;
   assign cmd_count = !cmd_pair && (cmd_first_type == TYPE_BITMAP || cmd_first_type == TYPE_RUN);
 
   // Job register
@@ -180,8 +184,8 @@ module soe_lane_ctrl
       job_tag <= command.tag;
       job_op <= command.op;
       first_type <= cmd_first_type;
-      first_count <= cmd_first_in_b ? command.b_count : command.a_count;
-      second_type <= cmd_first_in_b ? command.a_type : command.b_type;
+      first_count <= cmd_first_count;
+      second_type <= cmd_second_type;
       second_count <= cmd_first_in_b ? command.a_count : command.b_count;
       job_merge_mode <= {!cmd_merge_arrays, command.op == OP_ANDNOT};
       runs_allowed <= command.a_type == TYPE_RUN && command.b_type == TYPE_RUN && command.op == OP_AND;
@@ -206,29 +210,55 @@ module soe_lane_ctrl
     end
   end
 
+  // Job view, with the decoded command in the accept cycle
+  logic job_first_in_b;
+  logic job_pass;
+  logic job_fold;
+  logic job_count;
+  logic job_merge;
+  logic job_stream;
+
+  assign job_first_in_b = accept ? cmd_first_in_b : first_in_b;
+  assign job_pass = accept ? !cmd_pair : method_pass;
+  assign job_fold = accept ? cmd_fold : method_fold;
+  assign job_count = accept ? cmd_count : method_count;
+  assign job_merge = accept ? cmd_merge : method_merge;
+  assign job_stream = accept ? cmd_pair && !cmd_fold && !cmd_merge : method_stream;
+
   // Load tracking
-  logic first_beat;
+  // The accept cycle is the first load cycle, so the job's starting state
+  // bypasses the registers in it.
+  phase_t phase_now;
   logic a_open;
   logic b_open;
+  logic a_open_now;
+  logic b_open_now;
   logic a_open_next;
   logic b_open_next;
   logic bad;
+  logic bad_now;
   logic bad_next;
   logic loading;
+  logic loading_now;
   logic [7:0] a_load_address;
   logic [7:0] b_load_address;
 
-  assign a_open_next = a_open && !(a_hit && a_last);
-  assign b_open_next = b_open && !(b_hit && b_last);
+  assign phase_now = accept ? LOAD : phase;
+  assign a_open_now = accept ? !cmd_pass_b : a_open;
+  assign b_open_now = accept ? cmd_pair || cmd_pass_b : b_open;
+  assign bad_now = bad && !accept;
+  assign loading_now = accept ? cmd_fold || cmd_count : loading;
+
+  assign a_open_next = a_open_now && !(a_hit && a_last);
+  assign b_open_next = b_open_now && !(b_hit && b_last);
   // A beat on a closed side, or bitmap beats that leave lockstep, spoil the job
-  assign bad_next = bad
-                  || (a_hit && (a_error || !a_open))
-                  || (b_hit && (b_error || !b_open))
-                  || (method_fold && (a_hit != b_hit || (a_hit && a_last != b_last)));
+  assign bad_next = bad_now
+                  || (a_hit && (a_error || !a_open_now))
+                  || (b_hit && (b_error || !b_open_now))
+                  || (job_fold && (a_hit != b_hit || (a_hit && a_last != b_last)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_beat <= 1'b0;
       a_open <= 1'b0;
       b_open <= 1'b0;
       bad <= 1'b0;
@@ -236,30 +266,20 @@ module soe_lane_ctrl
       a_load_address <= '0;
       b_load_address <= '0;
     end else begin
-      first_beat <= accept;
-      if (accept) begin
-        a_open <= !cmd_pass_b;
-        b_open <= cmd_pair || cmd_pass_b;
-        bad <= 1'b0;
-        loading <= cmd_fold || cmd_count;
-      end else if (phase == LOAD) begin
+      if (phase_now == LOAD) begin
         a_open <= a_open_next;
         b_open <= b_open_next;
         bad <= bad_next;
-        if ((unit_load_valid && unit_load_last) || phase_next != LOAD) begin
-          loading <= 1'b0;
-        end
-      end
-      if (phase == IDLE) begin
-        a_load_address <= '0;
-        b_load_address <= '0;
-      end else if (phase == LOAD) begin
+        loading <= loading_now && !(unit_load_valid && unit_load_last) && phase_next == LOAD;
         if (a_hit) begin
           a_load_address <= a_load_address + 8'd1;
         end
         if (b_hit) begin
           b_load_address <= b_load_address + 8'd1;
         end
+      end else begin
+        a_load_address <= '0;
+        b_load_address <= '0;
       end
     end
   end
@@ -365,16 +385,11 @@ module soe_lane_ctrl
   assign load_complete = !a_open_next && !b_open_next;
 
   always_comb begin
-    phase_next = phase;
-    case (phase)
-      IDLE: begin
-        if (accept) begin
-          phase_next = LOAD;
-        end
-      end
+    phase_next = phase_now;
+    case (phase_now)
       LOAD: begin
         if (load_complete) begin
-          if (bad_next || (method_pass && !method_count)) begin
+          if (bad_next || (job_pass && !job_count)) begin
             phase_next = PUBLISH;
           end else begin
             phase_next = COMPUTE;
@@ -410,7 +425,7 @@ module soe_lane_ctrl
         end
       end
       default: begin
-        phase_next = phase;
+        phase_next = phase_now;
       end
     endcase
     if (phase == DRAIN && (loaded_last || release_hit)) begin
@@ -436,8 +451,8 @@ module soe_lane_ctrl
       to_runs <= 1'b0;
     end else begin
       phase <= phase_next;
-      merge_start_pulse <= phase == LOAD && phase_next == COMPUTE && method_merge;
-      stream_start_pulse <= phase == LOAD && phase_next == COMPUTE && method_stream;
+      merge_start_pulse <= phase_now == LOAD && phase_next == COMPUTE && job_merge;
+      stream_start_pulse <= phase_now == LOAD && phase_next == COMPUTE && job_stream;
       convert_start_pulse <= phase == DECIDE && phase_next == CONVERT;
       if (accept) begin
         converted <= 1'b0;
@@ -468,12 +483,12 @@ module soe_lane_ctrl
       own_convert <= 1'b0;
     end else begin
       own_load <= phase_next == IDLE || phase_next == LOAD;
-      own_merge <= phase_next == COMPUTE && method_merge;
-      own_merge_ab <= phase_next == COMPUTE && method_merge && !first_in_b;
-      own_merge_ba <= phase_next == COMPUTE && method_merge && first_in_b;
-      own_stream <= phase_next == COMPUTE && method_stream;
+      own_merge <= phase_next == COMPUTE && job_merge;
+      own_merge_ab <= phase_next == COMPUTE && job_merge && !job_first_in_b;
+      own_merge_ba <= phase_next == COMPUTE && job_merge && job_first_in_b;
+      own_stream <= phase_next == COMPUTE && job_stream;
       own_unit_r <= phase_next == IDLE || phase_next == LOAD || phase_next == DECIDE
-                    || (phase_next == COMPUTE && !method_merge);
+                    || (phase_next == COMPUTE && !job_merge);
       own_convert <= phase_next == CONVERT;
     end
   end
@@ -560,7 +575,7 @@ module soe_lane_ctrl
   logic done_toggle;
   logic ready_toggle;
 
-  assign status.write_toggle = write_toggle ^ first_beat;
+  assign status.write_toggle = write_toggle ^ accept;
   assign status.done_toggle = done_toggle ^ (phase_next == IDLE && (phase == DRAIN || phase == RELEASE));
   assign status.ready_toggle = ready_toggle ^ (phase == PUBLISH);
   assign status.beats = phase == PUBLISH ? (publish_empty ? 9'd0 : publish_beats) : result_beats;
@@ -585,18 +600,20 @@ module soe_lane_ctrl
   assign merge_count0 = first_count;
   assign merge_count1 = second_count;
 
-  assign unit_load_start = first_beat && (method_fold || method_count);
-  assign unit_load_valid = loading && (method_fold ? a_hit && b_hit : (first_in_b ? b_hit : a_hit));
-  assign unit_load_last = method_fold ? a_last || b_last : (first_in_b ? b_last : a_last);
-  assign unit_load_index = first_in_b ? b_load_address : a_load_address;
-  assign unit_load_a = first_in_b ? b_data : a_data;
+  assign unit_load_start = accept && (cmd_fold || cmd_count);
+  assign unit_load_valid = loading_now && (job_fold ? a_hit && b_hit : (job_first_in_b ? b_hit : a_hit));
+  assign unit_load_last = job_fold ? a_last || b_last : (job_first_in_b ? b_last : a_last);
+  assign unit_load_index = job_first_in_b ? b_load_address : a_load_address;
+  assign unit_load_a = job_first_in_b ? b_data : a_data;
   assign unit_load_b = b_data;
-  assign unit_load_write = method_fold;
+  assign unit_load_write = job_fold;
   assign unit_stream_start = stream_start_pulse;
-  assign unit_op = method_pass ? 2'd3 : job_op;
-  assign unit_a_type = first_type;
-  assign unit_b_type = second_type;
-  assign unit_a_count = first_count;
+  // The unit takes its job at load start, in the accept cycle, and the B
+  // count only at stream start
+  assign unit_op = job_pass ? 2'd3 : (accept ? command.op : job_op);
+  assign unit_a_type = accept ? cmd_first_type : first_type;
+  assign unit_b_type = accept ? cmd_second_type : second_type;
+  assign unit_a_count = accept ? cmd_first_count : first_count;
   assign unit_b_count = second_count;
 
   assign convert_start = convert_start_pulse;
@@ -658,7 +675,7 @@ module soe_lane_ctrl
   job_only_when_free: assert property (@(posedge clk) disable iff (!rst_n)
     command_arrive |-> phase == IDLE);
   beats_only_while_loading: assert property (@(posedge clk) disable iff (!rst_n)
-    (a_hit || b_hit) |-> phase == LOAD);
+    (a_hit || b_hit) |-> phase_now == LOAD);
   credit_only_while_draining: assert property (@(posedge clk) disable iff (!rst_n)
     credit_take |-> drain_open);
   release_only_when_empty: assert property (@(posedge clk) disable iff (!rst_n)
