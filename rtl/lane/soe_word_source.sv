@@ -97,15 +97,26 @@ module soe_word_source
   logic [7:0]        arrival_first_word;
   logic [15:0]       arrival_lead;
   logic [15:0]       arrival_tail;
-  logic [16:0]       run_end;
+  logic [7:0][16:0]  run_end;
+
+  // The run ends feed the step decision in the same cycle, so they take
+  // prefix adders
+  for (genvar run = 0; run < 8; run++) begin : g_run_end
+    soe_prefix_adder #(
+      .WIDTH(17)
+    ) end_adder (
+      .a(17'(arrival[2 * run])),
+      .b(17'(arrival[2 * run + 1])),
+      .carry_in(1'b0),
+      .sum(run_end[run])
+    );
+  end
 
   always_comb begin
     arrival_ends = arrival;
-    run_end = '0;
     for (int run = 0; run < 8; run++) begin
-      run_end = 17'(arrival[2 * run]) + 17'(arrival[2 * run + 1]);
       if (run_mode) begin
-        arrival_ends[2 * run + 1] = run_end[16] ? 16'hFFFF : run_end[15:0];
+        arrival_ends[2 * run + 1] = run_end[run][16] ? 16'hFFFF : run_end[run][15:0];
       end
     end
     arrival_fields = arrival_last ? final_valid : 16'hFFFF;
@@ -195,26 +206,61 @@ module soe_word_source
     end
   end
 
+  // Run ends of the arrival register
+  // A next beat is used straight from the arrival register in the cycle
+  // after its read, so there the enable and code of each run end skip the
+  // end adder. The code (end + 1) has a short adder of its own, and the end
+  // word is matched to the first word by a carry-free compare. The compare
+  // takes the carry of the code's low byte, which differs from the end's
+  // only where the end byte is 255, and such an end has no code anyway.
+  logic [7:0]      arrival_end_en;
+  logic [7:0][7:0] arrival_end_code;
+
+  for (genvar run = 0; run < 8; run++) begin : g_arrival_end
+    logic [15:0] run_start;
+    logic [15:0] run_length;
+    logic [8:0]  low_sum;
+    logic [7:0]  need;
+    logic [7:0]  give;
+
+    assign run_start = arrival[2 * run];
+    assign run_length = arrival[2 * run + 1];
+
+    soe_prefix_adder #(
+      .WIDTH(9)
+    ) code_adder (
+      .a({1'b0, run_start[7:0]}),
+      .b({1'b0, run_length[7:0]}),
+      .carry_in(1'b1),
+      .sum(low_sum)
+    );
+
+    // The carry that each end bit needs to match the first word, and the
+    // carry that it then passes on
+    always_comb begin
+      need = run_start[15:8] ^ run_length[15:8] ^ arrival_first_word;
+      give = (run_start[15:8] & run_length[15:8]) | ((run_start[15:8] | run_length[15:8]) & ~arrival_first_word);
+      arrival_end_en[run] = need == {give[6:0], low_sum[8]} && !give[7]
+                            && (run_start[7:0] ^ run_length[7:0]) != 8'hFF;
+      arrival_end_code[run] = low_sum[7:0];
+    end
+  end
+
   // Next fields, taken only in the slots of its lead
-  logic [15:0][7:0] next_low;
-  logic [7:0][7:0]  next_end_word;
   logic [15:0]      next_en;
   logic [15:0][7:0] next_code;
 
   always_comb begin
     for (int field = 0; field < 16; field++) begin
-      next_low[field] = next_valid ? next[field][7:0] : arrival_ends[field][7:0];
-    end
-    for (int run = 0; run < 8; run++) begin
-      next_end_word[run] = next_valid ? next[2 * run + 1][15:8] : arrival_ends[2 * run + 1][15:8];
-    end
-    for (int field = 0; field < 16; field++) begin
-      if (run_mode && field % 2 == 1) begin
-        next_en[field] = next_end_word[field / 2] == next_first_word && next_low[field] != 8'hFF;
-        next_code[field] = next_low[field] + 8'd1;
-      end else begin
+      if (!run_mode || field % 2 == 0) begin
         next_en[field] = 1'b1;
-        next_code[field] = next_low[field];
+        next_code[field] = next_valid ? next[field][7:0] : arrival[field][7:0];
+      end else if (next_valid) begin
+        next_en[field] = next[field][15:8] == next[0][15:8] && next[field][7:0] != 8'hFF;
+        next_code[field] = next[field][7:0] + 8'd1;
+      end else begin
+        next_en[field] = arrival_end_en[field / 2];
+        next_code[field] = arrival_end_code[field / 2];
       end
     end
   end
