@@ -1,15 +1,16 @@
 // Cardinality of a passed run list, one beat at a time. Each run adds its
 // length field plus one, cut where the run passes 65,535, and slots beyond
 // the count add nothing. The cut test and slot mask come from the beat as it
-// arrives. The lengths are summed a cycle later from the held copy of the
-// beat, and the total is valid one cycle after that.
+// arrives. The lengths are summed in two halves a cycle later from the held
+// copy of the beat, and the halves and the run count, which stands for the
+// ones, are valid one cycle after that for the caller to add.
 module soe_bitmap_runlength (
   input  logic         clk,
   input  logic [255:0] beat,
   input  logic [7:0]   index,
   input  logic [12:0]  count,
   input  logic [255:0] held_beat,
-  output logic [16:0]  length,
+  output logic [1:0][16:0] half_length,
   output logic [3:0]   run_count
 );
 
@@ -18,10 +19,8 @@ module soe_bitmap_runlength (
   logic [7:0] cut_q;
   logic [7:0] slot_valid_q;
   logic [7:0][15:0] base;
-  logic [1:0][17:0] half_sum;
-  logic [1:0][16:0] half_sum_q;
+  logic [1:0][16:0] half_sum;
   logic [3:0] run_count_next;
-  logic [3:0] run_count_q;
 
   // Cut test and slot mask
   always_comb begin
@@ -43,26 +42,40 @@ module soe_bitmap_runlength (
   end
 
   // Lengths less one, summed in two halves
+  // Sums are taken modulo 2^17, which holds every well-formed total.
   always_comb begin
-    half_sum = '0;
     run_count_next = '0;
     for (int run = 0; run < 8; run++) begin
-      base[run] = cut_q[run] ? ~held_beat[run * 32 +: 16] : held_beat[run * 32 + 16 +: 16];
+      base[run] = '0;
       if (slot_valid_q[run]) begin
-        half_sum[run / 4] = half_sum[run / 4] + 18'(base[run]);
+        base[run] = cut_q[run] ? ~held_beat[run * 32 +: 16] : held_beat[run * 32 + 16 +: 16];
         run_count_next = run_count_next + 4'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    half_sum_q[0] <= half_sum[0][16:0];
-    half_sum_q[1] <= half_sum[1][16:0];
-    run_count_q <= run_count_next;
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [3:0][16:0] term;
+
+    always_comb begin
+      for (int slot = 0; slot < 4; slot++) begin
+        term[slot] = 17'(base[4 * half + slot]);
+      end
+    end
+
+    soe_sum_tree #(
+      .WIDTH(17),
+      .TERMS(4)
+    ) half_adder (
+      .terms(term),
+      .carry_in(1'b0),
+      .sum(half_sum[half])
+    );
   end
 
-  // The sum is taken modulo 2^17, which holds every well-formed total
-  assign length = half_sum_q[0] + half_sum_q[1] + 17'(run_count_q);
-  assign run_count = run_count_q;
+  always_ff @(posedge clk) begin
+    half_length <= half_sum;
+    run_count <= run_count_next;
+  end
 
 endmodule

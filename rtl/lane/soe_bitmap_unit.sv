@@ -18,6 +18,9 @@ module soe_bitmap_unit
   input  logic [255:0] load_b,
   input  logic         load_write,
   input  logic         load_last,
+  input  logic [1:0]   load_op,
+  input  logic         load_runs,
+  input  logic [12:0]  load_count,
   // Word stream mode
   input  logic         stream_start,
   input  logic [1:0]   op,
@@ -59,14 +62,17 @@ module soe_bitmap_unit
       b_runs <= 1'b0;
       run_pass <= 1'b0;
       pass_count <= '0;
-    end else if (load_start || stream_start) begin
+    end else if (load_start) begin
+      job_op <= load_op;
+      run_pass <= load_runs;
+      pass_count <= load_count;
+    end else if (stream_start) begin
       job_op <= op;
       a_bitmap <= a_type == TYPE_BITMAP;
       b_bitmap <= b_type == TYPE_BITMAP && op != OP_A_ALONE;
       a_runs <= a_type == TYPE_RUN;
       b_runs <= b_type == TYPE_RUN;
-      run_pass <= load_start && a_type == TYPE_RUN && op == OP_A_ALONE;
-      pass_count <= a_count;
+      run_pass <= 1'b0;
     end
   end
 
@@ -221,7 +227,7 @@ module soe_bitmap_unit
     combine_write = word_end_2 || load_write;
     combine_final = word_end_2 ? final_2 : load_last;
     combine_index = word_end_2 ? word_2 : load_index;
-    combine_op = load_start ? op : job_op;
+    combine_op = load_start ? load_op : job_op;
     if (load_valid) begin
       operand_a = load_a;
       operand_b = load_b;
@@ -277,10 +283,10 @@ module soe_bitmap_unit
     end
   end
 
-  logic [8:0]  population;
-  logic [7:0]  run_starts;
-  logic [16:0] pass_length;
-  logic [3:0]  pass_runs;
+  logic [7:0][5:0]  population;
+  logic [7:0][4:0]  run_starts;
+  logic [1:0][16:0] pass_length;
+  logic [3:0]       pass_runs;
 
   soe_popcount count_word (
     .clk(clk),
@@ -294,10 +300,52 @@ module soe_bitmap_unit
     .clk(clk),
     .beat(load_a),
     .index(load_index),
-    .count(load_start ? a_count : pass_count),
+    .count(load_start ? load_count : pass_count),
     .held_beat(wr_data),
-    .length(pass_length),
+    .half_length(pass_length),
     .run_count(pass_runs)
+  );
+
+  // Totals
+  // Each total and the counts of the word go through one carry-save tree,
+  // with the halves and the run count of a passed run list in place of the
+  // group counts.
+  logic [8:0][16:0] cardinality_terms;
+  logic [8:0][15:0] runs_terms;
+  logic [16:0]      cardinality_next;
+  logic [15:0]      runs_next;
+
+  always_comb begin
+    cardinality_terms[0] = cardinality;
+    runs_terms[0] = runs;
+    for (int group = 0; group < 8; group++) begin
+      cardinality_terms[group + 1] = run_pass ? '0 : 17'(population[group]);
+      runs_terms[group + 1] = run_pass ? '0 : 16'(run_starts[group]);
+    end
+    if (run_pass) begin
+      cardinality_terms[1] = pass_length[0];
+      cardinality_terms[2] = pass_length[1];
+      cardinality_terms[3] = 17'(pass_runs);
+      runs_terms[1] = 16'(pass_runs);
+    end
+  end
+
+  soe_sum_tree #(
+    .WIDTH(17),
+    .TERMS(9)
+  ) cardinality_sum (
+    .terms(cardinality_terms),
+    .carry_in(1'b0),
+    .sum(cardinality_next)
+  );
+
+  soe_sum_tree #(
+    .WIDTH(16),
+    .TERMS(9)
+  ) runs_sum (
+    .terms(runs_terms),
+    .carry_in(1'b0),
+    .sum(runs_next)
   );
 
   always_ff @(posedge clk) begin
@@ -305,8 +353,8 @@ module soe_bitmap_unit
       cardinality <= '0;
       runs <= '0;
     end else if (sum_valid) begin
-      cardinality <= cardinality + (run_pass ? pass_length : 17'(population));
-      runs <= runs + (run_pass ? 16'(pass_runs) : 16'(run_starts));
+      cardinality <= cardinality_next;
+      runs <= runs_next;
     end
   end
 

@@ -193,6 +193,9 @@ module soe_lane
   logic [255:0] unit_load_b;
   logic unit_load_write;
   logic unit_load_last;
+  logic [1:0] unit_load_op;
+  logic unit_load_runs;
+  logic [12:0] unit_load_count;
   logic unit_stream_start;
   logic [1:0] unit_op;
   logic [1:0] unit_a_type;
@@ -222,6 +225,9 @@ module soe_lane
     .load_b(unit_load_b),
     .load_write(unit_load_write),
     .load_last(unit_load_last),
+    .load_op(unit_load_op),
+    .load_runs(unit_load_runs),
+    .load_count(unit_load_count),
     .stream_start(unit_stream_start),
     .op(unit_op),
     .a_type(unit_a_type),
@@ -333,6 +339,9 @@ module soe_lane
     .unit_load_b(unit_load_b),
     .unit_load_write(unit_load_write),
     .unit_load_last(unit_load_last),
+    .unit_load_op(unit_load_op),
+    .unit_load_runs(unit_load_runs),
+    .unit_load_count(unit_load_count),
     .unit_stream_start(unit_stream_start),
     .unit_op(unit_op),
     .unit_a_type(unit_a_type),

@@ -75,6 +75,9 @@ module soe_lane_ctrl
   output logic [255:0] unit_load_b,
   output logic unit_load_write,
   output logic unit_load_last,
+  output logic [1:0] unit_load_op,
+  output logic unit_load_runs,
+  output logic [12:0] unit_load_count,
   output logic unit_stream_start,
   output logic [1:0] unit_op,
   output logic [1:0] unit_a_type,
@@ -139,7 +142,6 @@ module soe_lane_ctrl
   logic cmd_first_in_b;
   logic [1:0] cmd_first_type;
   logic [12:0] cmd_first_count;
-  logic [1:0] cmd_second_type;
 
   assign cmd_pair = command.job == JOB_PAIR;
   assign cmd_pass_b = command.job == JOB_PASS_B;
@@ -155,7 +157,6 @@ module soe_lane_ctrl
   assign cmd_first_in_b = cmd_pass_b || cmd_probe_swapped;
   assign cmd_first_type = cmd_first_in_b ? command.b_type : command.a_type;
   assign cmd_first_count = cmd_first_in_b ? command.b_count : command.a_count;
-  assign cmd_second_type = cmd_first_in_b ? command.a_type : command.b_type;
   assign cmd_count = !cmd_pair && (cmd_first_type == TYPE_BITMAP || cmd_first_type == TYPE_RUN);
 
   // Job register
@@ -185,7 +186,7 @@ module soe_lane_ctrl
       job_op <= command.op;
       first_type <= cmd_first_type;
       first_count <= cmd_first_count;
-      second_type <= cmd_second_type;
+      second_type <= cmd_first_in_b ? command.a_type : command.b_type;
       second_count <= cmd_first_in_b ? command.a_count : command.b_count;
       job_merge_mode <= {!cmd_merge_arrays, command.op == OP_ANDNOT};
       runs_allowed <= command.a_type == TYPE_RUN && command.b_type == TYPE_RUN && command.op == OP_AND;
@@ -608,12 +609,13 @@ module soe_lane_ctrl
   assign unit_load_b = b_data;
   assign unit_load_write = job_fold;
   assign unit_stream_start = stream_start_pulse;
-  // The unit takes its job at load start, in the accept cycle, and the B
-  // count only at stream start
-  assign unit_op = job_pass ? 2'd3 : (accept ? command.op : job_op);
-  assign unit_a_type = accept ? cmd_first_type : first_type;
-  assign unit_b_type = accept ? cmd_second_type : second_type;
-  assign unit_a_count = accept ? cmd_first_count : first_count;
+  assign unit_load_op = cmd_pair ? command.op : 2'd3;
+  assign unit_load_runs = !cmd_pair && cmd_first_type == TYPE_RUN;
+  assign unit_load_count = cmd_first_count;
+  assign unit_op = method_pass ? 2'd3 : job_op;
+  assign unit_a_type = first_type;
+  assign unit_b_type = second_type;
+  assign unit_a_count = first_count;
   assign unit_b_count = second_count;
 
   assign convert_start = convert_start_pulse;

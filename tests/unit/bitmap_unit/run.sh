@@ -11,6 +11,7 @@ rtl="$root/rtl/common/soe_pkg.sv
      $root/rtl/lane/soe_run_expand.sv
      $root/rtl/lane/soe_popcount.sv
      $root/rtl/lane/soe_prefix_adder.sv
+     $root/rtl/lane/soe_sum_tree.sv
      $root/rtl/lane/soe_bitmap_runlength.sv
      $root/rtl/lane/soe_bitmap_expand.sv
      $root/rtl/lane/soe_word_source.sv

@@ -20,6 +20,9 @@ module tb_bitmap_unit;
   logic [255:0] load_b = '0;
   logic         load_write = 1'b0;
   logic         load_last = 1'b0;
+  logic [1:0]   load_op = '0;
+  logic         load_runs = 1'b0;
+  logic [12:0]  load_count = '0;
   logic         stream_start = 1'b0;
   logic [1:0]   op = '0;
   logic [1:0]   a_type = '0;
@@ -436,11 +439,15 @@ module tb_bitmap_unit;
     end else begin
       // Beats with random gaps; the start comes with the first beat or before
       load_start = 1'b1;
+      load_op = op;
+      load_runs = run_pass;
+      load_count = a_count;
       if (below(2) == 1) begin
         @(negedge clk);
         load_start = 1'b0;
-        op = 2'(next_random());
-        a_count = 13'(next_random());
+        load_op = 2'(next_random());
+        load_runs = 1'(next_random());
+        load_count = 13'(next_random());
       end
       beat = 0;
       while (beat < side[0].beats) begin
@@ -462,8 +469,9 @@ module tb_bitmap_unit;
         end
         @(negedge clk);
         load_start = 1'b0;
-        op = 2'(next_random());
-        a_count = 13'(next_random());
+        load_op = 2'(next_random());
+        load_runs = 1'(next_random());
+        load_count = 13'(next_random());
         cycles++;
       end
       load_valid = 1'b0;
