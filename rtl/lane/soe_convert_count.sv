@@ -22,10 +22,23 @@ module soe_convert_count (
   end
 
   // Quarters of four segments, so that the bound stage starts from their sums
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      quarter_counts[q] = 7'(counts[4 * q]) + 7'(counts[4 * q + 1]) + 7'(counts[4 * q + 2]) + 7'(counts[4 * q + 3]);
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [3:0][6:0] term;
+
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        term[s] = 7'(counts[4 * q + s]);
+      end
     end
+
+    soe_sum_tree #(
+      .WIDTH(7),
+      .TERMS(4)
+    ) quarter_adder (
+      .terms(term),
+      .carry_in(1'b0),
+      .sum(quarter_counts[q])
+    );
   end
 
 endmodule

@@ -10,30 +10,29 @@ module soe_convert_prefix (
   output logic [16:0]      opens
 );
 
-  // Sums inside each quarter of four segments
-  logic [3:0][3:0][5:0] local_sum;
-  logic [3:0][7:0] quarter_base;
+  // Bound s adds the carry, the counts of the quarters below s and those of
+  // the segments below s in its own quarter, in one tree
+  for (genvar s = 0; s < 17; s++) begin : g_bound
+    logic [5:0][8:0] term;
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      local_sum[q][0] = 6'd0;
-      local_sum[q][1] = 6'(counts[4 * q]);
-      local_sum[q][2] = 6'(counts[4 * q]) + 6'(counts[4 * q + 1]);
-      local_sum[q][3] = 6'(counts[4 * q]) + 6'(counts[4 * q + 1]) + 6'(counts[4 * q + 2]);
+    always_comb begin
+      term = '0;
+      for (int q = 0; q < s / 4; q++) begin
+        term[q] = 9'(quarter_counts[q]);
+      end
+      for (int k = 0; k < s % 4; k++) begin
+        term[3 + k] = 9'(counts[4 * (s / 4) + k]);
+      end
     end
-  end
 
-  // Quarter bases
-  assign quarter_base[0] = 8'(carry);
-  assign quarter_base[1] = 8'(carry) + 8'(quarter_counts[0]);
-  assign quarter_base[2] = 8'(carry) + 8'(quarter_counts[0]) + 8'(quarter_counts[1]);
-  assign quarter_base[3] = 8'(carry) + 8'(quarter_counts[0]) + 8'(quarter_counts[1]) + 8'(quarter_counts[2]);
-
-  always_comb begin
-    for (int s = 0; s < 16; s++) begin
-      bound[s] = 9'(quarter_base[s / 4]) + 9'(local_sum[s / 4][s % 4]);
-    end
-    bound[16] = 9'(quarter_base[3]) + 9'(quarter_counts[3]);
+    soe_sum_tree #(
+      .WIDTH(9),
+      .TERMS(6)
+    ) bound_adder (
+      .terms(term),
+      .carry_in(carry),
+      .sum(bound[s])
+    );
   end
 
   // A run open across a segment boundary puts the bound of the ends one lower

@@ -5,11 +5,9 @@ module soe_convert_rank (
   output logic [3:0]  index
 );
 
-  // Nibble counts and their running sums
+  // Nibble counts and the rank of each nibble's first set bit
   logic [2:0][2:0] nibble_count;
-  logic [3:0] first_end;
-  logic [3:0] second_end;
-  logic [3:0] third_end;
+  logic [3:0][3:0] nibble_start;
 
   always_comb begin
     for (int n = 0; n < 3; n++) begin
@@ -17,53 +15,48 @@ module soe_convert_rank (
     end
   end
 
-  assign first_end = 4'(nibble_count[0]);
-  assign second_end = 4'(nibble_count[0]) + 4'(nibble_count[1]);
-  assign third_end = 4'(nibble_count[0]) + 4'(nibble_count[1]) + 4'(nibble_count[2]);
+  assign nibble_start[0] = 4'd0;
+  assign nibble_start[1] = 4'(nibble_count[0]);
+  assign nibble_start[2] = 4'(nibble_count[0]) + 4'(nibble_count[1]);
+  assign nibble_start[3] = 4'(nibble_count[0]) + 4'(nibble_count[1]) + 4'(nibble_count[2]);
 
-  // Nibble choice
-  logic past_first;
-  logic past_second;
-  logic past_third;
-  logic [1:0] nibble;
-  logic [3:0] nibble_start;
-  logic [1:0] inner_rank;
-  logic [2:0] inner_bits;
-
-  assign past_first = rank >= first_end;
-  assign past_second = rank >= second_end;
-  assign past_third = rank >= third_end;
+  // Bit within each nibble, as if the rank fell in it
+  // Every nibble is worked out at once, so that the nibble choice is last.
+  logic [3:0][1:0] inner_index;
 
   always_comb begin
-    if (past_third) begin
-      nibble = 2'd3;
-      nibble_start = third_end;
-    end else if (past_second) begin
-      nibble = 2'd2;
-      nibble_start = second_end;
-    end else if (past_first) begin
-      nibble = 2'd1;
-      nibble_start = first_end;
-    end else begin
-      nibble = 2'd0;
-      nibble_start = 4'd0;
+    for (int n = 0; n < 4; n++) begin
+      logic [1:0] inner_rank;
+      logic [2:0] inner_bits;
+      logic [1:0] pair_count;
+      logic [1:0] pair_rank;
+      logic high_pair;
+      logic pair_first;
+      inner_rank = 2'(rank - nibble_start[n]);
+      inner_bits = bits[4 * n +: 3];
+      pair_count = 2'(inner_bits[0]) + 2'(inner_bits[1]);
+      high_pair = inner_rank >= pair_count;
+      pair_rank = inner_rank - (high_pair ? pair_count : 2'd0);
+      pair_first = high_pair ? inner_bits[2] : inner_bits[0];
+      inner_index[n] = {high_pair, (pair_rank != 2'd0) | ~pair_first};
     end
   end
 
-  assign inner_rank = 2'(rank - nibble_start);
-  assign inner_bits = bits[4 * nibble +: 3];
+  // Nibble choice
+  logic [1:0] nibble;
 
-  // Within the nibble
-  logic [1:0] pair_count;
-  logic [1:0] pair_rank;
-  logic high_pair;
-  logic pair_first;
+  always_comb begin
+    if (rank >= nibble_start[3]) begin
+      nibble = 2'd3;
+    end else if (rank >= nibble_start[2]) begin
+      nibble = 2'd2;
+    end else if (rank >= nibble_start[1]) begin
+      nibble = 2'd1;
+    end else begin
+      nibble = 2'd0;
+    end
+  end
 
-  assign pair_count = 2'(inner_bits[0]) + 2'(inner_bits[1]);
-  assign high_pair = inner_rank >= pair_count;
-  assign pair_rank = inner_rank - (high_pair ? pair_count : 2'd0);
-  assign pair_first = high_pair ? inner_bits[2] : inner_bits[0];
-
-  assign index = {nibble, high_pair, (pair_rank != 2'd0) | ~pair_first};
+  assign index = {nibble, inner_index[nibble]};
 
 endmodule

@@ -27,6 +27,8 @@ module soe_type_convert
   logic busy;
   logic stopping;
   logic runs_mode;
+  logic count_runs_mode;
+  logic step_runs_mode;
   logic [12:0] remaining;
   logic final_step;
 
@@ -47,11 +49,17 @@ module soe_type_convert
     end
   end
 
+  // The mode has copies for the marks of the count and step stages, so
+  // that no flip-flop drives every bit of a word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       runs_mode <= 1'b0;
+      count_runs_mode <= 1'b0;
+      step_runs_mode <= 1'b0;
     end else if (start) begin
       runs_mode <= to_runs;
+      count_runs_mode <= to_runs;
+      step_runs_mode <= to_runs;
     end
   end
 
@@ -151,7 +159,7 @@ module soe_type_convert
   logic [3:0][6:0] head_quarters;
 
   soe_convert_count count (
-    .runs_mode(runs_mode),
+    .runs_mode(count_runs_mode),
     .previous(head_previous),
     .word(head_word),
     .counts(head_counts),
@@ -289,8 +297,8 @@ module soe_type_convert
   logic [255:0] even_marks;
   logic [255:0] odd_marks;
 
-  assign even_marks = runs_mode ? (step_word & ~{step_word[254:0], step_previous}) : step_word;
-  assign odd_marks = runs_mode ? (step_word & ~{step_next_bit, step_word[255:1]}) : step_word;
+  assign even_marks = step_runs_mode ? (step_word & ~{step_word[254:0], step_previous}) : step_word;
+  assign odd_marks = step_runs_mode ? (step_word & ~{step_next_bit, step_word[255:1]}) : step_word;
 
   // Select groups
   logic [7:0][7:0] even_position;
@@ -303,7 +311,7 @@ module soe_type_convert
     .ODD(1'b0)
   ) even_select (
     .clk(clk),
-    .runs_mode(runs_mode),
+    .runs_mode(step_runs_mode),
     .reached(reached),
     .opens(step_opens),
     .marks(even_marks),
@@ -317,7 +325,7 @@ module soe_type_convert
     .ODD(1'b1)
   ) odd_select (
     .clk(clk),
-    .runs_mode(runs_mode),
+    .runs_mode(step_runs_mode),
     .reached(reached),
     .opens(step_opens),
     .marks(odd_marks),

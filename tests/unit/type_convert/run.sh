@@ -11,7 +11,7 @@ verilator --binary --timing --assert -j 4 --top-module tb_type_convert \
   -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
   --x-assign unique --x-initial unique \
   --Mdir "$out/obj" -o tb_type_convert \
-  "$root/rtl/common/soe_pkg.sv" "$root"/rtl/lane/soe_convert_*.sv "$root/rtl/lane/soe_type_convert.sv" \
+  "$root/rtl/common/soe_pkg.sv" "$root"/rtl/lane/soe_convert_*.sv "$root/rtl/lane/soe_prefix_adder.sv" "$root/rtl/lane/soe_sum_tree.sv" "$root/rtl/lane/soe_type_convert.sv" \
   "$root/tests/unit/type_convert/tb_type_convert.sv" > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
 "$out/obj/tb_type_convert" +cases="$cases/cases.txt" +verilator+rand+reset+2 "$@" > "$out/run.log"
