@@ -62,12 +62,12 @@ module soe_lane
   assign ret_out_ctrl = ret_ctrl_out;
   assign ret_status_in = ret_in_status;
   assign ret_out_status = ret_status_out;
-  assign rst_out_n = lane_rst_n;
 
   soe_lane_chain chain (
     .clk(clk),
     .rst_n(rst_n),
     .lane_rst_n(lane_rst_n),
+    .rst_out_n(rst_out_n),
     .lane_id(lane_id),
     .scan_en(scan_en),
     .fwd_in_ctrl(fwd_ctrl_in),

@@ -10,6 +10,7 @@ module soe_lane_chain
   input  logic clk,
   input  logic rst_n,
   output logic lane_rst_n,
+  output logic rst_out_n,
   input  logic [2:0] lane_id,
   input  logic scan_en,
 
@@ -57,9 +58,12 @@ module soe_lane_chain
   logic return_clk;
 
   // Reset pipeline and lane number
-  // The lane number is tied at the top, so it needs no reset.
+  // The lane above gets its reset from a flip-flop of its own, apart from
+  // the one that drives every control register here. The lane number is
+  // tied at the top, so it needs no reset.
   always_ff @(posedge clk) begin
     lane_rst_n <= rst_n;
+    rst_out_n <= rst_n;
     lane_number <= lane_id;
   end
 

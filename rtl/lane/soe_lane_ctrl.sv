@@ -159,6 +159,19 @@ module soe_lane_ctrl
   assign cmd_first_count = cmd_first_in_b ? command.b_count : command.a_count;
   assign cmd_count = !cmd_pair && (cmd_first_type == TYPE_BITMAP || cmd_first_type == TYPE_RUN);
 
+  // Beats of a passed container, from its count
+  logic [8:0] cmd_pass_beats;
+
+  always_comb begin
+    if (cmd_first_type == TYPE_ARRAY) begin
+      cmd_pass_beats = cmd_first_count == '0 ? 9'd1 : 9'({cmd_first_count + 13'd15} >> 4);
+    end else if (cmd_first_type == TYPE_RUN) begin
+      cmd_pass_beats = cmd_first_count == '0 ? 9'd1 : 9'({cmd_first_count + 13'd7} >> 3);
+    end else begin
+      cmd_pass_beats = 9'd256;
+    end
+  end
+
   // Job register
   logic [15:0] job_key;
   logic [7:0] job_tag;
@@ -167,6 +180,7 @@ module soe_lane_ctrl
   logic [12:0] first_count;
   logic [1:0] second_type;
   logic [12:0] second_count;
+  logic [8:0] pass_beats;
   logic first_in_b;
   logic method_pass;
   logic method_fold;
@@ -188,6 +202,7 @@ module soe_lane_ctrl
       first_count <= cmd_first_count;
       second_type <= cmd_first_in_b ? command.a_type : command.b_type;
       second_count <= cmd_first_in_b ? command.a_count : command.b_count;
+      pass_beats <= cmd_pass_beats;
       job_merge_mode <= {!cmd_merge_arrays, command.op == OP_ANDNOT};
       runs_allowed <= command.a_type == TYPE_RUN && command.b_type == TYPE_RUN && command.op == OP_AND;
     end
@@ -329,13 +344,7 @@ module soe_lane_ctrl
       end else begin
         publish_cardinality = '0;
       end
-      if (first_type == TYPE_ARRAY) begin
-        publish_beats = first_count == '0 ? 9'd1 : 9'({first_count + 13'd15} >> 4);
-      end else if (first_type == TYPE_RUN) begin
-        publish_beats = first_count == '0 ? 9'd1 : 9'({first_count + 13'd7} >> 3);
-      end else begin
-        publish_beats = 9'd256;
-      end
+      publish_beats = pass_beats;
     end else if (method_merge) begin
       publish_type = TYPE_ARRAY;
       publish_cardinality = {4'd0, merge_cardinality};
@@ -382,8 +391,10 @@ module soe_lane_ctrl
 
   // Phase sequencing
   logic load_complete;
+  logic job_done;
 
   assign load_complete = !a_open_next && !b_open_next;
+  assign job_done = (phase == DRAIN && (loaded_last || release_hit)) || (phase == RELEASE && release_hit);
 
   always_comb begin
     phase_next = phase_now;
@@ -429,10 +440,7 @@ module soe_lane_ctrl
         phase_next = phase_now;
       end
     endcase
-    if (phase == DRAIN && (loaded_last || release_hit)) begin
-      phase_next = IDLE;
-    end
-    if (phase == RELEASE && release_hit) begin
+    if (job_done) begin
       phase_next = IDLE;
     end
   end
@@ -577,7 +585,7 @@ module soe_lane_ctrl
   logic ready_toggle;
 
   assign status.write_toggle = write_toggle ^ accept;
-  assign status.done_toggle = done_toggle ^ (phase_next == IDLE && (phase == DRAIN || phase == RELEASE));
+  assign status.done_toggle = done_toggle ^ job_done;
   assign status.ready_toggle = ready_toggle ^ (phase == PUBLISH);
   assign status.beats = phase == PUBLISH ? (publish_empty ? 9'd0 : publish_beats) : result_beats;
 
