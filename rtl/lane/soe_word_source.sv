@@ -278,34 +278,72 @@ module soe_word_source
   end
 
   // Register moves
+  // Whether the head shifts is decided late in the step, so the valid
+  // flags, the capture and the read ahead are worked out for both cases
+  // first, and the shift only selects.
   logic       shift;
   logic       head_from_next;
   logic       head_from_arrival;
   logic       next_from_arrival;
-  logic       arrival_moves;
   logic       capture;
-  logic       arrival_valid_next;
-  logic       next_valid_next;
-  logic [8:0] captured_next;
 
   logic       pending_valid;
   logic [7:0] pending_tag;
+  logic       pending_due;
   logic       read_q;
   logic [8:0] read_address;
-  logic [8:0] read_address_next;
-  logic       read_next;
-  logic       sure;
+  logic [8:0] captured_plus;
+  logic [1:0] follow_at;
+  logic       follow_in_range;
+  logic       captured_in_range;
+  logic       captured_plus_in_range;
+
+  logic [1:0]      plan_capture;
+  logic [1:0]      plan_arrival_valid;
+  logic [1:0]      plan_next_valid;
+  logic [1:0][8:0] plan_captured;
+  logic [1:0][8:0] plan_read_address;
+  logic [1:0]      plan_read;
+
+  // Beats are read in order, one a cycle, while the arrival register is
+  // sure to be free when the data comes back. Otherwise the next beat that
+  // is due is read again, and a copy that finds no room is dropped.
+  always_comb begin
+    pending_due = pending_valid && {1'b0, pending_tag} == captured;
+    captured_plus = captured + 9'd1;
+    follow_at[0] = read_address == captured;
+    follow_at[1] = read_address == captured_plus;
+    follow_in_range = read_address + 9'd1 < beat_count;
+    captured_in_range = captured < beat_count;
+    captured_plus_in_range = captured_plus < beat_count;
+    for (int shifted = 0; shifted < 2; shifted++) begin
+      logic arrival_moves;
+      logic sure;
+      logic follow;
+      arrival_moves = arrival_valid && (shifted == 1 || !next_valid);
+      plan_capture[shifted] = pending_due && (!arrival_valid || arrival_moves);
+      plan_arrival_valid[shifted] = plan_capture[shifted] || (arrival_valid && !arrival_moves);
+      plan_next_valid[shifted] = shifted == 1 ? arrival_valid && next_valid : arrival_valid || next_valid;
+      plan_captured[shifted] = plan_capture[shifted] ? captured_plus : captured;
+      sure = !plan_arrival_valid[shifted] || !plan_next_valid[shifted];
+      follow = read_q && sure && follow_at[plan_capture[shifted]];
+      if (follow) begin
+        plan_read_address[shifted] = read_address + 9'd1;
+        plan_read[shifted] = follow_in_range;
+      end else begin
+        plan_read_address[shifted] = plan_captured[shifted];
+        plan_read[shifted] = plan_capture[shifted] ? captured_plus_in_range : captured_in_range;
+      end
+      plan_read[shifted] = beat_mode && active && plan_read[shifted];
+    end
+  end
 
   always_comb begin
     shift = consume || !head_valid;
     head_from_next = shift && next_valid;
     head_from_arrival = shift && !next_valid && arrival_valid;
     next_from_arrival = arrival_valid && (shift ? next_valid : !next_valid);
-    arrival_moves = head_from_arrival || next_from_arrival;
-    capture = pending_valid && {1'b0, pending_tag} == captured && (!arrival_valid || arrival_moves);
-    arrival_valid_next = capture || (arrival_valid && !arrival_moves);
-    next_valid_next = next_from_arrival || (next_valid && !shift);
-    captured_next = captured + 9'(capture);
+    capture = plan_capture[shift];
   end
 
   always_ff @(posedge clk) begin
@@ -318,9 +356,9 @@ module soe_word_source
       if (shift) begin
         head_valid <= next_valid || arrival_valid;
       end
-      next_valid <= next_valid_next;
-      arrival_valid <= arrival_valid_next;
-      captured <= captured_next;
+      next_valid <= plan_next_valid[shift];
+      arrival_valid <= plan_arrival_valid[shift];
+      captured <= plan_captured[shift];
     end
   end
 
@@ -349,20 +387,6 @@ module soe_word_source
     end
   end
 
-  // Read ahead
-  // Beats are read in order, one a cycle, while the arrival register is
-  // sure to be free when the data comes back. Otherwise the next beat that
-  // is due is read again, and a copy that finds no room is dropped.
-  always_comb begin
-    sure = !arrival_valid_next || !next_valid_next;
-    if (read_q && read_address == captured_next && sure) begin
-      read_address_next = read_address + 9'd1;
-    end else begin
-      read_address_next = captured_next;
-    end
-    read_next = beat_mode && active && read_address_next < beat_count;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= 1'b0;
@@ -374,8 +398,8 @@ module soe_word_source
       read_address <= '0;
       pending_valid <= 1'b0;
     end else begin
-      read_q <= bitmap_mode ? active && advance : read_next;
-      read_address <= bitmap_mode ? {1'b0, word} : read_address_next;
+      read_q <= bitmap_mode ? active && advance : plan_read[shift];
+      read_address <= bitmap_mode ? {1'b0, word} : plan_read_address[shift];
       pending_valid <= read_q && beat_mode;
       pending_tag <= read_address[7:0];
     end
