@@ -1,19 +1,14 @@
-// Position of the set bit of a given rank in a 16-bit segment
+// Position of the set bit of a given rank in a 16-bit segment, from the
+// segment and the counts of its lower three nibbles
 module soe_convert_rank (
-  input  logic [15:0] bits,
-  input  logic [3:0]  rank,
-  output logic [3:0]  index
+  input  logic [15:0]     bits,
+  input  logic [2:0][2:0] nibble_count,
+  input  logic [3:0]      rank,
+  output logic [3:0]      index
 );
 
-  // Nibble counts and the rank of each nibble's first set bit
-  logic [2:0][2:0] nibble_count;
+  // Rank of each nibble's first set bit
   logic [3:0][3:0] nibble_start;
-
-  always_comb begin
-    for (int n = 0; n < 3; n++) begin
-      nibble_count[n] = 3'(bits[4 * n]) + 3'(bits[4 * n + 1]) + 3'(bits[4 * n + 2]) + 3'(bits[4 * n + 3]);
-    end
-  end
 
   assign nibble_start[0] = 4'd0;
   assign nibble_start[1] = 4'(nibble_count[0]);

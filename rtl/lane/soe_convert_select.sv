@@ -42,8 +42,23 @@ module soe_convert_select #(
     end
   end
 
+  // Nibble counts of every segment
+  // They are pulled with the segment, so that its rank select in the next
+  // stage starts from them.
+  logic [15:0][2:0][2:0] segment_nibbles;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      for (int n = 0; n < 3; n++) begin
+        segment_nibbles[s][n] = 3'(marks[16 * s + 4 * n]) + 3'(marks[16 * s + 4 * n + 1])
+                                + 3'(marks[16 * s + 4 * n + 2]) + 3'(marks[16 * s + 4 * n + 3]);
+      end
+    end
+  end
+
   // Segment pull
   logic [7:0][15:0] pull_bits;
+  logic [7:0][2:0][2:0] pull_nibbles;
   logic [7:0][3:0] pull_rank;
   logic [7:0][3:0] pull_segment;
   logic [7:0] pull_valid;
@@ -52,11 +67,13 @@ module soe_convert_select #(
     for (int i = 0; i < 8; i++) begin
       logic [3:0] base;
       pull_bits[i] = 16'd0;
+      pull_nibbles[i] = '0;
       base = 4'd0;
       pull_segment[i] = 4'd0;
       for (int s = 0; s < 16; s++) begin
         if (column[i][s] && !column[i][s + 1]) begin
           pull_bits[i] = pull_bits[i] | marks[16 * s +: 16];
+          pull_nibbles[i] = pull_nibbles[i] | segment_nibbles[s];
           base = base | slot_offset[s];
           pull_segment[i] = pull_segment[i] | 4'(s);
         end
@@ -72,6 +89,7 @@ module soe_convert_select #(
 
   // First stage registers
   logic [7:0][15:0] held_bits;
+  logic [7:0][2:0][2:0] held_nibbles;
   logic [7:0][3:0] held_rank;
   logic [7:0][3:0] held_segment;
   logic [7:0] held_valid;
@@ -79,6 +97,7 @@ module soe_convert_select #(
 
   always_ff @(posedge clk) begin
     held_bits <= pull_bits;
+    held_nibbles <= pull_nibbles;
     held_rank <= pull_rank;
     held_segment <= pull_segment;
     held_valid <= pull_valid;
@@ -91,6 +110,7 @@ module soe_convert_select #(
   for (genvar i = 0; i < 8; i++) begin : g_slot
     soe_convert_rank rank_select (
       .bits(held_bits[i]),
+      .nibble_count(held_nibbles[i]),
       .rank(held_rank[i]),
       .index(bit_index[i])
     );
