@@ -316,30 +316,35 @@ module soe_array_merge
     end
   end
 
+  // Each candidate is ranged on its own, so that the gallop's pass or fail
+  // only selects
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      other_index[s] = pos_q[s] + IW'(2);
+      logic [IW-1:0] ahead;
+      logic [IW-1:0] load_next;
+      ahead = pos_q[s] + IW'(2);
+      load_next = read_index_q[s] + IW'(1);
+      other_index[s] = ahead;
       other_en[s] = 1'b0;
       if (state_q == IDLE) begin
         other_index[s] = '0;
         other_en[s] = start & ~job_empty & (~mode[1] | (s == X));
       end else if (loading && load_side_q[s]) begin
-        other_index[s] = read_index_q[s] + IW'(1);
-        other_en[s] = 1'b1;
+        other_index[s] = load_next;
+        other_en[s] = load_next <= last_index_q[s];
       end else if (loading) begin
-        other_en[s] = ~probe_q;
+        other_en[s] = ~probe_q & (ahead <= last_index_q[s]);
+      end else if (gallop_fail && s == int'(gallop_side_q)) begin
+        other_index[s] = restart_index;
+        other_en[s] = restart_index <= last_index_q[s];
       end else if (gallop_fail) begin
-        other_index[s] = (s == int'(gallop_side_q)) ? restart_index : pos_q[s] + IW'(2);
-        other_en[s] = 1'b1;
+        other_en[s] = ahead <= last_index_q[s];
       end else if (state_q == GALLOP && s == int'(gallop_side_q)) begin
         other_index[s] = (gallop_next_index < last_index_q[s]) ? gallop_next_index : last_index_q[s];
         other_en[s] = gallop_more_q;
       end else if (gallop_start && s == int'(gallop_side)) begin
         other_index[s] = (gallop_first_index < last_index_q[s]) ? gallop_first_index : last_index_q[s];
         other_en[s] = 1'b1;
-      end
-      if (other_index[s] > last_index_q[s]) begin
-        other_en[s] = 1'b0;
       end
     end
   end
