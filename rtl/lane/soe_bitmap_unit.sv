@@ -222,18 +222,20 @@ module soe_bitmap_unit
   logic [255:0] operand_b;
   logic [255:0] result;
 
+  // Load and stream never overlap, so the operands follow the stream's own
+  // flag, which is ready early, rather than the load valid
   always_comb begin
     combine = word_end_2 || load_valid;
     combine_write = word_end_2 || load_write;
     combine_final = word_end_2 ? final_2 : load_last;
     combine_index = word_end_2 ? word_2 : load_index;
     combine_op = load_start ? load_op : job_op;
-    if (load_valid) begin
-      operand_a = load_a;
-      operand_b = load_b;
-    end else begin
+    if (word_end_2) begin
       operand_a = a_bitmap ? rd_a_data : a_mask;
       operand_b = b_bitmap ? rd_b_data : b_mask;
+    end else begin
+      operand_a = load_a;
+      operand_b = load_b;
     end
     case (combine_op)
       OP_AND: result = operand_a & operand_b;
@@ -244,15 +246,17 @@ module soe_bitmap_unit
   end
 
   // Write and count
-  // The final word is written a second time, a cycle later, so that done
-  // follows the last write with the counts of that word final. A passed run
-  // list has no writes, and its done comes when its sum is final.
+  // The final word is written again in each cycle that its counts take, so
+  // that done follows the last write with the counts of that word final. A
+  // passed run list has no writes, and its done comes when its sum is final.
   logic       count_valid;
   logic       count_final;
   logic [7:0] count_index;
   logic       previous_top;
   logic       sum_valid;
   logic       sum_final;
+  logic       total_valid;
+  logic       total_final;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -261,14 +265,18 @@ module soe_bitmap_unit
       count_final <= 1'b0;
       sum_valid <= 1'b0;
       sum_final <= 1'b0;
+      total_valid <= 1'b0;
+      total_final <= 1'b0;
       done <= 1'b0;
     end else begin
-      wr_en <= (combine && combine_write) || (wr_en && count_valid && count_final);
+      wr_en <= (combine && combine_write) || (wr_en && ((count_valid && count_final) || (sum_valid && sum_final)));
       count_valid <= combine;
       count_final <= combine && combine_final;
       sum_valid <= count_valid;
       sum_final <= count_valid && count_final;
-      done <= sum_valid && sum_final;
+      total_valid <= sum_valid;
+      total_final <= sum_valid && sum_final;
+      done <= total_valid && total_final;
     end
   end
 
@@ -306,44 +314,73 @@ module soe_bitmap_unit
     .run_count(pass_runs)
   );
 
-  // Totals
-  // Each total and the counts of the word go through one carry-save tree,
-  // with the halves and the run count of a passed run list in place of the
-  // group counts.
-  logic [8:0][16:0] cardinality_terms;
-  logic [8:0][15:0] runs_terms;
-  logic [16:0]      cardinality_next;
-  logic [15:0]      runs_next;
+  // Word totals
+  // The group counts of a word, or the halves and the run count of a passed
+  // run list, are summed by carry-save trees into a register, and added to
+  // the job totals in the next cycle.
+  logic [7:0][16:0] population_terms;
+  logic [7:0][7:0]  starts_terms;
+  logic [16:0]      population_sum;
+  logic [7:0]       starts_sum;
+  logic [16:0]      word_population;
+  logic [7:0]       word_runs;
 
   always_comb begin
-    cardinality_terms[0] = cardinality;
-    runs_terms[0] = runs;
     for (int group = 0; group < 8; group++) begin
-      cardinality_terms[group + 1] = run_pass ? '0 : 17'(population[group]);
-      runs_terms[group + 1] = run_pass ? '0 : 16'(run_starts[group]);
+      population_terms[group] = run_pass ? '0 : 17'(population[group]);
+      starts_terms[group] = run_pass ? '0 : 8'(run_starts[group]);
     end
     if (run_pass) begin
-      cardinality_terms[1] = pass_length[0];
-      cardinality_terms[2] = pass_length[1];
-      cardinality_terms[3] = 17'(pass_runs);
-      runs_terms[1] = 16'(pass_runs);
+      population_terms[0] = pass_length[0];
+      population_terms[1] = pass_length[1];
+      population_terms[2] = 17'(pass_runs);
+      starts_terms[0] = 8'(pass_runs);
     end
   end
 
   soe_sum_tree #(
     .WIDTH(17),
-    .TERMS(9)
-  ) cardinality_sum (
-    .terms(cardinality_terms),
+    .TERMS(8)
+  ) population_adder (
+    .terms(population_terms),
+    .carry_in(1'b0),
+    .sum(population_sum)
+  );
+
+  soe_sum_tree #(
+    .WIDTH(8),
+    .TERMS(8)
+  ) starts_adder (
+    .terms(starts_terms),
+    .carry_in(1'b0),
+    .sum(starts_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      word_population <= population_sum;
+      word_runs <= starts_sum;
+    end
+  end
+
+  // Job totals
+  logic [16:0] cardinality_next;
+  logic [15:0] runs_next;
+
+  soe_prefix_adder #(
+    .WIDTH(17)
+  ) cardinality_adder (
+    .a(cardinality),
+    .b(word_population),
     .carry_in(1'b0),
     .sum(cardinality_next)
   );
 
-  soe_sum_tree #(
-    .WIDTH(16),
-    .TERMS(9)
-  ) runs_sum (
-    .terms(runs_terms),
+  soe_prefix_adder #(
+    .WIDTH(16)
+  ) runs_adder (
+    .a(runs),
+    .b(16'(word_runs)),
     .carry_in(1'b0),
     .sum(runs_next)
   );
@@ -352,7 +389,7 @@ module soe_bitmap_unit
     if (!rst_n || load_start || stream_start) begin
       cardinality <= '0;
       runs <= '0;
-    end else if (sum_valid) begin
+    end else if (total_valid) begin
       cardinality <= cardinality_next;
       runs <= runs_next;
     end

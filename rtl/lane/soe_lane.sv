@@ -41,6 +41,7 @@ module soe_lane
   logic b_hit;
   logic b_last;
   logic b_error;
+  logic b_only;
   logic credit_take;
   logic release_hit;
   logic beat_valid;
@@ -90,6 +91,7 @@ module soe_lane
     .b_hit(b_hit),
     .b_last(b_last),
     .b_error(b_error),
+    .b_only(b_only),
     .credit_take(credit_take),
     .release_hit(release_hit),
     .beat_valid(beat_valid),
@@ -291,6 +293,7 @@ module soe_lane
     .b_hit(b_hit),
     .b_last(b_last),
     .b_error(b_error),
+    .b_only(b_only),
     .a_data(fwd_out_a_data),
     .b_data(fwd_out_b_data),
     .credit_take(credit_take),

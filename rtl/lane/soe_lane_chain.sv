@@ -36,6 +36,7 @@ module soe_lane_chain
   output logic b_hit,
   output logic b_last,
   output logic b_error,
+  output logic b_only,
   output logic credit_take,
   output logic release_hit,
 
@@ -87,6 +88,7 @@ module soe_lane_chain
   assign command = fwd_out_ctrl.cmd;
   assign a_hit = fwd_out_ctrl.a_valid && lane_match;
   assign b_hit = fwd_out_ctrl.b_valid && lane_match;
+  assign b_only = fwd_out_ctrl.b_valid && !fwd_out_ctrl.a_valid;
 
   assign a_last = fwd_out_ctrl.a_last;
   assign a_error = fwd_out_ctrl.a_error;

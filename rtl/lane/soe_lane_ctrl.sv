@@ -19,6 +19,7 @@ module soe_lane_ctrl
   input  logic b_hit,
   input  logic b_last,
   input  logic b_error,
+  input  logic b_only,
   input  logic [255:0] a_data,
   input  logic [255:0] b_data,
   input  logic credit_take,
@@ -613,7 +614,10 @@ module soe_lane_ctrl
   assign unit_load_valid = loading_now && (job_fold ? a_hit && b_hit : (job_first_in_b ? b_hit : a_hit));
   assign unit_load_last = job_fold ? a_last || b_last : (job_first_in_b ? b_last : a_last);
   assign unit_load_index = job_first_in_b ? b_load_address : a_load_address;
-  assign unit_load_a = job_first_in_b ? b_data : a_data;
+  // The beat's own valid bits pick the side, which is the job's for every
+  // well-formed job, so that the wide select does not wait for the lane
+  // decode
+  assign unit_load_a = b_only ? b_data : a_data;
   assign unit_load_b = b_data;
   assign unit_load_write = job_fold;
   assign unit_stream_start = stream_start_pulse;
