@@ -98,6 +98,7 @@ module soe_word_source
   logic [15:0]       arrival_lead;
   logic [15:0]       arrival_tail;
   logic [7:0][16:0]  run_end;
+  logic [7:0][15:0]  run_cut;
 
   // The run ends feed the step decision in the same cycle, so they take
   // prefix adders
@@ -115,19 +116,40 @@ module soe_word_source
   always_comb begin
     arrival_ends = arrival;
     for (int run = 0; run < 8; run++) begin
+      run_cut[run] = run_end[run][16] ? 16'hFFFF : run_end[run][15:0];
       if (run_mode) begin
-        arrival_ends[2 * run + 1] = run_end[run][16] ? 16'hFFFF : run_end[run][15:0];
+        arrival_ends[2 * run + 1] = run_cut[run];
       end
     end
     arrival_fields = arrival_last ? final_valid : 16'hFFFF;
-    arrival_last_word = arrival_ends[arrival_last ? final_field : 4'd15][15:8];
+    if (run_mode) begin
+      arrival_last_word = run_cut[arrival_last ? final_field[3:1] : 3'd7][15:8];
+    end else begin
+      arrival_last_word = arrival[arrival_last ? final_field : 4'd15][15:8];
+    end
     arrival_first_word = arrival[0][15:8];
-    // The tail of a container's last beat is never used, because a last
-    // head takes no next beat, so the tail compares against field 15.
+  end
+
+  // Lead and tail
+  // The tail of a container's last beat is never used, because a last
+  // head takes no next beat, so the tail compares against field 15. Both
+  // compares are made for either mode, and the mode, which drives many
+  // cells, selects after them.
+  logic [15:0] field_first;
+  logic [15:0] field_final;
+  logic [7:0]  end_final;
+
+  always_comb begin
     for (int field = 0; field < 16; field++) begin
-      arrival_tail[field] = arrival_ends[run_mode ? field | 1 : field][15:8] == arrival_ends[15][15:8];
-      arrival_lead[field] = arrival_fields[field]
-                            && arrival[run_mode ? field & 14 : field][15:8] == arrival_first_word;
+      field_first[field] = arrival[field][15:8] == arrival_first_word;
+      field_final[field] = arrival[field][15:8] == arrival[15][15:8];
+    end
+    for (int run = 0; run < 8; run++) begin
+      end_final[run] = run_cut[run][15:8] == run_cut[7][15:8];
+    end
+    for (int field = 0; field < 16; field++) begin
+      arrival_tail[field] = run_mode ? end_final[field / 2] : field_final[field];
+      arrival_lead[field] = arrival_fields[field] && (run_mode ? field_first[field & 14] : field_first[field]);
     end
   end
 
