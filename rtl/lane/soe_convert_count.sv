@@ -1,16 +1,24 @@
 // Segment population counts of the word at the head of the read queue
 module soe_convert_count (
-  input  logic             runs_mode,
+  input  logic [3:0]       runs_mode,
   input  logic             previous,
   input  logic [255:0]     word,
   output logic [15:0][4:0] counts,
   output logic [3:0][6:0]  quarter_counts
 );
 
-  // Set bits, or run starts in run mode
+  // Set bits, or run starts in run mode, with a copy of the mode for each
+  // quarter
   logic [255:0] marks;
+  logic [255:0] lower;
 
-  assign marks = runs_mode ? (word & ~{word[254:0], previous}) : word;
+  assign lower = {word[254:0], previous};
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      marks[64 * q +: 64] = word[64 * q +: 64] & ~(lower[64 * q +: 64] & {64{runs_mode[q]}});
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin

@@ -30,7 +30,10 @@ module soe_lane
   // Chains are stitched after placement
   assign scan_out = '0;
 
-  logic lane_rst_n;
+  logic ctrl_rst_n;
+  logic merge_rst_n;
+  logic bitmap_rst_n;
+  logic convert_rst_n;
 
   // Chain to control
   logic command_arrive;
@@ -67,8 +70,11 @@ module soe_lane
   soe_lane_chain chain (
     .clk(clk),
     .rst_n(rst_n),
-    .lane_rst_n(lane_rst_n),
     .rst_out_n(rst_out_n),
+    .ctrl_rst_n(ctrl_rst_n),
+    .merge_rst_n(merge_rst_n),
+    .bitmap_rst_n(bitmap_rst_n),
+    .convert_rst_n(convert_rst_n),
     .lane_id(lane_id),
     .scan_en(scan_en),
     .fwd_in_ctrl(fwd_ctrl_in),
@@ -168,7 +174,7 @@ module soe_lane
     .WINDOW(MERGE_WINDOW)
   ) merge (
     .clk(clk),
-    .rst_n(lane_rst_n),
+    .rst_n(merge_rst_n),
     .start(merge_start),
     .mode(merge_mode),
     .count0(merge_count0),
@@ -219,7 +225,7 @@ module soe_lane
 
   soe_bitmap_unit bitmap_unit (
     .clk(clk),
-    .rst_n(lane_rst_n),
+    .rst_n(bitmap_rst_n),
     .load_start(unit_load_start),
     .load_valid(unit_load_valid),
     .load_index(unit_load_index),
@@ -266,7 +272,7 @@ module soe_lane
 
   soe_type_convert type_convert (
     .clk(clk),
-    .rst_n(lane_rst_n),
+    .rst_n(convert_rst_n),
     .start(convert_start),
     .to_runs(convert_to_runs),
     .cardinality(convert_cardinality),
@@ -284,7 +290,7 @@ module soe_lane
   // Lane control
   soe_lane_ctrl ctrl (
     .clk(clk),
-    .rst_n(lane_rst_n),
+    .rst_n(ctrl_rst_n),
     .command_arrive(command_arrive),
     .command(command),
     .a_hit(a_hit),

@@ -9,8 +9,11 @@ module soe_lane_chain
 (
   input  logic clk,
   input  logic rst_n,
-  output logic lane_rst_n,
   output logic rst_out_n,
+  output logic ctrl_rst_n,
+  output logic merge_rst_n,
+  output logic bitmap_rst_n,
+  output logic convert_rst_n,
   input  logic [2:0] lane_id,
   input  logic scan_en,
 
@@ -48,6 +51,7 @@ module soe_lane_chain
   input  lane_status_t status
 );
 
+  logic lane_rst_n;
   logic [2:0] lane_number;
   logic [1:0] row;
   logic lane_match;
@@ -59,12 +63,17 @@ module soe_lane_chain
   logic return_clk;
 
   // Reset pipeline and lane number
-  // The lane above gets its reset from a flip-flop of its own, apart from
-  // the one that drives every control register here. The lane number is
-  // tied at the top, so it needs no reset.
+  // The chain, each unit of the lane and the lane above take their reset
+  // from flip-flops of their own, all loaded at the same edge, so that no
+  // one flip-flop drives every control register. The lane number is tied
+  // at the top, so it needs no reset.
   always_ff @(posedge clk) begin
     lane_rst_n <= rst_n;
     rst_out_n <= rst_n;
+    ctrl_rst_n <= rst_n;
+    merge_rst_n <= rst_n;
+    bitmap_rst_n <= rst_n;
+    convert_rst_n <= rst_n;
     lane_number <= lane_id;
   end
 

@@ -27,7 +27,7 @@ module soe_type_convert
   logic busy;
   logic stopping;
   logic runs_mode;
-  logic count_runs_mode;
+  logic [3:0] count_runs_mode;
   logic step_runs_mode;
   logic [12:0] remaining;
   logic final_step;
@@ -49,16 +49,16 @@ module soe_type_convert
     end
   end
 
-  // The mode has copies for the marks of the count and step stages, so
-  // that no flip-flop drives every bit of a word
+  // The mode has copies for the marks of the count stage, one a quarter, and
+  // of the step stage, so that no flip-flop drives every bit of a word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       runs_mode <= 1'b0;
-      count_runs_mode <= 1'b0;
+      count_runs_mode <= '0;
       step_runs_mode <= 1'b0;
     end else if (start) begin
       runs_mode <= to_runs;
-      count_runs_mode <= to_runs;
+      count_runs_mode <= {4{to_runs}};
       step_runs_mode <= to_runs;
     end
   end
