@@ -18,6 +18,9 @@ module soe_bitmap_unit
   input  logic [255:0] load_b,
   input  logic         load_write,
   input  logic         load_last,
+  input  logic [1:0]   load_op,
+  input  logic         load_runs,
+  input  logic [12:0]  load_count,
   // Word stream mode
   input  logic         stream_start,
   input  logic [1:0]   op,
@@ -59,14 +62,17 @@ module soe_bitmap_unit
       b_runs <= 1'b0;
       run_pass <= 1'b0;
       pass_count <= '0;
-    end else if (load_start || stream_start) begin
+    end else if (load_start) begin
+      job_op <= load_op;
+      run_pass <= load_runs;
+      pass_count <= load_count;
+    end else if (stream_start) begin
       job_op <= op;
       a_bitmap <= a_type == TYPE_BITMAP;
       b_bitmap <= b_type == TYPE_BITMAP && op != OP_A_ALONE;
       a_runs <= a_type == TYPE_RUN;
       b_runs <= b_type == TYPE_RUN;
-      run_pass <= load_start && a_type == TYPE_RUN && op == OP_A_ALONE;
-      pass_count <= a_count;
+      run_pass <= 1'b0;
     end
   end
 
@@ -216,18 +222,20 @@ module soe_bitmap_unit
   logic [255:0] operand_b;
   logic [255:0] result;
 
+  // Load and stream never overlap, so the operands follow the stream's own
+  // flag, which is ready early, rather than the load valid
   always_comb begin
     combine = word_end_2 || load_valid;
     combine_write = word_end_2 || load_write;
     combine_final = word_end_2 ? final_2 : load_last;
     combine_index = word_end_2 ? word_2 : load_index;
-    combine_op = load_start ? op : job_op;
-    if (load_valid) begin
-      operand_a = load_a;
-      operand_b = load_b;
-    end else begin
+    combine_op = load_start ? load_op : job_op;
+    if (word_end_2) begin
       operand_a = a_bitmap ? rd_a_data : a_mask;
       operand_b = b_bitmap ? rd_b_data : b_mask;
+    end else begin
+      operand_a = load_a;
+      operand_b = load_b;
     end
     case (combine_op)
       OP_AND: result = operand_a & operand_b;
@@ -238,15 +246,17 @@ module soe_bitmap_unit
   end
 
   // Write and count
-  // The final word is written a second time, a cycle later, so that done
-  // follows the last write with the counts of that word final. A passed run
-  // list has no writes, and its done comes when its sum is final.
+  // The final word is written again in each cycle that its counts take, so
+  // that done follows the last write with the counts of that word final. A
+  // passed run list has no writes, and its done comes when its sum is final.
   logic       count_valid;
   logic       count_final;
   logic [7:0] count_index;
   logic       previous_top;
   logic       sum_valid;
   logic       sum_final;
+  logic       total_valid;
+  logic       total_final;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,14 +265,18 @@ module soe_bitmap_unit
       count_final <= 1'b0;
       sum_valid <= 1'b0;
       sum_final <= 1'b0;
+      total_valid <= 1'b0;
+      total_final <= 1'b0;
       done <= 1'b0;
     end else begin
-      wr_en <= (combine && combine_write) || (wr_en && count_valid && count_final);
+      wr_en <= (combine && combine_write) || (wr_en && ((count_valid && count_final) || (sum_valid && sum_final)));
       count_valid <= combine;
       count_final <= combine && combine_final;
       sum_valid <= count_valid;
       sum_final <= count_valid && count_final;
-      done <= sum_valid && sum_final;
+      total_valid <= sum_valid;
+      total_final <= sum_valid && sum_final;
+      done <= total_valid && total_final;
     end
   end
 
@@ -277,10 +291,10 @@ module soe_bitmap_unit
     end
   end
 
-  logic [8:0]  population;
-  logic [7:0]  run_starts;
-  logic [16:0] pass_length;
-  logic [3:0]  pass_runs;
+  logic [7:0][5:0]  population;
+  logic [7:0][4:0]  run_starts;
+  logic [1:0][16:0] pass_length;
+  logic [3:0]       pass_runs;
 
   soe_popcount count_word (
     .clk(clk),
@@ -294,19 +308,90 @@ module soe_bitmap_unit
     .clk(clk),
     .beat(load_a),
     .index(load_index),
-    .count(load_start ? a_count : pass_count),
+    .count(load_start ? load_count : pass_count),
     .held_beat(wr_data),
-    .length(pass_length),
+    .half_length(pass_length),
     .run_count(pass_runs)
+  );
+
+  // Word totals
+  // The group counts of a word, or the halves and the run count of a passed
+  // run list, are summed by carry-save trees into a register, and added to
+  // the job totals in the next cycle.
+  logic [7:0][16:0] population_terms;
+  logic [7:0][7:0]  starts_terms;
+  logic [16:0]      population_sum;
+  logic [7:0]       starts_sum;
+  logic [16:0]      word_population;
+  logic [7:0]       word_runs;
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      population_terms[group] = run_pass ? '0 : 17'(population[group]);
+      starts_terms[group] = run_pass ? '0 : 8'(run_starts[group]);
+    end
+    if (run_pass) begin
+      population_terms[0] = pass_length[0];
+      population_terms[1] = pass_length[1];
+      population_terms[2] = 17'(pass_runs);
+      starts_terms[0] = 8'(pass_runs);
+    end
+  end
+
+  soe_sum_tree #(
+    .WIDTH(17),
+    .TERMS(8)
+  ) population_adder (
+    .terms(population_terms),
+    .carry_in(1'b0),
+    .sum(population_sum)
+  );
+
+  soe_sum_tree #(
+    .WIDTH(8),
+    .TERMS(8)
+  ) starts_adder (
+    .terms(starts_terms),
+    .carry_in(1'b0),
+    .sum(starts_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      word_population <= population_sum;
+      word_runs <= starts_sum;
+    end
+  end
+
+  // Job totals
+  logic [16:0] cardinality_next;
+  logic [15:0] runs_next;
+
+  soe_prefix_adder #(
+    .WIDTH(17)
+  ) cardinality_adder (
+    .a(cardinality),
+    .b(word_population),
+    .carry_in(1'b0),
+    .sum(cardinality_next)
+  );
+
+  soe_prefix_adder #(
+    .WIDTH(16)
+  ) runs_adder (
+    .a(runs),
+    .b(16'(word_runs)),
+    .carry_in(1'b0),
+    .sum(runs_next)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n || load_start || stream_start) begin
       cardinality <= '0;
       runs <= '0;
-    end else if (sum_valid) begin
-      cardinality <= cardinality + (run_pass ? pass_length : 17'(population));
-      runs <= runs + (run_pass ? 16'(pass_runs) : 16'(run_starts));
+    end else if (total_valid) begin
+      cardinality <= cardinality_next;
+      runs <= runs_next;
     end
   end
 

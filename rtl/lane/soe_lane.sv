@@ -30,7 +30,10 @@ module soe_lane
   // Chains are stitched after placement
   assign scan_out = '0;
 
-  logic lane_rst_n;
+  logic ctrl_rst_n;
+  logic merge_rst_n;
+  logic bitmap_rst_n;
+  logic convert_rst_n;
 
   // Chain to control
   logic command_arrive;
@@ -41,6 +44,7 @@ module soe_lane
   logic b_hit;
   logic b_last;
   logic b_error;
+  logic b_only;
   logic credit_take;
   logic release_hit;
   logic beat_valid;
@@ -62,12 +66,15 @@ module soe_lane
   assign ret_out_ctrl = ret_ctrl_out;
   assign ret_status_in = ret_in_status;
   assign ret_out_status = ret_status_out;
-  assign rst_out_n = lane_rst_n;
 
   soe_lane_chain chain (
     .clk(clk),
     .rst_n(rst_n),
-    .lane_rst_n(lane_rst_n),
+    .rst_out_n(rst_out_n),
+    .ctrl_rst_n(ctrl_rst_n),
+    .merge_rst_n(merge_rst_n),
+    .bitmap_rst_n(bitmap_rst_n),
+    .convert_rst_n(convert_rst_n),
     .lane_id(lane_id),
     .scan_en(scan_en),
     .fwd_in_ctrl(fwd_ctrl_in),
@@ -90,6 +97,7 @@ module soe_lane
     .b_hit(b_hit),
     .b_last(b_last),
     .b_error(b_error),
+    .b_only(b_only),
     .credit_take(credit_take),
     .release_hit(release_hit),
     .beat_valid(beat_valid),
@@ -166,7 +174,7 @@ module soe_lane
     .WINDOW(MERGE_WINDOW)
   ) merge (
     .clk(clk),
-    .rst_n(lane_rst_n),
+    .rst_n(merge_rst_n),
     .start(merge_start),
     .mode(merge_mode),
     .count0(merge_count0),
@@ -193,6 +201,9 @@ module soe_lane
   logic [255:0] unit_load_b;
   logic unit_load_write;
   logic unit_load_last;
+  logic [1:0] unit_load_op;
+  logic unit_load_runs;
+  logic [12:0] unit_load_count;
   logic unit_stream_start;
   logic [1:0] unit_op;
   logic [1:0] unit_a_type;
@@ -214,7 +225,7 @@ module soe_lane
 
   soe_bitmap_unit bitmap_unit (
     .clk(clk),
-    .rst_n(lane_rst_n),
+    .rst_n(bitmap_rst_n),
     .load_start(unit_load_start),
     .load_valid(unit_load_valid),
     .load_index(unit_load_index),
@@ -222,6 +233,9 @@ module soe_lane
     .load_b(unit_load_b),
     .load_write(unit_load_write),
     .load_last(unit_load_last),
+    .load_op(unit_load_op),
+    .load_runs(unit_load_runs),
+    .load_count(unit_load_count),
     .stream_start(unit_stream_start),
     .op(unit_op),
     .a_type(unit_a_type),
@@ -258,7 +272,7 @@ module soe_lane
 
   soe_type_convert type_convert (
     .clk(clk),
-    .rst_n(lane_rst_n),
+    .rst_n(convert_rst_n),
     .start(convert_start),
     .to_runs(convert_to_runs),
     .cardinality(convert_cardinality),
@@ -276,7 +290,7 @@ module soe_lane
   // Lane control
   soe_lane_ctrl ctrl (
     .clk(clk),
-    .rst_n(lane_rst_n),
+    .rst_n(ctrl_rst_n),
     .command_arrive(command_arrive),
     .command(command),
     .a_hit(a_hit),
@@ -285,6 +299,7 @@ module soe_lane
     .b_hit(b_hit),
     .b_last(b_last),
     .b_error(b_error),
+    .b_only(b_only),
     .a_data(fwd_out_a_data),
     .b_data(fwd_out_b_data),
     .credit_take(credit_take),
@@ -333,6 +348,9 @@ module soe_lane
     .unit_load_b(unit_load_b),
     .unit_load_write(unit_load_write),
     .unit_load_last(unit_load_last),
+    .unit_load_op(unit_load_op),
+    .unit_load_runs(unit_load_runs),
+    .unit_load_count(unit_load_count),
     .unit_stream_start(unit_stream_start),
     .unit_op(unit_op),
     .unit_a_type(unit_a_type),

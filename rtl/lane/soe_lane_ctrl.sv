@@ -1,9 +1,9 @@
 // Lane control runs one job at a time through load, compute, convert and
 // drain, and steers each buffer to the unit that owns it in the phase. The
-// method is decoded from the command as it enters the forward register, so
-// that the first beats can be written and folded in the next cycle. A result
-// is published through the lane's status slot and drained one beat for every
-// credit that leaves the chain's delay line.
+// command comes with the first beats, so the cycle that accepts it also
+// writes and folds them, with the decoded command standing in for the job
+// register. A result is published through the lane's status slot and drained
+// one beat for every credit that leaves the chain's delay line.
 module soe_lane_ctrl
   import soe_pkg::*;
 (
@@ -19,6 +19,7 @@ module soe_lane_ctrl
   input  logic b_hit,
   input  logic b_last,
   input  logic b_error,
+  input  logic b_only,
   input  logic [255:0] a_data,
   input  logic [255:0] b_data,
   input  logic credit_take,
@@ -75,6 +76,9 @@ module soe_lane_ctrl
   output logic [255:0] unit_load_b,
   output logic unit_load_write,
   output logic unit_load_last,
+  output logic [1:0] unit_load_op,
+  output logic unit_load_runs,
+  output logic [12:0] unit_load_count,
   output logic unit_stream_start,
   output logic [1:0] unit_op,
   output logic [1:0] unit_a_type,
@@ -138,6 +142,7 @@ module soe_lane_ctrl
   logic cmd_merge;
   logic cmd_first_in_b;
   logic [1:0] cmd_first_type;
+  logic [12:0] cmd_first_count;
 
   assign cmd_pair = command.job == JOB_PAIR;
   assign cmd_pass_b = command.job == JOB_PASS_B;
@@ -152,7 +157,21 @@ module soe_lane_ctrl
   assign cmd_fold = cmd_pair && cmd_a_bitmap && cmd_b_bitmap;
   assign cmd_first_in_b = cmd_pass_b || cmd_probe_swapped;
   assign cmd_first_type = cmd_first_in_b ? command.b_type : command.a_type;
+  assign cmd_first_count = cmd_first_in_b ? command.b_count : command.a_count;
   assign cmd_count = !cmd_pair && (cmd_first_type == TYPE_BITMAP || cmd_first_type == TYPE_RUN);
+
+  // Beats of a passed container, from its count
+  logic [8:0] cmd_pass_beats;
+
+  always_comb begin
+    if (cmd_first_type == TYPE_ARRAY) begin
+      cmd_pass_beats = cmd_first_count == '0 ? 9'd1 : 9'({cmd_first_count + 13'd15} >> 4);
+    end else if (cmd_first_type == TYPE_RUN) begin
+      cmd_pass_beats = cmd_first_count == '0 ? 9'd1 : 9'({cmd_first_count + 13'd7} >> 3);
+    end else begin
+      cmd_pass_beats = 9'd256;
+    end
+  end
 
   // Job register
   logic [15:0] job_key;
@@ -162,6 +181,7 @@ module soe_lane_ctrl
   logic [12:0] first_count;
   logic [1:0] second_type;
   logic [12:0] second_count;
+  logic [8:0] pass_beats;
   logic first_in_b;
   logic method_pass;
   logic method_fold;
@@ -180,9 +200,10 @@ module soe_lane_ctrl
       job_tag <= command.tag;
       job_op <= command.op;
       first_type <= cmd_first_type;
-      first_count <= cmd_first_in_b ? command.b_count : command.a_count;
+      first_count <= cmd_first_count;
       second_type <= cmd_first_in_b ? command.a_type : command.b_type;
       second_count <= cmd_first_in_b ? command.a_count : command.b_count;
+      pass_beats <= cmd_pass_beats;
       job_merge_mode <= {!cmd_merge_arrays, command.op == OP_ANDNOT};
       runs_allowed <= command.a_type == TYPE_RUN && command.b_type == TYPE_RUN && command.op == OP_AND;
     end
@@ -206,29 +227,55 @@ module soe_lane_ctrl
     end
   end
 
+  // Job view, with the decoded command in the accept cycle
+  logic job_first_in_b;
+  logic job_pass;
+  logic job_fold;
+  logic job_count;
+  logic job_merge;
+  logic job_stream;
+
+  assign job_first_in_b = accept ? cmd_first_in_b : first_in_b;
+  assign job_pass = accept ? !cmd_pair : method_pass;
+  assign job_fold = accept ? cmd_fold : method_fold;
+  assign job_count = accept ? cmd_count : method_count;
+  assign job_merge = accept ? cmd_merge : method_merge;
+  assign job_stream = accept ? cmd_pair && !cmd_fold && !cmd_merge : method_stream;
+
   // Load tracking
-  logic first_beat;
+  // The accept cycle is the first load cycle, so the job's starting state
+  // bypasses the registers in it.
+  phase_t phase_now;
   logic a_open;
   logic b_open;
+  logic a_open_now;
+  logic b_open_now;
   logic a_open_next;
   logic b_open_next;
   logic bad;
+  logic bad_now;
   logic bad_next;
   logic loading;
+  logic loading_now;
   logic [7:0] a_load_address;
   logic [7:0] b_load_address;
 
-  assign a_open_next = a_open && !(a_hit && a_last);
-  assign b_open_next = b_open && !(b_hit && b_last);
+  assign phase_now = accept ? LOAD : phase;
+  assign a_open_now = accept ? !cmd_pass_b : a_open;
+  assign b_open_now = accept ? cmd_pair || cmd_pass_b : b_open;
+  assign bad_now = bad && !accept;
+  assign loading_now = accept ? cmd_fold || cmd_count : loading;
+
+  assign a_open_next = a_open_now && !(a_hit && a_last);
+  assign b_open_next = b_open_now && !(b_hit && b_last);
   // A beat on a closed side, or bitmap beats that leave lockstep, spoil the job
-  assign bad_next = bad
-                  || (a_hit && (a_error || !a_open))
-                  || (b_hit && (b_error || !b_open))
-                  || (method_fold && (a_hit != b_hit || (a_hit && a_last != b_last)));
+  assign bad_next = bad_now
+                  || (a_hit && (a_error || !a_open_now))
+                  || (b_hit && (b_error || !b_open_now))
+                  || (job_fold && (a_hit != b_hit || (a_hit && a_last != b_last)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_beat <= 1'b0;
       a_open <= 1'b0;
       b_open <= 1'b0;
       bad <= 1'b0;
@@ -236,30 +283,20 @@ module soe_lane_ctrl
       a_load_address <= '0;
       b_load_address <= '0;
     end else begin
-      first_beat <= accept;
-      if (accept) begin
-        a_open <= !cmd_pass_b;
-        b_open <= cmd_pair || cmd_pass_b;
-        bad <= 1'b0;
-        loading <= cmd_fold || cmd_count;
-      end else if (phase == LOAD) begin
+      if (phase_now == LOAD) begin
         a_open <= a_open_next;
         b_open <= b_open_next;
         bad <= bad_next;
-        if ((unit_load_valid && unit_load_last) || phase_next != LOAD) begin
-          loading <= 1'b0;
-        end
-      end
-      if (phase == IDLE) begin
-        a_load_address <= '0;
-        b_load_address <= '0;
-      end else if (phase == LOAD) begin
+        loading <= loading_now && !(unit_load_valid && unit_load_last) && phase_next == LOAD;
         if (a_hit) begin
           a_load_address <= a_load_address + 8'd1;
         end
         if (b_hit) begin
           b_load_address <= b_load_address + 8'd1;
         end
+      end else begin
+        a_load_address <= '0;
+        b_load_address <= '0;
       end
     end
   end
@@ -308,13 +345,7 @@ module soe_lane_ctrl
       end else begin
         publish_cardinality = '0;
       end
-      if (first_type == TYPE_ARRAY) begin
-        publish_beats = first_count == '0 ? 9'd1 : 9'({first_count + 13'd15} >> 4);
-      end else if (first_type == TYPE_RUN) begin
-        publish_beats = first_count == '0 ? 9'd1 : 9'({first_count + 13'd7} >> 3);
-      end else begin
-        publish_beats = 9'd256;
-      end
+      publish_beats = pass_beats;
     end else if (method_merge) begin
       publish_type = TYPE_ARRAY;
       publish_cardinality = {4'd0, merge_cardinality};
@@ -361,20 +392,17 @@ module soe_lane_ctrl
 
   // Phase sequencing
   logic load_complete;
+  logic job_done;
 
   assign load_complete = !a_open_next && !b_open_next;
+  assign job_done = (phase == DRAIN && (loaded_last || release_hit)) || (phase == RELEASE && release_hit);
 
   always_comb begin
-    phase_next = phase;
-    case (phase)
-      IDLE: begin
-        if (accept) begin
-          phase_next = LOAD;
-        end
-      end
+    phase_next = phase_now;
+    case (phase_now)
       LOAD: begin
         if (load_complete) begin
-          if (bad_next || (method_pass && !method_count)) begin
+          if (bad_next || (job_pass && !job_count)) begin
             phase_next = PUBLISH;
           end else begin
             phase_next = COMPUTE;
@@ -410,13 +438,10 @@ module soe_lane_ctrl
         end
       end
       default: begin
-        phase_next = phase;
+        phase_next = phase_now;
       end
     endcase
-    if (phase == DRAIN && (loaded_last || release_hit)) begin
-      phase_next = IDLE;
-    end
-    if (phase == RELEASE && release_hit) begin
+    if (job_done) begin
       phase_next = IDLE;
     end
   end
@@ -436,8 +461,8 @@ module soe_lane_ctrl
       to_runs <= 1'b0;
     end else begin
       phase <= phase_next;
-      merge_start_pulse <= phase == LOAD && phase_next == COMPUTE && method_merge;
-      stream_start_pulse <= phase == LOAD && phase_next == COMPUTE && method_stream;
+      merge_start_pulse <= phase_now == LOAD && phase_next == COMPUTE && job_merge;
+      stream_start_pulse <= phase_now == LOAD && phase_next == COMPUTE && job_stream;
       convert_start_pulse <= phase == DECIDE && phase_next == CONVERT;
       if (accept) begin
         converted <= 1'b0;
@@ -468,12 +493,12 @@ module soe_lane_ctrl
       own_convert <= 1'b0;
     end else begin
       own_load <= phase_next == IDLE || phase_next == LOAD;
-      own_merge <= phase_next == COMPUTE && method_merge;
-      own_merge_ab <= phase_next == COMPUTE && method_merge && !first_in_b;
-      own_merge_ba <= phase_next == COMPUTE && method_merge && first_in_b;
-      own_stream <= phase_next == COMPUTE && method_stream;
+      own_merge <= phase_next == COMPUTE && job_merge;
+      own_merge_ab <= phase_next == COMPUTE && job_merge && !job_first_in_b;
+      own_merge_ba <= phase_next == COMPUTE && job_merge && job_first_in_b;
+      own_stream <= phase_next == COMPUTE && job_stream;
       own_unit_r <= phase_next == IDLE || phase_next == LOAD || phase_next == DECIDE
-                    || (phase_next == COMPUTE && !method_merge);
+                    || (phase_next == COMPUTE && !job_merge);
       own_convert <= phase_next == CONVERT;
     end
   end
@@ -560,8 +585,8 @@ module soe_lane_ctrl
   logic done_toggle;
   logic ready_toggle;
 
-  assign status.write_toggle = write_toggle ^ first_beat;
-  assign status.done_toggle = done_toggle ^ (phase_next == IDLE && (phase == DRAIN || phase == RELEASE));
+  assign status.write_toggle = write_toggle ^ accept;
+  assign status.done_toggle = done_toggle ^ job_done;
   assign status.ready_toggle = ready_toggle ^ (phase == PUBLISH);
   assign status.beats = phase == PUBLISH ? (publish_empty ? 9'd0 : publish_beats) : result_beats;
 
@@ -585,14 +610,20 @@ module soe_lane_ctrl
   assign merge_count0 = first_count;
   assign merge_count1 = second_count;
 
-  assign unit_load_start = first_beat && (method_fold || method_count);
-  assign unit_load_valid = loading && (method_fold ? a_hit && b_hit : (first_in_b ? b_hit : a_hit));
-  assign unit_load_last = method_fold ? a_last || b_last : (first_in_b ? b_last : a_last);
-  assign unit_load_index = first_in_b ? b_load_address : a_load_address;
-  assign unit_load_a = first_in_b ? b_data : a_data;
+  assign unit_load_start = accept && (cmd_fold || cmd_count);
+  assign unit_load_valid = loading_now && (job_fold ? a_hit && b_hit : (job_first_in_b ? b_hit : a_hit));
+  assign unit_load_last = job_fold ? a_last || b_last : (job_first_in_b ? b_last : a_last);
+  assign unit_load_index = job_first_in_b ? b_load_address : a_load_address;
+  // The beat's own valid bits pick the side, which is the job's for every
+  // well-formed job, so that the wide select does not wait for the lane
+  // decode
+  assign unit_load_a = b_only ? b_data : a_data;
   assign unit_load_b = b_data;
-  assign unit_load_write = method_fold;
+  assign unit_load_write = job_fold;
   assign unit_stream_start = stream_start_pulse;
+  assign unit_load_op = cmd_pair ? command.op : 2'd3;
+  assign unit_load_runs = !cmd_pair && cmd_first_type == TYPE_RUN;
+  assign unit_load_count = cmd_first_count;
   assign unit_op = method_pass ? 2'd3 : job_op;
   assign unit_a_type = first_type;
   assign unit_b_type = second_type;
@@ -658,7 +689,7 @@ module soe_lane_ctrl
   job_only_when_free: assert property (@(posedge clk) disable iff (!rst_n)
     command_arrive |-> phase == IDLE);
   beats_only_while_loading: assert property (@(posedge clk) disable iff (!rst_n)
-    (a_hit || b_hit) |-> phase == LOAD);
+    (a_hit || b_hit) |-> phase_now == LOAD);
   credit_only_while_draining: assert property (@(posedge clk) disable iff (!rst_n)
     credit_take |-> drain_open);
   release_only_when_empty: assert property (@(posedge clk) disable iff (!rst_n)

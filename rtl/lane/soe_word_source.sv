@@ -97,26 +97,59 @@ module soe_word_source
   logic [7:0]        arrival_first_word;
   logic [15:0]       arrival_lead;
   logic [15:0]       arrival_tail;
-  logic [16:0]       run_end;
+  logic [7:0][16:0]  run_end;
+  logic [7:0][15:0]  run_cut;
+
+  // The run ends feed the step decision in the same cycle, so they take
+  // prefix adders
+  for (genvar run = 0; run < 8; run++) begin : g_run_end
+    soe_prefix_adder #(
+      .WIDTH(17)
+    ) end_adder (
+      .a(17'(arrival[2 * run])),
+      .b(17'(arrival[2 * run + 1])),
+      .carry_in(1'b0),
+      .sum(run_end[run])
+    );
+  end
 
   always_comb begin
     arrival_ends = arrival;
-    run_end = '0;
     for (int run = 0; run < 8; run++) begin
-      run_end = 17'(arrival[2 * run]) + 17'(arrival[2 * run + 1]);
+      run_cut[run] = run_end[run][16] ? 16'hFFFF : run_end[run][15:0];
       if (run_mode) begin
-        arrival_ends[2 * run + 1] = run_end[16] ? 16'hFFFF : run_end[15:0];
+        arrival_ends[2 * run + 1] = run_cut[run];
       end
     end
     arrival_fields = arrival_last ? final_valid : 16'hFFFF;
-    arrival_last_word = arrival_ends[arrival_last ? final_field : 4'd15][15:8];
+    if (run_mode) begin
+      arrival_last_word = run_cut[arrival_last ? final_field[3:1] : 3'd7][15:8];
+    end else begin
+      arrival_last_word = arrival[arrival_last ? final_field : 4'd15][15:8];
+    end
     arrival_first_word = arrival[0][15:8];
-    // The tail of a container's last beat is never used, because a last
-    // head takes no next beat, so the tail compares against field 15.
+  end
+
+  // Lead and tail
+  // The tail of a container's last beat is never used, because a last
+  // head takes no next beat, so the tail compares against field 15. Both
+  // compares are made for either mode, and the mode, which drives many
+  // cells, selects after them.
+  logic [15:0] field_first;
+  logic [15:0] field_final;
+  logic [7:0]  end_final;
+
+  always_comb begin
     for (int field = 0; field < 16; field++) begin
-      arrival_tail[field] = arrival_ends[run_mode ? field | 1 : field][15:8] == arrival_ends[15][15:8];
-      arrival_lead[field] = arrival_fields[field]
-                            && arrival[run_mode ? field & 14 : field][15:8] == arrival_first_word;
+      field_first[field] = arrival[field][15:8] == arrival_first_word;
+      field_final[field] = arrival[field][15:8] == arrival[15][15:8];
+    end
+    for (int run = 0; run < 8; run++) begin
+      end_final[run] = run_cut[run][15:8] == run_cut[7][15:8];
+    end
+    for (int field = 0; field < 16; field++) begin
+      arrival_tail[field] = run_mode ? end_final[field / 2] : field_final[field];
+      arrival_lead[field] = arrival_fields[field] && (run_mode ? field_first[field & 14] : field_first[field]);
     end
   end
 
@@ -195,26 +228,61 @@ module soe_word_source
     end
   end
 
+  // Run ends of the arrival register
+  // A next beat is used straight from the arrival register in the cycle
+  // after its read, so there the enable and code of each run end skip the
+  // end adder. The code (end + 1) has a short adder of its own, and the end
+  // word is matched to the first word by a carry-free compare. The compare
+  // takes the carry of the code's low byte, which differs from the end's
+  // only where the end byte is 255, and such an end has no code anyway.
+  logic [7:0]      arrival_end_en;
+  logic [7:0][7:0] arrival_end_code;
+
+  for (genvar run = 0; run < 8; run++) begin : g_arrival_end
+    logic [15:0] run_start;
+    logic [15:0] run_length;
+    logic [8:0]  low_sum;
+    logic [7:0]  need;
+    logic [7:0]  give;
+
+    assign run_start = arrival[2 * run];
+    assign run_length = arrival[2 * run + 1];
+
+    soe_prefix_adder #(
+      .WIDTH(9)
+    ) code_adder (
+      .a({1'b0, run_start[7:0]}),
+      .b({1'b0, run_length[7:0]}),
+      .carry_in(1'b1),
+      .sum(low_sum)
+    );
+
+    // The carry that each end bit needs to match the first word, and the
+    // carry that it then passes on
+    always_comb begin
+      need = run_start[15:8] ^ run_length[15:8] ^ arrival_first_word;
+      give = (run_start[15:8] & run_length[15:8]) | ((run_start[15:8] | run_length[15:8]) & ~arrival_first_word);
+      arrival_end_en[run] = need == {give[6:0], low_sum[8]} && !give[7]
+                            && (run_start[7:0] ^ run_length[7:0]) != 8'hFF;
+      arrival_end_code[run] = low_sum[7:0];
+    end
+  end
+
   // Next fields, taken only in the slots of its lead
-  logic [15:0][7:0] next_low;
-  logic [7:0][7:0]  next_end_word;
   logic [15:0]      next_en;
   logic [15:0][7:0] next_code;
 
   always_comb begin
     for (int field = 0; field < 16; field++) begin
-      next_low[field] = next_valid ? next[field][7:0] : arrival_ends[field][7:0];
-    end
-    for (int run = 0; run < 8; run++) begin
-      next_end_word[run] = next_valid ? next[2 * run + 1][15:8] : arrival_ends[2 * run + 1][15:8];
-    end
-    for (int field = 0; field < 16; field++) begin
-      if (run_mode && field % 2 == 1) begin
-        next_en[field] = next_end_word[field / 2] == next_first_word && next_low[field] != 8'hFF;
-        next_code[field] = next_low[field] + 8'd1;
-      end else begin
+      if (!run_mode || field % 2 == 0) begin
         next_en[field] = 1'b1;
-        next_code[field] = next_low[field];
+        next_code[field] = next_valid ? next[field][7:0] : arrival[field][7:0];
+      end else if (next_valid) begin
+        next_en[field] = next[field][15:8] == next[0][15:8] && next[field][7:0] != 8'hFF;
+        next_code[field] = next[field][7:0] + 8'd1;
+      end else begin
+        next_en[field] = arrival_end_en[field / 2];
+        next_code[field] = arrival_end_code[field / 2];
       end
     end
   end
@@ -232,34 +300,72 @@ module soe_word_source
   end
 
   // Register moves
+  // Whether the head shifts is decided late in the step, so the valid
+  // flags, the capture and the read ahead are worked out for both cases
+  // first, and the shift only selects.
   logic       shift;
   logic       head_from_next;
   logic       head_from_arrival;
   logic       next_from_arrival;
-  logic       arrival_moves;
   logic       capture;
-  logic       arrival_valid_next;
-  logic       next_valid_next;
-  logic [8:0] captured_next;
 
   logic       pending_valid;
   logic [7:0] pending_tag;
+  logic       pending_due;
   logic       read_q;
   logic [8:0] read_address;
-  logic [8:0] read_address_next;
-  logic       read_next;
-  logic       sure;
+  logic [8:0] captured_plus;
+  logic [1:0] follow_at;
+  logic       follow_in_range;
+  logic       captured_in_range;
+  logic       captured_plus_in_range;
+
+  logic [1:0]      plan_capture;
+  logic [1:0]      plan_arrival_valid;
+  logic [1:0]      plan_next_valid;
+  logic [1:0][8:0] plan_captured;
+  logic [1:0][8:0] plan_read_address;
+  logic [1:0]      plan_read;
+
+  // Beats are read in order, one a cycle, while the arrival register is
+  // sure to be free when the data comes back. Otherwise the next beat that
+  // is due is read again, and a copy that finds no room is dropped.
+  always_comb begin
+    pending_due = pending_valid && {1'b0, pending_tag} == captured;
+    captured_plus = captured + 9'd1;
+    follow_at[0] = read_address == captured;
+    follow_at[1] = read_address == captured_plus;
+    follow_in_range = read_address + 9'd1 < beat_count;
+    captured_in_range = captured < beat_count;
+    captured_plus_in_range = captured_plus < beat_count;
+    for (int shifted = 0; shifted < 2; shifted++) begin
+      logic arrival_moves;
+      logic sure;
+      logic follow;
+      arrival_moves = arrival_valid && (shifted == 1 || !next_valid);
+      plan_capture[shifted] = pending_due && (!arrival_valid || arrival_moves);
+      plan_arrival_valid[shifted] = plan_capture[shifted] || (arrival_valid && !arrival_moves);
+      plan_next_valid[shifted] = shifted == 1 ? arrival_valid && next_valid : arrival_valid || next_valid;
+      plan_captured[shifted] = plan_capture[shifted] ? captured_plus : captured;
+      sure = !plan_arrival_valid[shifted] || !plan_next_valid[shifted];
+      follow = read_q && sure && follow_at[plan_capture[shifted]];
+      if (follow) begin
+        plan_read_address[shifted] = read_address + 9'd1;
+        plan_read[shifted] = follow_in_range;
+      end else begin
+        plan_read_address[shifted] = plan_captured[shifted];
+        plan_read[shifted] = plan_capture[shifted] ? captured_plus_in_range : captured_in_range;
+      end
+      plan_read[shifted] = beat_mode && active && plan_read[shifted];
+    end
+  end
 
   always_comb begin
     shift = consume || !head_valid;
     head_from_next = shift && next_valid;
     head_from_arrival = shift && !next_valid && arrival_valid;
     next_from_arrival = arrival_valid && (shift ? next_valid : !next_valid);
-    arrival_moves = head_from_arrival || next_from_arrival;
-    capture = pending_valid && {1'b0, pending_tag} == captured && (!arrival_valid || arrival_moves);
-    arrival_valid_next = capture || (arrival_valid && !arrival_moves);
-    next_valid_next = next_from_arrival || (next_valid && !shift);
-    captured_next = captured + 9'(capture);
+    capture = plan_capture[shift];
   end
 
   always_ff @(posedge clk) begin
@@ -272,9 +378,9 @@ module soe_word_source
       if (shift) begin
         head_valid <= next_valid || arrival_valid;
       end
-      next_valid <= next_valid_next;
-      arrival_valid <= arrival_valid_next;
-      captured <= captured_next;
+      next_valid <= plan_next_valid[shift];
+      arrival_valid <= plan_arrival_valid[shift];
+      captured <= plan_captured[shift];
     end
   end
 
@@ -303,20 +409,6 @@ module soe_word_source
     end
   end
 
-  // Read ahead
-  // Beats are read in order, one a cycle, while the arrival register is
-  // sure to be free when the data comes back. Otherwise the next beat that
-  // is due is read again, and a copy that finds no room is dropped.
-  always_comb begin
-    sure = !arrival_valid_next || !next_valid_next;
-    if (read_q && read_address == captured_next && sure) begin
-      read_address_next = read_address + 9'd1;
-    end else begin
-      read_address_next = captured_next;
-    end
-    read_next = beat_mode && active && read_address_next < beat_count;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= 1'b0;
@@ -328,8 +420,8 @@ module soe_word_source
       read_address <= '0;
       pending_valid <= 1'b0;
     end else begin
-      read_q <= bitmap_mode ? active && advance : read_next;
-      read_address <= bitmap_mode ? {1'b0, word} : read_address_next;
+      read_q <= bitmap_mode ? active && advance : plan_read[shift];
+      read_address <= bitmap_mode ? {1'b0, word} : plan_read_address[shift];
       pending_valid <= read_q && beat_mode;
       pending_tag <= read_address[7:0];
     end
