@@ -39,9 +39,6 @@ set_input_delay {*}$outside -min 0 $chain_inputs
 set_output_delay {*}$outside -max $budget $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
-# Lane number
-# lane_id is tied at the top and never switches, so no path from it is timed.
-set_false_path -from [get_ports lane_id*]
 
 # Test controls
 # scan_en and test_mode are left free here so that shift paths get hold
