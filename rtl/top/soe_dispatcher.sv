@@ -464,6 +464,8 @@ module soe_dispatcher
   logic a_ready;
   logic b_ready;
   logic start;
+  logic a_wait;
+  logic b_wait;
   logic a_send;
   logic b_send;
   logic a_finish;
@@ -479,8 +481,13 @@ module soe_dispatcher
   assign a_ready = !a_needed || (a_allowed && !a_action.drop && a_beat_valid);
   assign b_ready = !b_needed || (b_allowed && !b_action.drop && b_beat_valid);
   assign start = job_head_valid && !started && a_ready && b_ready;
-  assign a_send = a_needed && (start || (started && !a_done && a_beat_valid));
-  assign b_send = b_needed && (start || (started && !b_done && b_beat_valid));
+
+  // While both sides of a pair have beats left, they go only together, since
+  // a bitmap pair is combined beat by beat as it is written
+  assign a_wait = b_needed && !b_done && !b_beat_valid;
+  assign b_wait = a_needed && !a_done && !a_beat_valid;
+  assign a_send = a_needed && (start || (started && !a_done && a_beat_valid && !a_wait));
+  assign b_send = b_needed && (start || (started && !b_done && b_beat_valid && !b_wait));
   assign a_finish = a_send && a_beat_last;
   assign b_finish = b_send && b_beat_last;
   assign a_complete = !a_needed || a_done || a_finish;

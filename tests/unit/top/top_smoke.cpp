@@ -201,6 +201,8 @@ class Bench {
     top->eval();
     top->rst_n = 0;
     top->reg_rst_n = 0;
+    // Flip-flops hold random values until the reset has climbed the columns
+    Verilated::threadContextp()->assertOn(false);
     top->eval();
     top->scan_en = 0;
     top->test_mode = 0;
@@ -217,6 +219,7 @@ class Bench {
     top->reg_addr = 0;
     top->reg_wdata = 0;
     run_ns(60);
+    Verilated::threadContextp()->assertOn(true);
     top->rst_n = 1;
     top->reg_rst_n = 1;
     run_ns(60);
@@ -717,22 +720,29 @@ int main(int argc, char **argv) {
     bench.run_case(work, 0, 400000);
     check_counters(bench, work);
     // Results of other stretches differ in length, so only the bitmap OR
-    // bitmap stretch, whose results are all 256 beats, must show exactly 256
+    // bitmap stretch, whose results are all 256 beats, must show exactly 256.
+    // Each query is one stretch, and its record gives its result count.
     double bitmap_or = 0;
-    const size_t stretch = 64;
-    for (size_t first = 0; first + stretch <= bench.sink.last_cycles.size(); first += stretch) {
-      double interval = double(bench.sink.last_cycles[first + stretch - 1] - bench.sink.last_cycles[first + 12])
-        / double(stretch - 1 - 12);
-      if (first / stretch == 1) {
+    size_t first = 0;
+    for (size_t q = 0; q < work.records.size(); q++) {
+      size_t stretch = (work.records[q] >> 14) & 0x1FFFF;
+      if (stretch <= 12 || first + stretch > bench.sink.last_cycles.size()) {
+        fail("workload stretch " + std::to_string(q) + " too short");
+        break;
+      }
+      double interval = double(bench.sink.last_cycles[first + stretch - 1] - bench.sink.last_cycles[first + 11])
+        / double(stretch - 12);
+      if (q == 1) {
         bitmap_or = interval;
       }
-      std::printf("  stretch %zu: %.2f cycles a pair at the result port\n", first / stretch, interval);
+      std::printf("  stretch %zu: %.2f cycles a pair at the result port\n", q, interval);
+      first += stretch;
     }
     // The operand streams must run at one beat a cycle after start-up
     size_t containers = bench.a_first_cycles.size();
-    uint64_t span = bench.a_first_cycles[containers - 1] - bench.a_first_cycles[containers - 628];
-    std::printf("  operand A: %.2f cycles a container\n", double(span) / 627.0);
-    if (span > 256 * 627) {
+    uint64_t span = bench.a_first_cycles[containers - 1] - bench.a_first_cycles[12];
+    std::printf("  operand A: %.2f cycles a container\n", double(span) / double(containers - 13));
+    if (span > 256 * (containers - 13)) {
       fail("operand streams slower than one beat a cycle");
     }
     std::printf("workload: bitmap OR bitmap %.2f cycles a pair, DESC_LATENCY %u, TURNAROUND %u\n", bitmap_or,

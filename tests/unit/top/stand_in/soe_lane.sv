@@ -267,6 +267,17 @@ module soe_lane
     result.tag = command.tag;
   endtask
 
+  // The two sides of a pair arrive together until one of them has ended
+  logic pair_open;
+
+  assign pair_open = command_hit ? freg.cmd.job == JOB_PAIR : busy && command.job == JOB_PAIR && !a_end && !b_end;
+
+  always_ff @(posedge clk) begin
+    if (lane_rst_n && checking && pair_open && a_hit != b_hit) begin
+      $error("lane %0d: pair beats out of step", lane_id);
+    end
+  end
+
   // The credit comes out 6 - 2 x row edges after the forward register took it
   logic own_beat;
   int credit_stage;
