@@ -842,11 +842,15 @@ module soe_tb;
 
   // Both resets fall just after the start, so that the synchronizers see an
   // edge and clear at once, then a read in the first reg_clk cycle
+  // Checks inside the design are held off until the reset has climbed the
+  // lane columns, since a random start state is not yet a legal one.
   task automatic power_on();
+    $assertoff(0, dut);
     #(0.05);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #(RESET_NS);
+    $asserton(0, dut);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     reg_expect(REG_ID, ID_VALUE, "first access after power-on reset");
@@ -996,6 +1000,44 @@ module soe_tb;
     replay(name);
   endtask
 
+  // Dropped containers ahead of full pairs. Each pair waits for the result of
+  // the one before, so that its turnaround counts only its own load, merge
+  // and drain, and not a wait behind another lane's result.
+  task automatic test_dropped_first();
+    logic [31:0] value;
+    int next_result;
+    if (!load_case("dropped_first"))
+      return;
+    clear_counters();
+    walk();
+    count_steps(0);
+    push_expected();
+    next_result = 0;
+    for (int s = 0; s < step_kind.size(); s++) begin
+      push_step(s);
+      if (step_kind[s] == STEP_PAIR) begin
+        int quiet;
+        quiet = 0;
+        while (u_sink.container <= next_result && quiet < 30000) begin
+          @(posedge clk);
+          quiet++;
+        end
+        if (u_sink.container <= next_result) begin
+          fail($sformatf("dropped_first: result %0d did not arrive: %s", next_result, traffic_state()));
+          finish_run();
+        end
+        next_result++;
+      end
+    end
+    wait_idle("dropped_first");
+    check_counters("dropped_first");
+    check_status_idle("dropped_first");
+    reg_get(REG_TURNAROUND, value);
+    if (value[15:0] == 16'd0)
+      fail("dropped_first: TURNAROUND read 0 after traffic");
+    $display("FIGURE dropped_first_turnaround_cycles %0d", value[15:0]);
+  endtask
+
   // Cases that also report the largest lane turnaround
   task automatic test_turnaround(string name);
     logic [31:0] value;
@@ -1139,10 +1181,12 @@ module soe_tb;
     real worst;
     string names[$];
     logic [31:0] value;
+    int base;
 
     if (!load_case("workload"))
       return;
     clear_counters();
+    base = u_sink.last_beat_cycle.size();
     start_traffic();
     wait_idle("workload stretches");
 
@@ -1158,7 +1202,7 @@ module soe_tb;
         fail($sformatf("workload: query %0d has no completion record in cmp.txt", q));
         continue;
       end
-      first_result = 0;
+      first_result = base;
       for (int j = 0; j < q; j++)
         first_result += int'(case_cmp[j][30:14]);
       results = int'(case_cmp[q][30:14]);
@@ -1595,7 +1639,8 @@ module soe_tb;
     power_on();
     case (test)
       "basic", "edge", "bad": test_case(test);
-      "clustered", "dropped_first": test_turnaround(test);
+      "clustered": test_turnaround(test);
+      "dropped_first": test_dropped_first();
       "workload": test_workload();
       "registers": test_registers();
       "resets": test_resets();
