@@ -9,8 +9,17 @@ synthesize = taskset -c $(CPUS) $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 run_layout = taskset -c $(CPUS) $(PNR) -no_init -threads $(THREADS) -exit
 
+# A layout script under the run record, which fails on the checks that
+# checked_stage.tcl names and stops at whatever is dropped or guessed
+run_checked_layout = STAGE_SCRIPT=$(1) taskset -c $(CPUS) $(PNR) -no_init -threads $(THREADS) \
+  --no-guess --run-record $(@D)/reports/$(basename $(notdir $(1))).json -exit tools/checked_stage.tcl
+
 # Simulation and equivalence
 SIM := poppy
 EQUIV := eqcheck
+prove_equivalence = taskset -c $(CPUS) bash tools/equivalence.sh
 
 TOOL_VERSIONS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+
+# Four-state simulation of a file list: $(call simulate_four_state,LIST,TOP)
+simulate_four_state = taskset -c $(CPUS) $(SIM) sim -f $(1) --top $(2) --threads $(THREADS)
