@@ -17,7 +17,8 @@ TOP := build/soe_top
 LEVEL ?= soe_lane
 LEVEL_DIR := build/$(LEVEL)
 
-.PHONY: all lane top synth floorplan grid place abstract images check-floorplan clean FORCE
+.PHONY: all lane top synth floorplan grid place netlist abstract images check-floorplan \
+  model-check ci-function equivalence early clean FORCE
 all: lane top
 
 lane: $(LANE)/3_place.def $(LANE)/soe_lane.lef
@@ -26,6 +27,7 @@ synth: $(LEVEL_DIR)/1_synth.v
 floorplan: $(LEVEL_DIR)/2_1_floorplan.odb
 grid: $(LEVEL_DIR)/2_floorplan.odb
 place: $(LEVEL_DIR)/3_place.def
+netlist: $(LEVEL_DIR)/3_place.v
 abstract: $(LANE)/soe_lane.lef
 
 # Platform views
@@ -111,6 +113,7 @@ $(LANE)/place.stamp: $(LANE)/2_floorplan.odb $(PLACE_COMMON) flow/soe_lane/setti
 $(LANE)/3_place.odb $(LANE)/3_place.def &: $(LANE)/place.stamp
 	@echo '$(LANE): placement'
 	@$(lane_env) $(run_layout) flow/soe_lane/place.tcl $(call log,3_place)
+	@$(lane_env) $(call run_checked_layout,flow/common/check_placed.tcl) $(call log,3_check)
 
 # Lane: abstract for the top, one corner a session
 $(LANE)/abstract.stamp: $(LANE)/3_place.odb $(FLOW_COMMON) flow/soe_lane/abstract.tcl constraints/soe_lane_flow.sdc FORCE
@@ -155,6 +158,22 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/place.stamp
 	@echo '$(TOP): placement'
 	@$(top_env) $(run_layout) flow/soe_top/place.tcl $(call log,3_place)
 
+# Netlists of the placed levels
+$(LANE)/3_place.v $(TOP)/3_place.v: build/%/3_place.v: build/%/3_place.odb scripts/write_netlist.tcl
+	@echo '$(@D): netlist'
+	@NETLIST_ODB=$< NETLIST=$@ $(run_layout) scripts/write_netlist.tcl $(call log,3_netlist)
+
+# Equivalence of the placed lane with its RTL
+# The scan chains are compared held in function, and their outputs, which
+# the RTL ties low, are left out.
+NETLIST ?= $(LANE)/3_place.v
+EQUIV_DIR ?= $(LANE)/equivalence
+
+equivalence: $(NETLIST) $(LANE)/1_synth.v
+	$(if $(filter soe_lane,$(LEVEL)),,$(error equivalence is proved for LEVEL=soe_lane only))
+	@$(lane_env) RTL_FILES='$(LANE_RTL)' NETLIST=$(NETLIST) STAGES=$(LANE)/synth_stages CLOCKS=clk \
+	  HOLD='scan_en=0' REMOVED_PORTS=scan_out EQUIV_DIR=$(EQUIV_DIR) $(prove_equivalence)
+
 # Pictures of the placed levels, from their DEF
 # The picture is drawn large, so that cells show, and then scaled down.
 images: doc/images/soe_lane_placed.png doc/images/soe_top_placed.png
@@ -176,7 +195,43 @@ check-floorplan: $(LEVEL_DIR)/3_place.def
 	LEVEL=$(LEVEL) DEF=$< LEFS='$(if $(filter soe_top,$(LEVEL)),$(TOP_LEFS),$(LANE_LEFS))' \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# Function and early sign-off
+# A run passes on SIGNOFF PASS, OPEN (all that fails is pending) and PARTIAL.
+# Sign-off runs without the flow's exported settings, since the simulator's
+# build would take LIBS for its link libraries.
+comma := ,
+run_signoff = mkdir -p build/signoff; \
+  env -u LIBS -u DONT_USE -u PLATFORM_DIR -u THREADS taskset -c $(CPUS) signoff run $(1) -j $(THREADS) \
+    --out build/signoff/$(2) 2>&1 | tee build/signoff/$(2).log; \
+  tail -1 build/signoff/$(2).log | grep -q -E '^SIGNOFF (PASS|OPEN|PARTIAL) '
+
+model-check:
+	taskset -c $(CPUS) python3 -B model/test_model.py
+
+# Mutants and coverage on request: make ci-function LEVEL=soe_top MUTANTS=1
+function_checks := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)$(if $(filter 1,$(COVERAGE)),$(comma)coverage)
+
+ci-function:
+	@$(call run_signoff,signoff/$(LEVEL).toml --only $(function_checks),$(LEVEL)_function)
+
+# The lane is judged on its placed DEF. The top is judged on its DEF as it
+# stands where one was placed, since its placement is too long to redo here,
+# else on its synthesized netlist.
+ifeq ($(LEVEL),soe_top)
+early_input := $(or $(wildcard $(TOP)/3_place.def),$(TOP)/1_synth.v)
+early_needs := $(filter %.v,$(early_input)) $(LANE)/soe_lane.lef
+else
+early_input := $(LEVEL_DIR)/3_place.def
+early_needs := $(early_input)
+endif
+
+early: $(early_needs)
+	@$(call run_signoff,signoff/$(LEVEL).toml --early $(early_input),$(LEVEL)_early)
+
 clean:
 	rm -rf $(LEVEL_DIR)
 
 FORCE:
+
+# Own checks: scan flush, four-state reset, targets, clocks
+include scripts/checks.mk
