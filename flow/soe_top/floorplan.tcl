@@ -71,7 +71,9 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set band_top [expr {$core_y0 + $band_height}]
 dict for {place inst} $lanes {
   lassign $place column row
-  set x [expr {$column ? $core_x1 - $lane_width : $core_x0}]
+  # The core width is rounded up to the site, so the right column is placed
+  # from the left one to keep the channel between them at its width.
+  set x [expr {$column ? $core_x0 + $lane_width + $lane_channel : $core_x0}]
   set y [expr {$band_top + $row * ($lane_height + $lane_channel)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$column ? "R0" : "MY"}]
   set halo [dbu $macro_halo]
