@@ -139,3 +139,69 @@ Second review
      - high
      - The second field is length minus one, for operand and result runs
      - edge case (full-range run and single-value runs)
+
+Outcomes
+--------
+
+The covering tests and runs were run on the RTL of the landing that carries
+this table, in the testbench's nine runs (every run passes) and in the first
+layout runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - ID
+     - Outcome
+   * - DR-1
+     - The window stays at 16, the only value that keeps the turnaround:
+       a full no-match array pair merges in 518 cycles (unit test). The
+       workload's all-array stretch gives a pair interval of 255.98 and the
+       workload's turnaround is 1,057 cycles. First synthesis recorded.
+   * - DR-2
+     - Open. The dropped-first run passes functionally with each pair's
+       load in lockstep, but its largest turnaround is 1,378 cycles. That
+       job is a run AND run whose result is returned as runs, the case that
+       the specification lists as open; the bench does not yet report each
+       job's turnaround, so the pairs of other types are not shown apart.
+   * - DR-3
+     - Every beat returns 8 edges after its credit in each row (lane unit
+       test, 5,122 beats). The all-bitmap OR stretch holds 256.00 cycles a
+       pair, and each container's beats arrive together in every run.
+   * - DR-4
+     - descriptor_latency_cycles is 5, 6 and 7 for rows 0, 1 and 2 of both
+       columns, so 7 at most.
+   * - DR-5
+     - The four-state reset simulations of the lane and of the top leave no
+       control output unknown. The edge case's all-empty AND query returns
+       its completion record.
+   * - DR-6
+     - Not yet covered: the top has been placed (band of 40 um), and its
+       global route is the next run.
+   * - DR-7
+     - Not yet covered by sign-off's electrical checks. The channels hold
+       fixed repeaters for the upper lanes' test nets, and the channel check
+       measures 12.000 um between columns and rows.
+   * - DR-8
+     - The edge run (empty containers on each stream) and the resets run
+       (core reset in mid-container, then a new query) pass.
+   * - DR-9
+     - The reset_phases run asserts rst_n in each phase of a register
+       transfer, alone and with reg_rst_n, and passes with reg_ack low
+       within the stated window.
+   * - SR-1
+     - The resets run offers the open marker and the first beat together
+       after a core reset; the first beat goes to the first container.
+   * - SR-2
+     - Status travels as toggles. The lanes case and the workload send short
+       pairs to lanes back to back and pass.
+   * - SR-3
+     - Each domain sees the other's reset through soe_sync. The reset_phases
+       and resets runs pass; the crossing check of sign-off has not run yet.
+   * - SR-4
+     - Open. Bitmap pairs are combined during load, but the clustered run
+       measures 1,337 cycles, and run AND run with a run result 1,290 in the
+       lane test, over the 1,100 target. Listed in the pending list.
+   * - SR-5
+     - Runs are (start, length minus one) everywhere; the edge run's
+       full-range and single-value runs pass.

@@ -1072,6 +1072,16 @@ module soe_tb;
   bit job_finished;
   logic [5:0] job_busy;
 
+  // Descriptor acceptance at the pins, for the latency part
+  longint desc_cycle_a = -1;
+  longint desc_cycle_b = -1;
+  always @(posedge clk) begin
+    if (opa_desc_valid && opa_desc_ready)
+      desc_cycle_a = cycle;
+    if (opb_desc_valid && opb_desc_ready)
+      desc_cycle_b = cycle;
+  end
+
   // Descriptor latency: the first query of the lanes case goes one job at a
   // time on an idle engine, and jobs take lanes 0 to 5 in turn from reset
   task automatic latency_part();
@@ -1083,6 +1093,11 @@ module soe_tb;
     int worst;
     int lane_worst[6];
     logic [31:0] value;
+    logic [31:0] turnaround;
+    longint accepted;
+    longint offset;
+    longint first_offset;
+    bit offset_seen;
 
     if (!load_case("lanes"))
       return;
@@ -1099,7 +1114,10 @@ module soe_tb;
     worst = 0;
     foreach (lane_worst[i])
       lane_worst[i] = -1;
+    offset_seen = 1'b0;
+    first_offset = 0;
     for (int s = 0; s < first_burst; s++) begin
+      bit with_result;
       logic [15:0] key;
       if (step_kind[s] != STEP_PAIR && step_kind[s] != STEP_PASS_A && step_kind[s] != STEP_PASS_B) begin
         push_step(s);
@@ -1107,8 +1125,11 @@ module soe_tb;
         continue;
       end
       clear_counters();
+      desc_cycle_a = -1;
+      desc_cycle_b = -1;
       push_step(s);
       wait_sent("latency part");
+      with_result = 1'b0;
 
       // Wait for the job's own result, or long enough for an empty one, and
       // meanwhile poll STATUS for the lane that took it
@@ -1131,6 +1152,7 @@ module soe_tb;
               finish_run();
             end
             next_result++;
+            with_result = 1'b1;
           end else begin
             repeat (1500) @(posedge clk);
           end
@@ -1148,6 +1170,23 @@ module soe_tb;
       repeat (64) @(posedge clk);
 
       reg_get(REG_DESC_LATENCY, value);
+      reg_get(REG_TURNAROUND, turnaround);
+
+      // The two registers and the time that the pins see between the later
+      // descriptor and the last result beat must add up to one constant for
+      // every lane, less the row's own descent of the return chain
+      if (with_result) begin
+        accepted = desc_cycle_a > desc_cycle_b ? desc_cycle_a : desc_cycle_b;
+        offset = u_sink.last_beat_cycle[next_result - 1] - accepted - longint'(value[7:0])
+                 - longint'(turnaround[15:0]) - longint'(lane % 3);
+        if (!offset_seen) begin
+          first_offset = offset;
+          offset_seen = 1'b1;
+        end else if (offset != first_offset) begin
+          fail($sformatf("latency part: job %0d on lane %0d: DESC_LATENCY %0d and TURNAROUND %0d leave %0d cycles to the result port, %0d for the first job",
+                         jobs + 1, lane, value[7:0], turnaround[15:0], offset, first_offset));
+        end
+      end
       jobs++;
       if (value[7:0] == 8'd0 || value[31:8] != '0)
         fail($sformatf("latency part: DESC_LATENCY read %08h after job %0d", value, jobs));
