@@ -8,6 +8,8 @@ synthesize = taskset -c $(CPUS) $(SYNTH) $(SYNTH_SCRIPT)
 # Layout
 PNR := laypnr
 run_layout = taskset -c $(CPUS) $(PNR) -no_init -threads $(THREADS) -exit
+run_route = taskset -c $(ROUTE_CPUS) $(PNR) -no_init -threads $(ROUTE_THREADS) -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Simulation and equivalence
 SIM := poppy
