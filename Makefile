@@ -1,4 +1,4 @@
-# Lantaura-SOE: synthesis and layout through placement
+# Lantaura-SOE: synthesis and layout through the clock tree
 
 include tools/tools.mk
 
@@ -17,15 +17,16 @@ TOP := build/soe_top
 LEVEL ?= soe_lane
 LEVEL_DIR := build/$(LEVEL)
 
-.PHONY: all lane top synth floorplan grid place abstract images check-floorplan clean FORCE
+.PHONY: all lane top synth floorplan grid place cts abstract images check-floorplan clean FORCE
 all: lane top
 
-lane: $(LANE)/3_place.def $(LANE)/soe_lane.lef
+lane: $(LANE)/4_cts.odb $(LANE)/soe_lane.lef
 top: $(TOP)/3_place.def
 synth: $(LEVEL_DIR)/1_synth.v
 floorplan: $(LEVEL_DIR)/2_1_floorplan.odb
 grid: $(LEVEL_DIR)/2_floorplan.odb
 place: $(LEVEL_DIR)/3_place.def
+cts: $(LEVEL_DIR)/4_cts.odb
 abstract: $(LANE)/soe_lane.lef
 
 # Platform views
@@ -51,6 +52,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export PLATFORM_DIR THREADS DONT_USE
 export LIBS := $(SLOW_LIBS)
+export SLOW_LIBS FAST_LIBS
 
 # Sources
 COMMON_RTL := rtl/common/soe_pkg.sv $(filter-out rtl/common/soe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
@@ -61,9 +63,11 @@ LANE_LEFS := $(PLATFORM_LEFS)
 TOP_LEFS := $(PLATFORM_LEFS) $(LANE)/soe_lane.lef
 
 lane_env = DESIGN=soe_lane LEVEL_DIR=$(LANE) FLOW_SDC=constraints/soe_lane_flow.sdc \
-  LEFS='$(LANE_LEFS)' MACRO_LIBS='$(SRAM_LIB)'
+  LEFS='$(LANE_LEFS)' MACRO_LIBS='$(SRAM_LIB)' \
+  SLOW_MACRO_LIBS='$(SRAM_LIB)' FAST_MACRO_LIBS='$(SRAM_LIB)'
 top_env = DESIGN=soe_top LEVEL_DIR=$(TOP) FLOW_SDC=constraints/soe_top_flow.sdc \
-  LEFS='$(TOP_LEFS)' MACRO_LIBS='$(SRAM_LIB) $(LANE)/soe_lane_slow.lib'
+  LEFS='$(TOP_LEFS)' MACRO_LIBS='$(SRAM_LIB) $(LANE)/soe_lane_slow.lib' \
+  SLOW_MACRO_LIBS='$(SRAM_LIB) $(LANE)/soe_lane_slow.lib' FAST_MACRO_LIBS='$(SRAM_LIB) $(LANE)/soe_lane_fast.lib'
 
 # A stage runs again when the content of its inputs or settings changes, not
 # their dates: its stamp holds their checksums and is rewritten only when
@@ -80,6 +84,9 @@ log = > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; false; }
 FLOW_COMMON := flow/common/setup.tcl
 FLOORPLAN_COMMON := $(FLOW_COMMON) flow/common/pins.tcl flow/common/scan_swap.tcl
 PLACE_COMMON := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/report_timing.tcl
+CTS_COMMON := $(PLACE_COMMON) flow/common/corners.tcl flow/common/sram_clock.tcl flow/common/port_buffers.tcl \
+  $(LAYOUT_HOOKS)
+LANE_CLOSURE := flow/soe_lane/settings.tcl flow/soe_lane/closure_settings.tcl
 
 # Lane: synthesis
 $(LANE)/synth.stamp: $(LANE_RTL) tools/synth.tcl constraints/soe_lane_flow.sdc FORCE
@@ -111,6 +118,15 @@ $(LANE)/place.stamp: $(LANE)/2_floorplan.odb $(PLACE_COMMON) flow/soe_lane/setti
 $(LANE)/3_place.odb $(LANE)/3_place.def &: $(LANE)/place.stamp
 	@echo '$(LANE): placement'
 	@$(lane_env) $(run_layout) flow/soe_lane/place.tcl $(call log,3_place)
+
+# Lane: clock tree and repair at both corners
+$(LANE)/cts.stamp: $(LANE)/3_place.odb $(CTS_COMMON) $(LANE_CLOSURE) flow/soe_lane/cts.tcl \
+    constraints/soe_lane_flow.sdc FORCE
+	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(LANE)/4_cts.odb: $(LANE)/cts.stamp
+	@echo '$(LANE): clock tree'
+	@$(lane_env) $(run_layout) flow/soe_lane/cts.tcl $(call log,4_cts)
 
 # Lane: abstract for the top, one corner a session
 $(LANE)/abstract.stamp: $(LANE)/3_place.odb $(FLOW_COMMON) flow/soe_lane/abstract.tcl constraints/soe_lane_flow.sdc FORCE
