@@ -1,4 +1,4 @@
-# Lantaura-SOE: synthesis and layout through the clock tree
+# Lantaura-SOE: synthesis and layout
 
 include tools/tools.mk
 
@@ -8,7 +8,10 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 CPUS ?= 0-3
+ROUTE_THREADS ?= 8
+ROUTE_CPUS ?= 0-7
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 LANE := build/soe_lane
 TOP := build/soe_top
@@ -17,16 +20,21 @@ TOP := build/soe_top
 LEVEL ?= soe_lane
 LEVEL_DIR := build/$(LEVEL)
 
-.PHONY: all lane top synth floorplan grid place cts abstract images check-floorplan clean FORCE
+.PHONY: all lane top synth floorplan grid place cts global-route route final gds abstract images \
+  check-floorplan clean FORCE
 all: lane top
 
-lane: $(LANE)/4_cts.odb $(LANE)/soe_lane.lef
+lane: $(LANE)/6_final.gds $(LANE)/soe_lane.lef
 top: $(TOP)/3_place.def
 synth: $(LEVEL_DIR)/1_synth.v
 floorplan: $(LEVEL_DIR)/2_1_floorplan.odb
 grid: $(LEVEL_DIR)/2_floorplan.odb
 place: $(LEVEL_DIR)/3_place.def
 cts: $(LEVEL_DIR)/4_cts.odb
+global-route: $(LEVEL_DIR)/5_1_grt.odb
+route: $(LEVEL_DIR)/5_route.odb
+final: $(LEVEL_DIR)/6_final.def
+gds: $(LEVEL_DIR)/6_final.gds
 abstract: $(LANE)/soe_lane.lef
 
 # Platform views
@@ -50,7 +58,7 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # The platform's own bars, and DFFHQx4, which has no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-export PLATFORM_DIR THREADS DONT_USE
+export PLATFORM_DIR THREADS ROUTE_THREADS DONT_USE
 export LIBS := $(SLOW_LIBS)
 export SLOW_LIBS FAST_LIBS
 
@@ -86,7 +94,16 @@ FLOORPLAN_COMMON := $(FLOW_COMMON) flow/common/pins.tcl flow/common/scan_swap.tc
 PLACE_COMMON := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/report_timing.tcl
 CTS_COMMON := $(PLACE_COMMON) flow/common/corners.tcl flow/common/sram_clock.tcl flow/common/port_buffers.tcl \
   $(LAYOUT_HOOKS)
+ROUTE_COMMON := $(FLOW_COMMON) flow/common/corners.tcl flow/common/port_buffers.tcl $(LAYOUT_HOOKS)
 LANE_CLOSURE := flow/soe_lane/settings.tcl flow/soe_lane/closure_settings.tcl
+
+# Cell layouts for the GDS. The SRAM model ships no layout, so its cell
+# stays empty and is read as a black box.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_ALLOW_EMPTY := fakeram_.*
+merge_gds = $(KLAYOUT) -zz -rd def_file=$(1) -rd lef_files='$(2)' -rd gds_files='$(3)' \
+  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' -rd gds_out=$@ \
+  -r flow/common/merge_gds.py
 
 # Lane: synthesis
 $(LANE)/synth.stamp: $(LANE_RTL) tools/synth.tcl constraints/soe_lane_flow.sdc FORCE
@@ -127,6 +144,32 @@ $(LANE)/cts.stamp: $(LANE)/3_place.odb $(CTS_COMMON) $(LANE_CLOSURE) flow/soe_la
 $(LANE)/4_cts.odb: $(LANE)/cts.stamp
 	@echo '$(LANE): clock tree'
 	@$(lane_env) $(run_layout) flow/soe_lane/cts.tcl $(call log,4_cts)
+
+# Lane: global route, detailed route, fill
+$(LANE)/grt.stamp: $(LANE)/4_cts.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/soe_lane/global_route.tcl FORCE
+	$(call stamp,)
+
+$(LANE)/5_1_grt.odb: $(LANE)/grt.stamp
+	@echo '$(LANE): global route'
+	@$(lane_env) $(run_layout) flow/soe_lane/global_route.tcl $(call log,5_1_grt)
+
+$(LANE)/route.stamp: $(LANE)/5_1_grt.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/soe_lane/route.tcl FORCE
+	$(call stamp,)
+
+$(LANE)/5_route.odb: $(LANE)/route.stamp
+	@echo '$(LANE): detailed route'
+	@$(lane_env) $(run_route) flow/soe_lane/route.tcl $(call log,5_2_route)
+
+$(LANE)/final.stamp: $(LANE)/5_route.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/soe_lane/final.tcl FORCE
+	$(call stamp,)
+
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.spef &: $(LANE)/final.stamp
+	@echo '$(LANE): fill and final database'
+	@$(lane_env) $(run_route) flow/soe_lane/final.tcl $(call log,6_final)
+
+$(LANE)/6_final.gds: $(LANE)/6_final.def flow/common/merge_gds.py
+	@echo '$(LANE): GDS'
+	@$(call merge_gds,$<,$(LANE_LEFS),$(CELL_GDS)) $(call log,6_gds)
 
 # Lane: abstract for the top, one corner a session
 $(LANE)/abstract.stamp: $(LANE)/3_place.odb $(FLOW_COMMON) flow/soe_lane/abstract.tcl constraints/soe_lane_flow.sdc FORCE
