@@ -171,8 +171,9 @@ $(LANE)/6_final.gds: $(LANE)/6_final.def flow/common/merge_gds.py
 	@echo '$(LANE): GDS'
 	@$(call merge_gds,$<,$(LANE_LEFS),$(CELL_GDS)) $(call log,6_gds)
 
-# Lane: abstract for the top, one corner a session
-$(LANE)/abstract.stamp: $(LANE)/3_place.odb $(FLOW_COMMON) flow/soe_lane/abstract.tcl constraints/soe_lane_flow.sdc FORCE
+# Lane: abstract and timing views of the routed lane for the top, one
+# corner a session
+$(LANE)/abstract.stamp: $(LANE)/6_final.odb $(LANE)/6_final.spef $(FLOW_COMMON) flow/soe_lane/abstract.tcl constraints/soe_lane_flow.sdc FORCE
 	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
 
 $(LANE)/soe_lane.lef $(LANE)/soe_lane_slow.lib $(LANE)/soe_lane_fast.lib $(LANE)/soe_lane_typical.lib &: $(LANE)/abstract.stamp
