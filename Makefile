@@ -215,9 +215,9 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/place.stamp
 	@echo '$(TOP): placement'
 	@$(top_env) $(run_layout) flow/soe_top/place.tcl $(call log,3_place)
 
-# Pictures of the placed levels, from their DEF
+# Pictures of the placed and routed levels, from their DEF
 # The picture is drawn large, so that cells show, and then scaled down.
-images: doc/images/soe_lane_placed.png doc/images/soe_top_placed.png
+images: doc/images/soe_lane_placed.png doc/images/soe_top_placed.png doc/images/soe_lane_routed.png
 
 draw = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3000 $(OPENROAD) -no_init -exit flow/common/image.tcl
 
@@ -225,6 +225,11 @@ doc/images/soe_lane_placed.png: $(LANE)/3_place.def flow/common/image.tcl
 	@mkdir -p $(@D)
 	LEFS='$(LANE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(LANE)/reports/placed.png $(draw) > $(LANE)/logs/image.log 2>&1
 	convert $(LANE)/reports/placed.png -resize 900x -colors 64 $@
+
+doc/images/soe_lane_routed.png: $(LANE)/6_final.def flow/common/image.tcl
+	@mkdir -p $(@D)
+	LEFS='$(LANE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(LANE)/reports/routed.png $(draw) > $(LANE)/logs/image_routed.log 2>&1
+	convert $(LANE)/reports/routed.png -resize 900x -colors 64 $@
 
 doc/images/soe_top_placed.png: $(TOP)/3_place.def flow/common/image.tcl
 	@mkdir -p $(@D)
