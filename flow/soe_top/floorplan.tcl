@@ -69,10 +69,13 @@ set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set band_top [expr {$core_y0 + $band_height}]
+# Each lane stands on a multiple of the M4 pitch, so that its clock pin,
+# which is on M4, lies on one of the top's tracks.
+set clock_pitch [um [[[ord::get_db_tech] findLayer $horizontal_pin_layer] getPitch]]
 dict for {place inst} $lanes {
   lassign $place column row
   set x [expr {$column ? $core_x1 - $lane_width : $core_x0}]
-  set y [expr {$band_top + $row * ($lane_height + $lane_channel)}]
+  set y [snap_up [expr {$band_top + $row * ($lane_height + $lane_channel)}] $clock_pitch]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$column ? "R0" : "MY"}]
   set halo [dbu $macro_halo]
   odb::dbBox_create $inst $halo $halo $halo $halo
