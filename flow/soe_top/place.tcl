@@ -7,6 +7,8 @@ load_stage $level_dir/2_floorplan.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/soe_top/channel_repeaters.tcl
+source flow/soe_top/edge_ties.tcl
+group_edge_ties [top_row_lanes $lanes] $edge_tie_group $tie_cells
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density

@@ -58,3 +58,5 @@ set sync_first_stage {*first_stage*}
 set place_density 0.55
 set repeater_cell BUFx4f_ASAP7_75t_R
 set channel_pins {scan_en test_mode scan_in* scan_out*}
+set edge_tie_group 24
+set tie_cells {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
