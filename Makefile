@@ -146,26 +146,26 @@ $(LANE)/4_cts.odb: $(LANE)/cts.stamp
 	@$(lane_env) $(run_layout) flow/soe_lane/cts.tcl $(call log,4_cts)
 
 # Lane: global route, detailed route, fill
-$(LANE)/grt.stamp: $(LANE)/4_cts.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/soe_lane/global_route.tcl FORCE
+$(LANE)/grt.stamp: $(LANE)/4_cts.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/common/global_route.tcl FORCE
 	$(call stamp,)
 
 $(LANE)/5_1_grt.odb: $(LANE)/grt.stamp
 	@echo '$(LANE): global route'
-	@$(lane_env) $(run_layout) flow/soe_lane/global_route.tcl $(call log,5_1_grt)
+	@$(lane_env) $(run_layout) flow/common/global_route.tcl $(call log,5_1_grt)
 
-$(LANE)/route.stamp: $(LANE)/5_1_grt.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/soe_lane/route.tcl FORCE
+$(LANE)/route.stamp: $(LANE)/5_1_grt.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/common/route.tcl FORCE
 	$(call stamp,)
 
 $(LANE)/5_route.odb: $(LANE)/route.stamp
 	@echo '$(LANE): detailed route'
-	@$(lane_env) $(run_route) flow/soe_lane/route.tcl $(call log,5_2_route)
+	@$(lane_env) $(run_route) flow/common/route.tcl $(call log,5_2_route)
 
-$(LANE)/final.stamp: $(LANE)/5_route.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/soe_lane/final.tcl FORCE
+$(LANE)/final.stamp: $(LANE)/5_route.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/common/final.tcl FORCE
 	$(call stamp,)
 
 $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.spef &: $(LANE)/final.stamp
 	@echo '$(LANE): fill and final database'
-	@$(lane_env) $(run_route) flow/soe_lane/final.tcl $(call log,6_final)
+	@$(lane_env) $(run_route) flow/common/final.tcl $(call log,6_final)
 
 $(LANE)/6_final.gds: $(LANE)/6_final.def flow/common/merge_gds.py
 	@echo '$(LANE): GDS'

@@ -1,9 +1,10 @@
-# soe_lane detailed route
+# Detailed route of a level
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl
-source flow/soe_lane/settings.tcl
-source flow/soe_lane/closure_settings.tcl
+set design $::env(DESIGN)
+source flow/$design/settings.tcl
+source flow/$design/closure_settings.tcl
 set ::clock_tree_built 1
 load_corners $level_dir/5_1_grt.odb
 set_propagated_clock [all_clocks]
@@ -11,8 +12,6 @@ set_thread_count $::env(ROUTE_THREADS)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -start_incremental
-global_route -end_incremental
 
 detailed_route -output_drc $level_dir/reports/route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \

@@ -1,10 +1,11 @@
-# soe_lane global route and the repair on its wires
+# Global route of a level and the repair on its wires
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl
 source flow/common/port_buffers.tcl
-source flow/soe_lane/settings.tcl
-source flow/soe_lane/closure_settings.tcl
+set design $::env(DESIGN)
+source flow/$design/settings.tcl
+source flow/$design/closure_settings.tcl
 set ::clock_tree_built 1
 load_corners $level_dir/4_cts.odb
 set_propagated_clock [all_clocks]

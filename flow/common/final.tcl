@@ -1,9 +1,10 @@
-# soe_lane fill and final database
+# Fill and final database of a level
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl
-source flow/soe_lane/settings.tcl
-source flow/soe_lane/closure_settings.tcl
+set design $::env(DESIGN)
+source flow/$design/settings.tcl
+source flow/$design/closure_settings.tcl
 set ::clock_tree_built 1
 load_corners $level_dir/5_route.odb
 set_propagated_clock [all_clocks]
