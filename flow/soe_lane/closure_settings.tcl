@@ -2,9 +2,9 @@
 
 # Clock tree
 set clock_wire_layer M5
-set clock_root_cell BUFx16f_ASAP7_75t_R
-set clock_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set sram_clock_cell BUFx12_ASAP7_75t_R
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_clock_cell BUFx12_ASAP7_75t_L
 # The slew aim comes from the clock path limit of the constraints (80 ps).
 set clock_skew 30
 
