@@ -25,7 +25,7 @@ LEVEL_DIR := build/$(LEVEL)
 all: lane top
 
 lane: $(LANE)/6_final.gds $(LANE)/soe_lane.lef
-top: $(TOP)/3_place.def
+top: $(TOP)/6_final.gds
 synth: $(LEVEL_DIR)/1_synth.v
 floorplan: $(LEVEL_DIR)/2_1_floorplan.odb
 grid: $(LEVEL_DIR)/2_floorplan.odb
@@ -96,6 +96,7 @@ CTS_COMMON := $(PLACE_COMMON) flow/common/corners.tcl flow/common/sram_clock.tcl
   $(LAYOUT_HOOKS)
 ROUTE_COMMON := $(FLOW_COMMON) flow/common/corners.tcl flow/common/port_buffers.tcl $(LAYOUT_HOOKS)
 LANE_CLOSURE := flow/soe_lane/settings.tcl flow/soe_lane/closure_settings.tcl
+TOP_CLOSURE := flow/soe_top/settings.tcl flow/soe_top/closure_settings.tcl
 
 # Cell layouts for the GDS. The SRAM model ships no layout, so its cell
 # stays empty and is read as a black box.
@@ -215,9 +216,46 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/place.stamp
 	@echo '$(TOP): placement'
 	@$(top_env) $(run_layout) flow/soe_top/place.tcl $(call log,3_place)
 
+# Top: clock trees and repair at both corners, on the lanes' views
+$(TOP)/cts.stamp: $(TOP)/3_place.odb $(CTS_COMMON) $(TOP_CLOSURE) flow/soe_top/cts.tcl \
+    constraints/soe_top_flow.sdc $(LANE)/soe_lane_slow.lib $(LANE)/soe_lane_fast.lib FORCE
+	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TOP)/4_cts.odb: $(TOP)/cts.stamp
+	@echo '$(TOP): clock tree'
+	@$(top_env) $(run_layout) flow/soe_top/cts.tcl $(call log,4_cts)
+
+# Top: global route, detailed route, fill
+$(TOP)/grt.stamp: $(TOP)/4_cts.odb $(ROUTE_COMMON) $(TOP_CLOSURE) flow/common/global_route.tcl FORCE
+	$(call stamp,)
+
+$(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
+	@echo '$(TOP): global route'
+	@$(top_env) $(run_layout) flow/common/global_route.tcl $(call log,5_1_grt)
+
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(ROUTE_COMMON) $(TOP_CLOSURE) flow/common/route.tcl FORCE
+	$(call stamp,)
+
+$(TOP)/5_route.odb: $(TOP)/route.stamp
+	@echo '$(TOP): detailed route'
+	@$(top_env) $(run_route) flow/common/route.tcl $(call log,5_2_route)
+
+$(TOP)/final.stamp: $(TOP)/5_route.odb $(ROUTE_COMMON) $(TOP_CLOSURE) flow/common/final.tcl FORCE
+	$(call stamp,)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/final.stamp
+	@echo '$(TOP): fill and final database'
+	@$(top_env) $(run_route) flow/common/final.tcl $(call log,6_final)
+
+# The lanes come in as the routed lane's own GDS.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds flow/common/merge_gds.py
+	@echo '$(TOP): GDS'
+	@$(call merge_gds,$<,$(TOP_LEFS),$(CELL_GDS) $(LANE)/6_final.gds) $(call log,6_gds)
+
 # Pictures of the placed and routed levels, from their DEF
 # The picture is drawn large, so that cells show, and then scaled down.
-images: doc/images/soe_lane_placed.png doc/images/soe_top_placed.png doc/images/soe_lane_routed.png
+images: doc/images/soe_lane_placed.png doc/images/soe_top_placed.png doc/images/soe_lane_routed.png \
+  doc/images/soe_top_routed.png
 
 draw = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3000 $(OPENROAD) -no_init -exit flow/common/image.tcl
 
@@ -230,6 +268,11 @@ doc/images/soe_lane_routed.png: $(LANE)/6_final.def flow/common/image.tcl
 	@mkdir -p $(@D)
 	LEFS='$(LANE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(LANE)/reports/routed.png $(draw) > $(LANE)/logs/image_routed.log 2>&1
 	convert $(LANE)/reports/routed.png -resize 900x -colors 64 $@
+
+doc/images/soe_top_routed.png: $(TOP)/6_final.def flow/common/image.tcl
+	@mkdir -p $(@D)
+	LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(TOP)/reports/routed.png $(draw) > $(TOP)/logs/image_routed.log 2>&1
+	convert $(TOP)/reports/routed.png -resize 900x -colors 64 $@
 
 doc/images/soe_top_placed.png: $(TOP)/3_place.def flow/common/image.tcl
 	@mkdir -p $(@D)

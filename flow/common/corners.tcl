@@ -57,9 +57,23 @@ proc report_clock_tree {file} {
     puts $channel "Corner: $corner"
     close $channel
     report_clock_latency -corner $corner -digits 1 >> $file
+    report_clock_latency -include_internal_latency -corner $corner -digits 1 >> $file
     report_clock_skew -corner $corner -digits 1 >> $file
     report_clock_skew -hold -corner $corner -digits 1 >> $file
   }
+}
+
+# Clock arrival at some pins at each corner, early and late, into a file
+proc report_pin_arrivals {pins file} {
+  set channel [open $file a]
+  foreach corner {slow fast} {
+    foreach pin [get_pins $pins] {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 1 $pin]
+      regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late
+      puts $channel [format "%s %s: clock arrives %s to %s ps" $corner [get_full_name $pin] $early $late]
+    }
+  }
+  close $channel
 }
 
 # Summary, worst paths, clock tree and limits of both corners, into a file

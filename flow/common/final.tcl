@@ -34,3 +34,8 @@ write_verilog $level_dir/6_final.v
 # Timing on extracted wires, at both corners
 extract_wires $level_dir/6_final.spef
 report_corner_timing $level_dir/reports/final_timing.txt
+
+# Clock arrival at the clock pins of hardened blocks, where the level has any
+if {[info exists block_clock_pins]} {
+  report_pin_arrivals $block_clock_pins $level_dir/reports/final_timing.txt
+}

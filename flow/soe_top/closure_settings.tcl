@@ -1,0 +1,24 @@
+# soe_top settings from the clock tree on
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew 30
+set block_clock_pins {u_lane_*/clk}
+
+# Timing repair
+set setup_margin 10
+set hold_margin 20
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# Routing
+set routing_adjustment 0.25
+
+# Filler and decap cells, widest first, of both threshold voltages
+set filler_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
