@@ -73,21 +73,44 @@ proc walk_strip {items band} {
   lmap item $order {lindex $item 0}
 }
 
+# A net that feeds nothing goes, with the ties, buffers and inverters that
+# drove it, back to the first cell that drives something else too.
+proc remove_dead_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      return
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_net $input
+  }
+}
+
+# The port leaves its tie or placeholder logic, which goes.
 proc connect_port {port_name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   set old [$bterm getNet]
   if {$old ne "NULL" && $old ne $net} {
     $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        $iterm disconnect
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_net $old
   }
   $bterm connect $net
 }
