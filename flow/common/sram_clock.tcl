@@ -1,6 +1,6 @@
 # SRAM clock pins, taken off the clock net for the tree and hung on it after
 
-# The clock pins of the macros of one master, as {instance pin}
+# The clock pins of the macros of one master
 proc macro_clock_pins {master_name pin_name} {
   set found {}
   foreach inst [find_macros $master_name] {
