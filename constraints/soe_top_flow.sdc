@@ -59,7 +59,9 @@ set_output_delay {*}$register -min 0 $register_outputs
 
 # Test ports
 # scan_en and test_mode are left free here so that shift paths get hold
-# repair. They are static in function and run at 10 ns in shift.
+# repair. They are static in function and run at 10 ns in shift. The
+# functional mode times the scan ports at these budgets in one period, so
+# the layout does too.
 set test_budget [expr {0.4 * $period}]
 set core_scan_in {}
 set core_scan_out {}
@@ -78,19 +80,14 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[31]}]
 set_output_delay {*}$register -max $register_test_budget [get_ports {scan_out[31]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[31]}]
 
-# Scan ports carry shift data only, which moves at 10 ns, so their paths
-# get eight core periods here and hold at the launch edge as usual.
-set_multicycle_path -setup 8 -from [get_ports {scan_in[*]}]
-set_multicycle_path -hold 7 -from [get_ports {scan_in[*]}]
-set_multicycle_path -setup 8 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 7 -to [get_ports {scan_out[*]}]
-
 # Asynchronous resets
 # rst_n and reg_rst_n clear their synchronizers at once and, in test mode,
-# reach the registers straight. Their release is bounded to one core period,
-# and hold is not checked, since assertion is asynchronous by design.
+# reach the registers straight. Their release is bounded to one core period.
+# In shift mode the tester drives them against the clocks, which checks
+# removal at the synchronizers, so their early side is timed here as there.
 set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
 
 # Register port crossings
 # Request, acknowledge and the resets pass two-flop synchronizers, and the
