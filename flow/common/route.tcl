@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl
+source flow/common/port_buffers.tcl
 set design $::env(DESIGN)
 source flow/$design/settings.tcl
 source flow/$design/closure_settings.tcl
@@ -17,6 +18,23 @@ detailed_route -output_drc $level_dir/reports/route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -verbose 1
+
+# Repair on the extracted wires
+# Setup is repaired where the global routes read it pessimistically, and
+# hold only where it misses the routed margin, since every end was padded
+# to the larger margin before. The edited nets are routed again.
+extract_wires $level_dir/reports/route.spef
+foreach line [corner_summary] {
+  puts "routed: $line"
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $routed_setup_margin
+buffer_bare_ports $port_buffer_cell
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $level_dir/reports/route_drc.rpt -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing unless
 # the rules change.

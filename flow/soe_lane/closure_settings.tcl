@@ -12,6 +12,8 @@ set clock_skew 30
 set setup_margin 10
 set hold_margin 20
 set port_buffer_cell BUFx4_ASAP7_75t_R
+set routed_setup_margin 5
+set routed_hold_margin 12
 
 # Routing
 set routing_adjustment 0.25
