@@ -1,4 +1,4 @@
-# Lantaura-SOE: synthesis and layout through placement
+# Lantaura-SOE: synthesis and layout
 
 include tools/tools.mk
 
@@ -8,7 +8,10 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 CPUS ?= 0-3
+ROUTE_THREADS ?= 8
+ROUTE_CPUS ?= 0-7
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 LANE := build/soe_lane
 TOP := build/soe_top
@@ -17,17 +20,22 @@ TOP := build/soe_top
 LEVEL ?= soe_lane
 LEVEL_DIR := build/$(LEVEL)
 
-.PHONY: all lane top synth floorplan grid place netlist abstract images check-floorplan \
-  model-check ci-function equivalence early clean FORCE
+.PHONY: all lane top synth floorplan grid place netlist cts global-route route final gds abstract images \
+  check-floorplan model-check ci-function equivalence early clean FORCE
 all: lane top
 
-lane: $(LANE)/3_place.def $(LANE)/soe_lane.lef
-top: $(TOP)/3_place.def
+lane: $(LANE)/6_final.gds $(LANE)/soe_lane.lef
+top: $(TOP)/6_final.gds
 synth: $(LEVEL_DIR)/1_synth.v
 floorplan: $(LEVEL_DIR)/2_1_floorplan.odb
 grid: $(LEVEL_DIR)/2_floorplan.odb
 place: $(LEVEL_DIR)/3_place.def
 netlist: $(LEVEL_DIR)/3_place.v
+cts: $(LEVEL_DIR)/4_cts.odb
+global-route: $(LEVEL_DIR)/5_1_grt.odb
+route: $(LEVEL_DIR)/5_route.odb
+final: $(LEVEL_DIR)/6_final.def
+gds: $(LEVEL_DIR)/6_final.gds
 abstract: $(LANE)/soe_lane.lef
 
 # Platform views
@@ -51,8 +59,9 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # The platform's own bars, and DFFHQx4, which has no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-export PLATFORM_DIR THREADS DONT_USE
+export PLATFORM_DIR THREADS ROUTE_THREADS DONT_USE
 export LIBS := $(SLOW_LIBS)
+export SLOW_LIBS FAST_LIBS
 
 # Sources
 COMMON_RTL := rtl/common/soe_pkg.sv $(filter-out rtl/common/soe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
@@ -63,9 +72,11 @@ LANE_LEFS := $(PLATFORM_LEFS)
 TOP_LEFS := $(PLATFORM_LEFS) $(LANE)/soe_lane.lef
 
 lane_env = DESIGN=soe_lane LEVEL_DIR=$(LANE) FLOW_SDC=constraints/soe_lane_flow.sdc \
-  LEFS='$(LANE_LEFS)' MACRO_LIBS='$(SRAM_LIB)'
+  LEFS='$(LANE_LEFS)' MACRO_LIBS='$(SRAM_LIB)' \
+  SLOW_MACRO_LIBS='$(SRAM_LIB)' FAST_MACRO_LIBS='$(SRAM_LIB)'
 top_env = DESIGN=soe_top LEVEL_DIR=$(TOP) FLOW_SDC=constraints/soe_top_flow.sdc \
-  LEFS='$(TOP_LEFS)' MACRO_LIBS='$(SRAM_LIB) $(LANE)/soe_lane_slow.lib'
+  LEFS='$(TOP_LEFS)' MACRO_LIBS='$(SRAM_LIB) $(LANE)/soe_lane_slow.lib' \
+  SLOW_MACRO_LIBS='$(SRAM_LIB) $(LANE)/soe_lane_slow.lib' FAST_MACRO_LIBS='$(SRAM_LIB) $(LANE)/soe_lane_fast.lib'
 
 # A stage runs again when the content of its inputs or settings changes, not
 # their dates: its stamp holds their checksums and is rewritten only when
@@ -82,6 +93,19 @@ log = > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; false; }
 FLOW_COMMON := flow/common/setup.tcl
 FLOORPLAN_COMMON := $(FLOW_COMMON) flow/common/pins.tcl flow/common/scan_swap.tcl
 PLACE_COMMON := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/report_timing.tcl
+CTS_COMMON := $(PLACE_COMMON) flow/common/corners.tcl flow/common/sram_clock.tcl flow/common/port_buffers.tcl \
+  $(LAYOUT_HOOKS)
+ROUTE_COMMON := $(FLOW_COMMON) flow/common/corners.tcl flow/common/port_buffers.tcl $(LAYOUT_HOOKS)
+LANE_CLOSURE := flow/soe_lane/settings.tcl flow/soe_lane/closure_settings.tcl
+TOP_CLOSURE := flow/soe_top/settings.tcl flow/soe_top/closure_settings.tcl
+
+# Cell layouts for the GDS. The SRAM model ships no layout, so its cell
+# stays empty and is read as a black box.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_ALLOW_EMPTY := fakeram_.*
+merge_gds = $(KLAYOUT) -zz -rd def_file=$(1) -rd lef_files='$(2)' -rd gds_files='$(3)' \
+  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' -rd gds_out=$@ \
+  -r flow/common/merge_gds.py
 
 # Lane: synthesis
 $(LANE)/synth.stamp: $(LANE_RTL) tools/synth.tcl constraints/soe_lane_flow.sdc FORCE
@@ -115,8 +139,44 @@ $(LANE)/3_place.odb $(LANE)/3_place.def &: $(LANE)/place.stamp
 	@$(lane_env) $(run_layout) flow/soe_lane/place.tcl $(call log,3_place)
 	@$(lane_env) $(call run_checked_layout,flow/common/check_placed.tcl) $(call log,3_check)
 
-# Lane: abstract for the top, one corner a session
-$(LANE)/abstract.stamp: $(LANE)/3_place.odb $(FLOW_COMMON) flow/soe_lane/abstract.tcl constraints/soe_lane_flow.sdc FORCE
+# Lane: clock tree and repair at both corners
+$(LANE)/cts.stamp: $(LANE)/3_place.odb $(CTS_COMMON) $(LANE_CLOSURE) flow/soe_lane/cts.tcl \
+    constraints/soe_lane_flow.sdc FORCE
+	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(LANE)/4_cts.odb: $(LANE)/cts.stamp
+	@echo '$(LANE): clock tree'
+	@$(lane_env) $(run_layout) flow/soe_lane/cts.tcl $(call log,4_cts)
+
+# Lane: global route, detailed route, fill
+$(LANE)/grt.stamp: $(LANE)/4_cts.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/common/global_route.tcl FORCE
+	$(call stamp,)
+
+$(LANE)/5_1_grt.odb: $(LANE)/grt.stamp
+	@echo '$(LANE): global route'
+	@$(lane_env) $(run_layout) flow/common/global_route.tcl $(call log,5_1_grt)
+
+$(LANE)/route.stamp: $(LANE)/5_1_grt.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/common/route.tcl FORCE
+	$(call stamp,)
+
+$(LANE)/5_route.odb: $(LANE)/route.stamp
+	@echo '$(LANE): detailed route'
+	@$(lane_env) $(run_route) flow/common/route.tcl $(call log,5_2_route)
+
+$(LANE)/final.stamp: $(LANE)/5_route.odb $(ROUTE_COMMON) $(LANE_CLOSURE) flow/common/final.tcl FORCE
+	$(call stamp,)
+
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.spef &: $(LANE)/final.stamp
+	@echo '$(LANE): fill and final database'
+	@$(lane_env) $(run_route) flow/common/final.tcl $(call log,6_final)
+
+$(LANE)/6_final.gds: $(LANE)/6_final.def flow/common/merge_gds.py
+	@echo '$(LANE): GDS'
+	@$(call merge_gds,$<,$(LANE_LEFS),$(CELL_GDS)) $(call log,6_gds)
+
+# Lane: abstract and timing views of the routed lane for the top, one
+# corner a session
+$(LANE)/abstract.stamp: $(LANE)/6_final.odb $(LANE)/6_final.spef $(FLOW_COMMON) flow/soe_lane/abstract.tcl constraints/soe_lane_flow.sdc FORCE
 	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
 
 $(LANE)/soe_lane.lef $(LANE)/soe_lane_slow.lib $(LANE)/soe_lane_fast.lib $(LANE)/soe_lane_typical.lib &: $(LANE)/abstract.stamp
@@ -150,13 +210,50 @@ $(TOP)/2_floorplan.odb: $(TOP)/grid.stamp
 	@$(top_env) $(run_layout) flow/soe_top/grid.tcl $(call log,2_2_grid)
 
 $(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(PLACE_COMMON) flow/soe_top/settings.tcl flow/soe_top/place.tcl \
-    flow/soe_top/channel_repeaters.tcl \
+    flow/soe_top/channel_repeaters.tcl flow/soe_top/edge_ties.tcl \
     $(LANE)/soe_lane_slow.lib FORCE
 	$(call stamp,)
 
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/place.stamp
 	@echo '$(TOP): placement'
 	@$(top_env) $(run_layout) flow/soe_top/place.tcl $(call log,3_place)
+
+# Top: clock trees and repair at both corners, on the lanes' views
+$(TOP)/cts.stamp: $(TOP)/3_place.odb $(CTS_COMMON) $(TOP_CLOSURE) flow/soe_top/cts.tcl \
+    constraints/soe_top_flow.sdc $(LANE)/soe_lane_slow.lib $(LANE)/soe_lane_fast.lib FORCE
+	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TOP)/4_cts.odb: $(TOP)/cts.stamp
+	@echo '$(TOP): clock tree'
+	@$(top_env) $(run_layout) flow/soe_top/cts.tcl $(call log,4_cts)
+
+# Top: global route, detailed route, fill
+$(TOP)/grt.stamp: $(TOP)/4_cts.odb $(ROUTE_COMMON) $(TOP_CLOSURE) flow/common/global_route.tcl FORCE
+	$(call stamp,)
+
+$(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
+	@echo '$(TOP): global route'
+	@$(top_env) $(run_layout) flow/common/global_route.tcl $(call log,5_1_grt)
+
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(ROUTE_COMMON) $(TOP_CLOSURE) flow/common/route.tcl FORCE
+	$(call stamp,)
+
+$(TOP)/5_route.odb: $(TOP)/route.stamp
+	@echo '$(TOP): detailed route'
+	@$(top_env) $(run_route) flow/common/route.tcl $(call log,5_2_route)
+
+$(TOP)/final.stamp: $(TOP)/5_route.odb $(ROUTE_COMMON) $(TOP_CLOSURE) flow/common/final.tcl FORCE
+	$(call stamp,)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/final.stamp
+	@echo '$(TOP): fill and final database'
+	@$(top_env) $(run_route) flow/common/final.tcl $(call log,6_final)
+
+# The lanes come in as the routed lane's own GDS.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds flow/common/merge_gds.py
+	@echo '$(TOP): GDS'
+	@$(call merge_gds,$<,$(TOP_LEFS),$(CELL_GDS) $(LANE)/6_final.gds) $(call log,6_gds)
+
 
 # Netlists of the placed levels
 $(LANE)/3_place.v $(TOP)/3_place.v: build/%/3_place.v: build/%/3_place.odb scripts/write_netlist.tcl
@@ -174,9 +271,10 @@ equivalence: $(NETLIST) $(LANE)/1_synth.v
 	@$(lane_env) RTL_FILES='$(LANE_RTL)' NETLIST=$(NETLIST) STAGES=$(LANE)/synth_stages CLOCKS=clk \
 	  HOLD='scan_en=0' REMOVED_PORTS=scan_out EQUIV_DIR=$(EQUIV_DIR) $(prove_equivalence)
 
-# Pictures of the placed levels, from their DEF
+# Pictures of the placed and routed levels, from their DEF
 # The picture is drawn large, so that cells show, and then scaled down.
-images: doc/images/soe_lane_placed.png doc/images/soe_top_placed.png
+images: doc/images/soe_lane_placed.png doc/images/soe_top_placed.png doc/images/soe_lane_routed.png \
+  doc/images/soe_top_routed.png
 
 draw = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3000 $(OPENROAD) -no_init -exit flow/common/image.tcl
 
@@ -184,6 +282,16 @@ doc/images/soe_lane_placed.png: $(LANE)/3_place.def flow/common/image.tcl
 	@mkdir -p $(@D)
 	LEFS='$(LANE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(LANE)/reports/placed.png $(draw) > $(LANE)/logs/image.log 2>&1
 	convert $(LANE)/reports/placed.png -resize 900x -colors 64 $@
+
+doc/images/soe_lane_routed.png: $(LANE)/6_final.def flow/common/image.tcl
+	@mkdir -p $(@D)
+	LEFS='$(LANE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(LANE)/reports/routed.png $(draw) > $(LANE)/logs/image_routed.log 2>&1
+	convert $(LANE)/reports/routed.png -resize 900x -colors 64 $@
+
+doc/images/soe_top_routed.png: $(TOP)/6_final.def flow/common/image.tcl
+	@mkdir -p $(@D)
+	LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(TOP)/reports/routed.png $(draw) > $(TOP)/logs/image_routed.log 2>&1
+	convert $(TOP)/reports/routed.png -resize 900x -colors 64 $@
 
 doc/images/soe_top_placed.png: $(TOP)/3_place.def flow/common/image.tcl
 	@mkdir -p $(@D)

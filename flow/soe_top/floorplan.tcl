@@ -69,12 +69,18 @@ set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set band_top [expr {$core_y0 + $band_height}]
+# Each lane stands on a multiple of the M4 pitch, so that its clock pin,
+# which is on M4, lies on one of the top's tracks.
+set clock_pitch [um [[[ord::get_db_tech] findLayer $horizontal_pin_layer] getPitch]]
 dict for {place inst} $lanes {
   lassign $place column row
   # The core width is rounded up to the site, so the right column is placed
-  # from the left one to keep the channel between them at its width.
+  # from the left one to keep the channel between them at its width. Rows
+  # step by a whole number of pitches, which keeps each row channel at most
+  # its width.
   set x [expr {$column ? $core_x0 + $lane_width + $lane_channel : $core_x0}]
-  set y [expr {$band_top + $row * ($lane_height + $lane_channel)}]
+  set row_step [snap_down [expr {$lane_height + $lane_channel}] $clock_pitch]
+  set y [expr {[snap_up $band_top $clock_pitch] + $row * $row_step}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$column ? "R0" : "MY"}]
   set halo [dbu $macro_halo]
   odb::dbBox_create $inst $halo $halo $halo $halo
@@ -85,11 +91,12 @@ dict for {place inst} $lanes {
 # Their rows take clock buffers and repeaters only: soft blockages keep the
 # placer's logic out and let the later buffers in.
 set left_x1 [expr {$core_x0 + $lane_width}]
-set right_x0 [expr {$core_x1 - $lane_width}]
+set right_x0 [expr {$left_x1 + $lane_channel}]
+set lanes_y0 [snap_up $band_top $clock_pitch]
 set channels [list [list $left_x1 $band_top $right_x0 $core_y1]]
 for {set row 0} {$row < 2} {incr row} {
-  set y0 [expr {$band_top + ($row + 1) * $lane_height + $row * $lane_channel}]
-  set y1 [expr {$y0 + $lane_channel}]
+  set y0 [expr {$lanes_y0 + $row * $row_step + $lane_height}]
+  set y1 [expr {$lanes_y0 + ($row + 1) * $row_step}]
   lappend channels [list $core_x0 $y0 $left_x1 $y1] [list $right_x0 $y0 $core_x1 $y1]
 }
 foreach channel $channels {
