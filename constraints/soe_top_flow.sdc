@@ -61,8 +61,9 @@ set_output_delay {*}$register -min 0 $register_outputs
 # scan_en and test_mode are left free here so that shift paths get hold
 # repair. They are static in function and run at 10 ns in shift. The
 # functional mode times the scan ports at these budgets in one period, so
-# the layout does too.
-set test_budget [expr {0.4 * $period}]
+# the layout does too. They hold still in function, so 10% of the period is
+# left outside, and the wires up to the top row of lanes get the rest.
+set test_budget [expr {0.1 * $period}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 31} {incr chain} {

@@ -63,7 +63,9 @@ set_output_delay {*}$register -max 2250 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # Scan ports, idle in function
-set test_budget [expr {0.4 * $period}]
+# They hold still in function, so 10% of the period is left outside, and the
+# wires up to the top row of lanes get the rest.
+set test_budget [expr {0.1 * $period}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 31} {incr chain} {

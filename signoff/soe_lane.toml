@@ -39,3 +39,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# the lane's reset comes up the column from the top's synchronizer, which
+# takes test mode there, so the lane's own port is read by nothing inside
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port keeps the lane's test interface whole; the reset bypass for test sits in the top's synchronizer"

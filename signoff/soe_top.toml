@@ -14,12 +14,12 @@ sdc = ["constraints/soe_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/soe_top_shift.sdc"]
 
-# scan ports are idle in the functional mode; tester timing at 40%
+# scan ports hold still in the functional mode; 10% outside
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 10]
+output_pct = [0, 10]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
