@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each layout run that decided something. Times are in ps at the
+slow corner (setup) and the fast corner (hold, after the clock tree), with
+placement figures from estimated wires and ideal clocks. The record of each
+run is in the file that the last column names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - first synthesis
+     - soe_lane
+     - 80f2db6
+     - synthesis
+     - -145
+     - -3,139
+     - n/a
+     - n/a
+     - n/a
+     - 66,438
+     - first_synthesis.rst
+   * - first placement
+     - soe_lane
+     - a508a7c
+     - placement
+     - -167.7
+     - -670.5
+     - 12.4
+     - n/a
+     - n/a
+     - 90,697 placed
+     - first_placement.rst
+   * - first placement
+     - soe_top
+     - a508a7c
+     - placement
+     - -35.5
+     - -153.9
+     - 14.6
+     - n/a
+     - n/a
+     - 38,597 placed
+     - first_placement.rst
+   * - lane retimed
+     - soe_lane
+     - 06f5331
+     - placement
+     - +22.3
+     - 0
+     - 10.6
+     - n/a
+     - n/a
+     - 70,863 synthesized
+     - lane_retiming.rst
