@@ -119,6 +119,7 @@ module soe_collector
     .push(order_push),
     .push_data(order_entry),
     .pop(order_pop),
+    .pop_ready(1'b1),
     .hold(1'b0),
     .head_valid(order_valid),
     .head_data({order_query, order_head}),
@@ -144,6 +145,7 @@ module soe_collector
     .push(token_push),
     .push_data(token),
     .pop(token_pop),
+    .pop_ready(1'b1),
     .hold(1'b0),
     .head_valid(token_valid),
     .head_data(token_head),
@@ -179,17 +181,39 @@ module soe_collector
   logic last_credit;
   logic beats_room;
   logic results_room;
-  logic beat_out;
-  logic desc_out;
-  logic record_out;
   logic token_issue;
   logic [2:0] draining_query;
   logic head_in_turn;
 
+  // Transfers at the pins, one edge late. The ready inputs reach only the
+  // output registers and these flip-flops, so the counts of beats, results
+  // and records out lag by one transfer, which the room checks take back.
+  logic beat_taken;
+  logic last_taken;
+  logic desc_taken;
+  logic record_taken;
+  logic record_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_taken <= 1'b0;
+      last_taken <= 1'b0;
+      desc_taken <= 1'b0;
+      record_taken <= 1'b0;
+      record_error <= 1'b0;
+    end else begin
+      beat_taken <= res_valid && res_ready;
+      last_taken <= res_valid && res_last && res_ready;
+      desc_taken <= res_desc_valid && res_desc_ready;
+      record_taken <= cmp_valid && cmp_ready;
+      record_error <= cmp_valid && cmp_record[11:8] != 4'd0 && cmp_ready;
+    end
+  end
+
   assign head_waiting = ready_toggle[order_head] != drained[order_head];
   assign head_beats = result_beats[order_head];
-  assign beats_room = 32'(beats_out) < DATA_SPACE;
-  assign results_room = 32'(results_out) < DESC_SPACE;
+  assign beats_room = 32'(beats_out) < DATA_SPACE + 32'(beat_taken);
+  assign results_room = 32'(results_out) < DESC_SPACE + 32'(desc_taken);
 
   // Lanes of the next query wait for the token of the one before; the token
   // may share a credit slot with the first credit after it
@@ -208,14 +232,11 @@ module soe_collector
   assign credit_lane = lane_id_of(order_head);
   assign credit_release = release_credit;
 
-  assign beat_out = res_valid && res_ready;
-  assign desc_out = res_desc_valid && res_desc_ready;
-  assign record_out = cmp_valid && cmp_ready;
-
   // A token leaves once every lane of its query has had its last credit. A
   // record may wait in storage behind an empty head register, so only the
   // storage counts as room for records.
-  assign token_issue = token_valid && popped == token_head[15:12] && 32'(records_out) < RECORD_SPACE;
+  assign token_issue = token_valid && popped == token_head[15:12]
+    && 32'(records_out) < RECORD_SPACE + 32'(record_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,9 +268,9 @@ module soe_collector
         active <= remaining != 9'd1;
         remaining <= remaining - 9'd1;
       end
-      beats_out <= beat_out ? beats_out + 4'(beat_credit) - 4'd1 : beats_out + 4'(beat_credit);
-      results_out <= desc_out ? results_out + 3'(first_credit) - 3'd1 : results_out + 3'(first_credit);
-      records_out <= records_out + 2'(token_issue) - 2'(record_out);
+      beats_out <= beats_out + 4'(beat_credit) - 4'(beat_taken);
+      results_out <= results_out + 3'(first_credit) - 3'(desc_taken);
+      records_out <= records_out + 2'(token_issue) - 2'(record_taken);
       popped <= popped + 4'(order_pop);
     end
   end
@@ -281,6 +302,7 @@ module soe_collector
     .push(token_issue),
     .push_data(token_head[11:0]),
     .pop(token_here),
+    .pop_ready(1'b1),
     .hold(1'b0),
     .head_valid(),
     .head_data(token_here_data),
@@ -341,7 +363,8 @@ module soe_collector
     .test_enable(scan_en),
     .push(chain_valid && chain_first),
     .push_data(chain_desc),
-    .pop(desc_out),
+    .pop(res_desc_valid),
+    .pop_ready(res_desc_ready),
     .hold(1'b0),
     .head_valid(res_desc_valid),
     .head_data(res_desc),
@@ -371,7 +394,8 @@ module soe_collector
     .test_enable(scan_en),
     .push(chain_valid),
     .push_data({chain_first, chain_last, chain_beat}),
-    .pop(beat_out),
+    .pop(res_valid),
+    .pop_ready(res_ready),
     .hold(1'b0),
     .head_valid(data_head_valid),
     .head_data({data_head_first, res_last, res_data}),
@@ -381,26 +405,28 @@ module soe_collector
     .level()
   );
 
-  // Next state for each outcome of the two output handshakes, which select
-  // between them last, since they come late from the pins
+  // Next state for each value of the two ready pins, which select between
+  // them last, since they come late
   logic [1:0][1:0] valid_choice;
   logic [1:0][1:0][3:0] lead_choice;
 
   always_comb begin
-    for (int pop = 0; pop < 2; pop++) begin
-      for (int desc_pop = 0; desc_pop < 2; desc_pop++) begin
+    for (int ready = 0; ready < 2; ready++) begin
+      for (int desc_ready = 0; desc_ready < 2; desc_ready++) begin
+        logic pop;
         logic load;
         logic desc_load;
         logic next_valid;
         logic next_first;
         logic signed [3:0] lead;
-        load = (!data_head_valid || pop[0]) && data_peek_valid;
-        desc_load = (!res_desc_valid || desc_pop[0]) && desc_peek_valid;
-        next_valid = load || (data_head_valid && !pop[0]);
+        pop = res_valid && ready[0];
+        load = (!data_head_valid || pop) && data_peek_valid;
+        desc_load = (!res_desc_valid || desc_ready[0]) && desc_peek_valid;
+        next_valid = load || (data_head_valid && !pop);
         next_first = load ? data_peek[BEAT_BITS + 1] : data_head_first;
         lead = desc_lead + 4'(desc_load) - 4'(load && data_peek[BEAT_BITS + 1]);
-        lead_choice[pop][desc_pop] = lead;
-        valid_choice[pop][desc_pop] = next_valid && !(next_first && lead < 0);
+        lead_choice[ready][desc_ready] = lead;
+        valid_choice[ready][desc_ready] = next_valid && !(next_first && lead < 0);
       end
     end
   end
@@ -410,8 +436,8 @@ module soe_collector
       desc_lead <= '0;
       res_valid <= 1'b0;
     end else begin
-      desc_lead <= lead_choice[beat_out][desc_out];
-      res_valid <= valid_choice[beat_out][desc_out];
+      desc_lead <= lead_choice[res_ready][res_desc_ready];
+      res_valid <= valid_choice[res_ready][res_desc_ready];
     end
   end
 
@@ -431,10 +457,10 @@ module soe_collector
       descs_sent <= '0;
       results_sent <= '0;
     end else begin
-      if (desc_out) begin
+      if (desc_taken) begin
         descs_sent <= descs_sent + 1'b1;
       end
-      if (beat_out && res_last) begin
+      if (last_taken) begin
         results_sent <= results_sent + 1'b1;
       end
     end
@@ -460,7 +486,8 @@ module soe_collector
     .test_enable(1'b0),
     .push(token_here),
     .push_data({arrived, record_entry}),
-    .pop(record_out),
+    .pop(cmp_valid),
+    .pop_ready(cmp_ready),
     .hold(record_hold),
     .head_valid(cmp_valid),
     .head_data({record_sequence_unused, cmp_record}),
@@ -471,9 +498,9 @@ module soe_collector
   );
 
   // Counter events
-  assign result_event = desc_out;
-  assign query_event = record_out;
-  assign error_event = record_out && cmp_record[11:8] != 4'd0;
+  assign result_event = desc_taken;
+  assign query_event = record_taken;
+  assign error_event = record_error;
 
   order_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(order_push && !order_pop && 32'(order_level) == ORDER_DEPTH + 1));

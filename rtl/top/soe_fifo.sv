@@ -1,6 +1,9 @@
 // FIFO whose head entry sits in its own register, loaded from storage or
 // straight from the push port when the storage is empty. Wide instances gate
-// the clock of each entry instead of holding it through a multiplexer.
+// the clock of each entry instead of holding it through a multiplexer. The
+// head pops when pop and pop_ready are both high. pop_ready may come late from
+// an output channel's ready pin, so it only selects between the next states
+// worked out for both of its values.
 module soe_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
@@ -15,6 +18,7 @@ module soe_fifo #(
   input  logic [WIDTH-1:0] push_data,
 
   input  logic pop,
+  input  logic pop_ready,
   input  logic hold,
   output logic head_valid,
   output logic [WIDTH-1:0] head_data,
@@ -28,65 +32,53 @@ module soe_fifo #(
   localparam int POINTER_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
+  // Every push is written at the write pointer, and every head load moves the
+  // read pointer, a bypassed push included, so the write side never waits
+  // for the pop.
   logic [WIDTH-1:0] storage [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_step;
+  logic [POINTER_BITS-1:0] read_step;
   logic [COUNT_BITS-1:0] stored;
   logic stored_any;
-  logic head_free;
   logic take;
-  logic bypass;
-  logic storage_write;
-  logic storage_read;
 
   assign stored_any = stored != '0;
-  assign head_free = !head_valid || pop;
   assign peek_valid = stored_any || push;
   assign peek_data = stored_any ? storage[read_pointer] : push_data;
   assign take = peek_valid && !hold;
-  assign head_load = head_free && take;
-  assign bypass = head_load && !stored_any;
-  assign storage_read = head_load && stored_any;
-  assign storage_write = push && !bypass;
   assign level = LEVEL_BITS'(stored) + LEVEL_BITS'(head_valid);
-
-  // Next storage state for a free and for a held head register, so that a
-  // pop from an output pin only selects between the two
-  logic [COUNT_BITS-1:0] stored_if_free;
-  logic [COUNT_BITS-1:0] stored_if_held;
-  logic [POINTER_BITS-1:0] write_if_free;
-  logic [POINTER_BITS-1:0] write_if_held;
-  logic [POINTER_BITS-1:0] read_if_free;
-  logic [POINTER_BITS-1:0] write_step;
-  logic [POINTER_BITS-1:0] read_step;
-  logic free_write;
-  logic free_read;
-
   assign write_step = write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
   assign read_step = read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
-  assign free_read = take && stored_any;
-  assign free_write = push && !(take && !stored_any);
-  assign stored_if_free = stored + COUNT_BITS'(free_write) - COUNT_BITS'(free_read);
-  assign stored_if_held = stored + COUNT_BITS'(push);
-  assign write_if_free = free_write ? write_step : write_pointer;
-  assign write_if_held = push ? write_step : write_pointer;
-  assign read_if_free = free_read ? read_step : read_pointer;
 
-  // Head register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (head_free) begin
-      head_valid <= head_load;
+  // Next state without and with pop_ready
+  logic [1:0] load_if;
+  logic [1:0] valid_if;
+  logic [1:0] gate_if;
+  logic [1:0][COUNT_BITS-1:0] stored_if;
+  logic [1:0][POINTER_BITS-1:0] read_if;
+
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      logic head_free;
+      head_free = !head_valid || (pop && ready[0]);
+      load_if[ready] = head_free && take;
+      valid_if[ready] = head_free ? take : head_valid;
+      gate_if[ready] = load_if[ready] || !rst_n;
+      stored_if[ready] = stored + COUNT_BITS'(push) - COUNT_BITS'(load_if[ready]);
+      read_if[ready] = load_if[ready] ? read_step : read_pointer;
     end
   end
+
+  assign head_load = pop_ready ? load_if[1] : load_if[0];
 
   if (GATED) begin : gen_gated
     logic head_clk;
 
     soe_clock_gate head_gate (
       .clk(clk),
-      .enable(head_load || !rst_n),
+      .enable(pop_ready ? gate_if[1] : gate_if[0]),
       .test_enable(test_enable),
       .gated_clk(head_clk)
     );
@@ -99,8 +91,6 @@ module soe_fifo #(
       logic entry_clk;
       logic [WIDTH-1:0] entry_data;
 
-      // A bypassed push is written too, since the pointer does not move
-      // over it; this keeps the output handshake out of the gate enable.
       soe_clock_gate entry_gate (
         .clk(clk),
         .enable((push && write_pointer == POINTER_BITS'(entry)) || !rst_n),
@@ -122,32 +112,33 @@ module soe_fifo #(
     end
 
     always_ff @(posedge clk) begin
-      if (storage_write) begin
+      if (push) begin
         storage[write_pointer] <= push_data;
       end
     end
   end
 
-  // Pointers
+  // Head valid and pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_valid <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
-    end else if (head_free) begin
-      write_pointer <= write_if_free;
-      read_pointer <= read_if_free;
-      stored <= stored_if_free;
     end else begin
-      write_pointer <= write_if_held;
-      stored <= stored_if_held;
+      head_valid <= pop_ready ? valid_if[1] : valid_if[0];
+      read_pointer <= pop_ready ? read_if[1] : read_if[0];
+      stored <= pop_ready ? stored_if[1] : stored_if[0];
+      if (push) begin
+        write_pointer <= write_step;
+      end
     end
   end
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(storage_write && !storage_read && stored == COUNT_BITS'(DEPTH)));
+    !(push && !head_load && stored == COUNT_BITS'(DEPTH)));
 
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(pop && !head_valid));
+    !(pop && pop_ready && !head_valid));
 
 endmodule
