@@ -50,6 +50,7 @@ module soe_ingress
 
   // Descriptor pin registers
   logic desc_offered;
+  logic desc_ready_copy;
   logic desc_ready_seen;
   logic [31:0] desc_pin;
   logic [TIME_BITS-1:0] desc_pin_time;
@@ -60,7 +61,7 @@ module soe_ingress
       desc_ready_seen <= 1'b0;
     end else begin
       desc_offered <= desc_valid;
-      desc_ready_seen <= desc_ready;
+      desc_ready_seen <= desc_ready_copy;
     end
   end
 
@@ -181,21 +182,26 @@ module soe_ingress
 
   // The ready flip-flop leaves room for a descriptor in the pin register and
   // one more that may be taken at the next edge, with no credit for a pop.
+  // The pin has a flip-flop of its own and the logic here reads a copy, so
+  // that placement can keep the pin's one near the pin.
   logic desc_room;
 
-  assign desc_room = 32'(desc_level) + 32'(desc_keep) + 32'(desc_ready) < DESC_SPACE
-    && 32'(count_level) + 32'(container_keep) + 32'(desc_ready) < COUNT_SPACE;
+  assign desc_room = 32'(desc_level) + 32'(desc_keep) + 32'(desc_ready_copy) < DESC_SPACE
+    && 32'(count_level) + 32'(container_keep) + 32'(desc_ready_copy) < COUNT_SPACE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_ready <= 1'b0;
+      desc_ready_copy <= 1'b0;
     end else begin
       desc_ready <= desc_room;
+      desc_ready_copy <= desc_room;
     end
   end
 
   // Data pin registers
   logic data_offered;
+  logic data_ready_copy;
   logic data_ready_seen;
   logic [BEAT_BITS-1:0] data_pin;
   logic data_pin_last;
@@ -207,7 +213,7 @@ module soe_ingress
       data_ready_seen <= 1'b0;
     end else begin
       data_offered <= data_valid;
-      data_ready_seen <= data_ready;
+      data_ready_seen <= data_ready_copy;
     end
   end
 
@@ -338,16 +344,21 @@ module soe_ingress
   // Data ready. The storage must take the beat that may be accepted at this
   // edge and one more, because the head register waits while a count is
   // missing; the pop of this cycle is counted so that two entries suffice.
+  // As for the descriptors, the pin's flip-flop drives nothing else.
   logic data_room;
+  logic data_ready_next;
 
   assign stored_next = stored + 2'(storage_write) - 2'(storage_read);
-  assign data_room = 32'(stored_next) + 32'(data_ready) < DATA_DEPTH;
+  assign data_room = 32'(stored_next) + 32'(data_ready_copy) < DATA_DEPTH;
+  assign data_ready_next = data_room && !(waiting && !(desc_taken && pin_open));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_ready <= 1'b0;
+      data_ready_copy <= 1'b0;
     end else begin
-      data_ready <= data_room && !(waiting && !(desc_taken && pin_open));
+      data_ready <= data_ready_next;
+      data_ready_copy <= data_ready_next;
     end
   end
 
