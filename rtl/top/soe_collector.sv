@@ -88,6 +88,19 @@ module soe_collector
 
   // Beats from the chains. At most one column carries a beat in a cycle, and
   // the FIFO entries it is written into are the collector's return register.
+  // A beat arrives exactly RETURN_LATENCY cycles after its credit, so its
+  // valid, first and last bits and its column are taken from a delay line of
+  // the credits. Only the descriptor and the data come from the lanes, whose
+  // outputs reach the band from the far ends of the columns.
+  typedef struct packed {
+    logic valid;
+    logic first;
+    logic last;
+    logic right;
+  } arrival_t;
+
+  arrival_t [RETURN_LATENCY-1:0] beat_moving;
+  arrival_t credit_beat;
   logic chain_valid;
   logic chain_first;
   logic chain_last;
@@ -95,12 +108,17 @@ module soe_collector
   logic [BEAT_BITS-1:0] chain_beat;
   logic from_right;
 
-  assign from_right = return_ctrl[1].valid;
-  assign chain_valid = return_ctrl[0].valid || return_ctrl[1].valid;
-  assign chain_first = from_right ? return_ctrl[1].first : return_ctrl[0].first;
-  assign chain_last = from_right ? return_ctrl[1].last : return_ctrl[0].last;
+  assign chain_valid = beat_moving[RETURN_LATENCY-1].valid;
+  assign chain_first = beat_moving[RETURN_LATENCY-1].first;
+  assign chain_last = beat_moving[RETURN_LATENCY-1].last;
+  assign from_right = beat_moving[RETURN_LATENCY-1].right;
   assign chain_desc = from_right ? return_ctrl[1].desc : return_ctrl[0].desc;
   assign chain_beat = from_right ? return_data[1] : return_data[0];
+
+  chain_in_step: assert property (@(posedge clk) disable iff (!rst_n)
+    (return_ctrl[0].valid || return_ctrl[1].valid) == chain_valid
+    && (!chain_valid || return_ctrl[from_right].first == chain_first)
+    && (!chain_valid || return_ctrl[from_right].last == chain_last));
 
   // Lane order FIFO
   logic order_valid;
@@ -272,6 +290,20 @@ module soe_collector
       results_out <= results_out + 3'(first_credit) - 3'(desc_taken);
       records_out <= records_out + 2'(token_issue) - 2'(record_taken);
       popped <= popped + 4'(order_pop);
+    end
+  end
+
+  // Beat credits in flight
+  assign credit_beat.valid = beat_credit;
+  assign credit_beat.first = first_credit;
+  assign credit_beat.last = beat_credit && last_credit;
+  assign credit_beat.right = credit_lane[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_moving <= '0;
+    end else begin
+      beat_moving <= {beat_moving[RETURN_LATENCY-2:0], credit_beat};
     end
   end
 
