@@ -78,8 +78,6 @@ module soe_ingress
   logic desc_keep;
   logic container_keep;
   logic pin_bad;
-  logic [12:0] count_less_one;
-  logic [INDEX_BITS-1:0] last_index;
 
   assign pin_container = desc_pin;
   assign desc_taken = desc_offered && desc_ready_seen;
@@ -94,26 +92,6 @@ module soe_ingress
       TYPE_BITMAP: pin_bad = pin_container.count != 13'd0;
       TYPE_RUN: pin_bad = pin_container.count > 13'd2048;
       default: pin_bad = 1'b1;
-    endcase
-  end
-
-  // Expected beats less one: 16 values or 8 runs a beat, at least one beat
-  assign count_less_one = pin_container.count - 13'd1;
-
-  always_comb begin
-    last_index = '0;
-    case (pin_container.ctype)
-      TYPE_ARRAY: begin
-        if (pin_container.count != 13'd0) begin
-          last_index = INDEX_BITS'(count_less_one[12:4]);
-        end
-      end
-      TYPE_RUN: begin
-        if (pin_container.count != 13'd0) begin
-          last_index = INDEX_BITS'(count_less_one[12:3]);
-        end
-      end
-      default: last_index = INDEX_BITS'(BEATS_MAX - 1);
     endcase
   end
 
@@ -154,26 +132,28 @@ module soe_ingress
   assign head_bad = desc_head_entry[32];
   assign head_time = desc_head_entry[DESC_WIDTH-1:33];
 
-  // Expected beats of the containers still arriving
+  // Type and count of the containers still arriving, as given, since the pin
+  // register and the count check stand far apart
   logic count_valid;
-  logic [INDEX_BITS-1:0] count_last_index;
+  logic [1:0] count_type;
+  logic [12:0] count_value;
   logic count_pop;
   logic [$clog2(COUNT_SPACE + 1)-1:0] count_level;
 
   soe_fifo #(
-    .WIDTH(INDEX_BITS),
+    .WIDTH(15),
     .DEPTH(COUNT_DEPTH)
   ) count_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(1'b0),
     .push(container_keep),
-    .push_data(last_index),
+    .push_data({pin_container.ctype, pin_container.count}),
     .pop(count_pop),
     .pop_ready(1'b1),
     .hold(1'b0),
     .head_valid(count_valid),
-    .head_data(count_last_index),
+    .head_data({count_type, count_value}),
     .head_load(),
     .peek_valid(),
     .peek_data(),
@@ -240,13 +220,37 @@ module soe_ingress
   assign source_data = stored_any ? storage[read_pointer][BEAT_BITS-1:0] : data_pin;
   assign source_last = stored_any ? storage[read_pointer][BEAT_BITS] : data_pin_last;
 
-  // Count check
+  // Count check. Beat n of a container is the last one expected when the
+  // count lies in (16n, 16n + 16] for an array or in (8n, 8n + 8] for runs,
+  // which two comparisons with n and n + 1 find without a subtraction.
   logic discarding;
   logic [INDEX_BITS-1:0] beat_index;
+  logic [INDEX_BITS:0] beat_number;
+  logic count_zero;
+  logic array_end;
+  logic run_end;
+  logic at_expected;
+
+  assign beat_number = (INDEX_BITS + 1)'(beat_index) + 1'b1;
+  assign count_zero = count_value == 13'd0;
+  assign array_end = count_value[3:0] != 4'd0
+    ? (INDEX_BITS + 1)'(count_value[12:4]) == (INDEX_BITS + 1)'(beat_index)
+    : (INDEX_BITS + 1)'(count_value[12:4]) == beat_number;
+  assign run_end = count_value[2:0] != 3'd0
+    ? (INDEX_BITS + 1)'(count_value[12:3]) == (INDEX_BITS + 1)'(beat_index)
+    : (INDEX_BITS + 1)'(count_value[12:3]) == beat_number;
+
+  always_comb begin
+    case (count_type)
+      TYPE_ARRAY: at_expected = count_zero ? beat_index == '0 : array_end;
+      TYPE_RUN: at_expected = count_zero ? beat_index == '0 : run_end;
+      default: at_expected = beat_index == INDEX_BITS'(BEATS_MAX - 1);
+    endcase
+  end
+
   logic head_free;
   logic source_take;
   logic head_load;
-  logic at_expected;
   logic container_end;
   logic storage_read;
   logic storage_write;
@@ -254,7 +258,6 @@ module soe_ingress
   assign head_free = !beat_valid || beat_pop;
   assign source_take = source_valid && (discarding || (count_valid && head_free));
   assign head_load = source_take && !discarding;
-  assign at_expected = beat_index == count_last_index;
   assign container_end = source_last || at_expected;
   assign count_pop = head_load && container_end;
   assign storage_read = source_take && stored_any;
@@ -266,7 +269,7 @@ module soe_ingress
       beat_index <= '0;
     end else begin
       if (head_load) begin
-        beat_index <= container_end ? '0 : beat_index + 1'b1;
+        beat_index <= container_end ? '0 : beat_number[INDEX_BITS-1:0];
         discarding <= at_expected && !source_last;
       end else if (source_take && source_last) begin
         discarding <= 1'b0;
