@@ -448,16 +448,14 @@ module soe_dispatcher
   // A stream may run at most one query ahead of the oldest unclosed query,
   // so that each count flag collects the beats of one query only
   logic [2:0] closing_query;
+  logic [2:0] following_query;
   logic a_allowed;
   logic b_allowed;
-  logic [2:0] a_ahead;
-  logic [2:0] b_ahead;
 
   assign closing_query = close_valid ? close_head.query : pair_query;
-  assign a_ahead = a_action.query - closing_query;
-  assign b_ahead = b_action.query - closing_query;
-  assign a_allowed = a_action_valid && a_ahead <= 3'd1;
-  assign b_allowed = b_action_valid && b_ahead <= 3'd1;
+  assign following_query = close_valid ? close_head.query + 1'b1 : pair_query + 1'b1;
+  assign a_allowed = a_action_valid && (a_action.query == closing_query || a_action.query == following_query);
+  assign b_allowed = b_action_valid && (b_action.query == closing_query || b_action.query == following_query);
 
   // Sender
   logic started;

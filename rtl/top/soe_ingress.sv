@@ -204,18 +204,19 @@ module soe_ingress
 
   assign beat_taken = data_offered && data_ready_seen;
 
-  // Raw beat storage
+  // Raw beat storage. Every beat taken at the pins is written and moves the
+  // write pointer, and every beat that leaves moves the read pointer, a
+  // bypassed one included. The fill is kept as a thermometer code.
   logic [BEAT_BITS:0] storage [DATA_DEPTH];
   logic write_pointer;
   logic read_pointer;
-  logic [1:0] stored;
-  logic [1:0] stored_next;
+  logic [DATA_DEPTH-1:0] filled;
   logic stored_any;
   logic source_valid;
   logic [BEAT_BITS-1:0] source_data;
   logic source_last;
 
-  assign stored_any = stored != 2'd0;
+  assign stored_any = filled[0];
   assign source_valid = stored_any || beat_taken;
   assign source_data = stored_any ? storage[read_pointer][BEAT_BITS-1:0] : data_pin;
   assign source_last = stored_any ? storage[read_pointer][BEAT_BITS] : data_pin_last;
@@ -248,20 +249,33 @@ module soe_ingress
     endcase
   end
 
+  // The beat pop comes late from the key dispatcher, across the band, so the
+  // storage works out its next state for both values and the pop selects
+  // last
+  logic [1:0] take_if;
+  logic [1:0] load_if;
+  logic [1:0] gate_if;
+  logic [1:0] read_if;
+
+  always_comb begin
+    for (int pop = 0; pop < 2; pop++) begin
+      take_if[pop] = source_valid && (discarding || (count_valid && (!beat_valid || pop[0])));
+      load_if[pop] = take_if[pop] && !discarding;
+      gate_if[pop] = load_if[pop] || !rst_n;
+      read_if[pop] = read_pointer ^ take_if[pop];
+    end
+  end
+
   logic head_free;
   logic source_take;
   logic head_load;
   logic container_end;
-  logic storage_read;
-  logic storage_write;
 
   assign head_free = !beat_valid || beat_pop;
-  assign source_take = source_valid && (discarding || (count_valid && head_free));
-  assign head_load = source_take && !discarding;
+  assign source_take = beat_pop ? take_if[1] : take_if[0];
+  assign head_load = beat_pop ? load_if[1] : load_if[0];
   assign container_end = source_last || at_expected;
   assign count_pop = head_load && container_end;
-  assign storage_read = source_take && stored_any;
-  assign storage_write = beat_taken && !(source_take && !stored_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,7 +304,7 @@ module soe_ingress
 
   soe_clock_gate head_gate (
     .clk(clk),
-    .enable(head_load || !rst_n),
+    .enable(beat_pop ? gate_if[1] : gate_if[0]),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
@@ -328,19 +342,24 @@ module soe_ingress
     assign storage[entry] = entry_data;
   end
 
+  // Fill after this edge, with a beat leaving and with none
+  logic [DATA_DEPTH-1:0] filled_taken;
+  logic [DATA_DEPTH-1:0] filled_kept;
+
+  assign filled_taken = beat_taken ? filled : {1'b0, filled[DATA_DEPTH-1:1]};
+  assign filled_kept = beat_taken ? {filled[DATA_DEPTH-2:0], 1'b1} : filled;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      stored <= '0;
+      filled <= '0;
     end else begin
-      if (storage_write) begin
+      if (beat_taken) begin
         write_pointer <= !write_pointer;
       end
-      if (storage_read) begin
-        read_pointer <= !read_pointer;
-      end
-      stored <= stored_next;
+      read_pointer <= beat_pop ? read_if[1] : read_if[0];
+      filled <= source_take ? filled_taken : filled_kept;
     end
   end
 
@@ -348,12 +367,15 @@ module soe_ingress
   // edge and one more, because the head register waits while a count is
   // missing; the pop of this cycle is counted so that two entries suffice.
   // As for the descriptors, the pin's flip-flop drives nothing else.
-  logic data_room;
+  logic ready_allowed;
+  logic ready_if_taken;
+  logic ready_if_kept;
   logic data_ready_next;
 
-  assign stored_next = stored + 2'(storage_write) - 2'(storage_read);
-  assign data_room = 32'(stored_next) + 32'(data_ready_copy) < DATA_DEPTH;
-  assign data_ready_next = data_room && !(waiting && !(desc_taken && pin_open));
+  assign ready_allowed = !(waiting && !(desc_taken && pin_open));
+  assign ready_if_taken = !filled_taken[DATA_DEPTH - 1 - 32'(data_ready_copy)] && ready_allowed;
+  assign ready_if_kept = !filled_kept[DATA_DEPTH - 1 - 32'(data_ready_copy)] && ready_allowed;
+  assign data_ready_next = source_take ? ready_if_taken : ready_if_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -366,6 +388,6 @@ module soe_ingress
   end
 
   storage_room: assert property (@(posedge clk) disable iff (!rst_n)
-    !(storage_write && !storage_read && stored == 2'(DATA_DEPTH)));
+    !(beat_taken && !source_take && filled[DATA_DEPTH-1]));
 
 endmodule
