@@ -206,27 +206,47 @@ module soe_collector
   // Transfers at the pins, one edge late. The ready inputs reach only the
   // output registers and these flip-flops, so the counts of beats, results
   // and records out lag by one transfer, which the room checks take back.
+  // Each pin is captured as it is, since a gate in front of the flip-flop
+  // would let placement pull it away from the pin.
+  logic beat_valid_seen;
+  logic beat_ready_seen;
+  logic beat_last_seen;
+  logic desc_valid_seen;
+  logic desc_ready_seen;
+  logic record_valid_seen;
+  logic record_ready_seen;
+  logic record_error_seen;
   logic beat_taken;
   logic last_taken;
   logic desc_taken;
   logic record_taken;
-  logic record_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_taken <= 1'b0;
-      last_taken <= 1'b0;
-      desc_taken <= 1'b0;
-      record_taken <= 1'b0;
-      record_error <= 1'b0;
+      beat_valid_seen <= 1'b0;
+      beat_ready_seen <= 1'b0;
+      beat_last_seen <= 1'b0;
+      desc_valid_seen <= 1'b0;
+      desc_ready_seen <= 1'b0;
+      record_valid_seen <= 1'b0;
+      record_ready_seen <= 1'b0;
+      record_error_seen <= 1'b0;
     end else begin
-      beat_taken <= res_valid && res_ready;
-      last_taken <= res_valid && res_last && res_ready;
-      desc_taken <= res_desc_valid && res_desc_ready;
-      record_taken <= cmp_valid && cmp_ready;
-      record_error <= cmp_valid && cmp_record[11:8] != 4'd0 && cmp_ready;
+      beat_valid_seen <= res_valid;
+      beat_ready_seen <= res_ready;
+      beat_last_seen <= res_last;
+      desc_valid_seen <= res_desc_valid;
+      desc_ready_seen <= res_desc_ready;
+      record_valid_seen <= cmp_valid;
+      record_ready_seen <= cmp_ready;
+      record_error_seen <= cmp_record[11:8] != 4'd0;
     end
   end
+
+  assign beat_taken = beat_valid_seen && beat_ready_seen;
+  assign last_taken = beat_taken && beat_last_seen;
+  assign desc_taken = desc_valid_seen && desc_ready_seen;
+  assign record_taken = record_valid_seen && record_ready_seen;
 
   assign head_waiting = ready_toggle[order_head] != drained[order_head];
   assign head_beats = result_beats[order_head];
@@ -532,7 +552,7 @@ module soe_collector
   // Counter events
   assign result_event = desc_taken;
   assign query_event = record_taken;
-  assign error_event = record_error;
+  assign error_event = record_taken && record_error_seen;
 
   order_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(order_push && !order_pop && 32'(order_level) == ORDER_DEPTH + 1));
