@@ -50,6 +50,7 @@ module soe_ingress
 
   // Descriptor pin registers
   logic desc_offered;
+  logic desc_ready_copy;
   logic desc_ready_seen;
   logic [31:0] desc_pin;
   logic [TIME_BITS-1:0] desc_pin_time;
@@ -60,7 +61,7 @@ module soe_ingress
       desc_ready_seen <= 1'b0;
     end else begin
       desc_offered <= desc_valid;
-      desc_ready_seen <= desc_ready;
+      desc_ready_seen <= desc_ready_copy;
     end
   end
 
@@ -77,8 +78,6 @@ module soe_ingress
   logic desc_keep;
   logic container_keep;
   logic pin_bad;
-  logic [12:0] count_less_one;
-  logic [INDEX_BITS-1:0] last_index;
 
   assign pin_container = desc_pin;
   assign desc_taken = desc_offered && desc_ready_seen;
@@ -93,26 +92,6 @@ module soe_ingress
       TYPE_BITMAP: pin_bad = pin_container.count != 13'd0;
       TYPE_RUN: pin_bad = pin_container.count > 13'd2048;
       default: pin_bad = 1'b1;
-    endcase
-  end
-
-  // Expected beats less one: 16 values or 8 runs a beat, at least one beat
-  assign count_less_one = pin_container.count - 13'd1;
-
-  always_comb begin
-    last_index = '0;
-    case (pin_container.ctype)
-      TYPE_ARRAY: begin
-        if (pin_container.count != 13'd0) begin
-          last_index = INDEX_BITS'(count_less_one[12:4]);
-        end
-      end
-      TYPE_RUN: begin
-        if (pin_container.count != 13'd0) begin
-          last_index = INDEX_BITS'(count_less_one[12:3]);
-        end
-      end
-      default: last_index = INDEX_BITS'(BEATS_MAX - 1);
     endcase
   end
 
@@ -139,6 +118,7 @@ module soe_ingress
     .push(desc_keep),
     .push_data({desc_pin_time, pin_bad && !pin_marker, desc_pin}),
     .pop(head_pop),
+    .pop_ready(1'b1),
     .hold(1'b0),
     .head_valid(head_valid),
     .head_data(desc_head_entry),
@@ -152,25 +132,28 @@ module soe_ingress
   assign head_bad = desc_head_entry[32];
   assign head_time = desc_head_entry[DESC_WIDTH-1:33];
 
-  // Expected beats of the containers still arriving
+  // Type and count of the containers still arriving, as given, since the pin
+  // register and the count check stand far apart
   logic count_valid;
-  logic [INDEX_BITS-1:0] count_last_index;
+  logic [1:0] count_type;
+  logic [12:0] count_value;
   logic count_pop;
   logic [$clog2(COUNT_SPACE + 1)-1:0] count_level;
 
   soe_fifo #(
-    .WIDTH(INDEX_BITS),
+    .WIDTH(15),
     .DEPTH(COUNT_DEPTH)
   ) count_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(1'b0),
     .push(container_keep),
-    .push_data(last_index),
+    .push_data({pin_container.ctype, pin_container.count}),
     .pop(count_pop),
+    .pop_ready(1'b1),
     .hold(1'b0),
     .head_valid(count_valid),
-    .head_data(count_last_index),
+    .head_data({count_type, count_value}),
     .head_load(),
     .peek_valid(),
     .peek_data(),
@@ -179,21 +162,26 @@ module soe_ingress
 
   // The ready flip-flop leaves room for a descriptor in the pin register and
   // one more that may be taken at the next edge, with no credit for a pop.
+  // The pin has a flip-flop of its own and the logic here reads a copy, so
+  // that placement can keep the pin's one near the pin.
   logic desc_room;
 
-  assign desc_room = 32'(desc_level) + 32'(desc_keep) + 32'(desc_ready) < DESC_SPACE
-    && 32'(count_level) + 32'(container_keep) + 32'(desc_ready) < COUNT_SPACE;
+  assign desc_room = 32'(desc_level) + 32'(desc_keep) + 32'(desc_ready_copy) < DESC_SPACE
+    && 32'(count_level) + 32'(container_keep) + 32'(desc_ready_copy) < COUNT_SPACE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_ready <= 1'b0;
+      desc_ready_copy <= 1'b0;
     end else begin
       desc_ready <= desc_room;
+      desc_ready_copy <= desc_room;
     end
   end
 
   // Data pin registers
   logic data_offered;
+  logic data_ready_copy;
   logic data_ready_seen;
   logic [BEAT_BITS-1:0] data_pin;
   logic data_pin_last;
@@ -205,7 +193,7 @@ module soe_ingress
       data_ready_seen <= 1'b0;
     end else begin
       data_offered <= data_valid;
-      data_ready_seen <= data_ready;
+      data_ready_seen <= data_ready_copy;
     end
   end
 
@@ -216,41 +204,78 @@ module soe_ingress
 
   assign beat_taken = data_offered && data_ready_seen;
 
-  // Raw beat storage
+  // Raw beat storage. Every beat taken at the pins is written and moves the
+  // write pointer, and every beat that leaves moves the read pointer, a
+  // bypassed one included. The fill is kept as a thermometer code.
   logic [BEAT_BITS:0] storage [DATA_DEPTH];
   logic write_pointer;
   logic read_pointer;
-  logic [1:0] stored;
-  logic [1:0] stored_next;
+  logic [DATA_DEPTH-1:0] filled;
   logic stored_any;
   logic source_valid;
   logic [BEAT_BITS-1:0] source_data;
   logic source_last;
 
-  assign stored_any = stored != 2'd0;
+  assign stored_any = filled[0];
   assign source_valid = stored_any || beat_taken;
   assign source_data = stored_any ? storage[read_pointer][BEAT_BITS-1:0] : data_pin;
   assign source_last = stored_any ? storage[read_pointer][BEAT_BITS] : data_pin_last;
 
-  // Count check
+  // Count check. Beat n of a container is the last one expected when the
+  // count lies in (16n, 16n + 16] for an array or in (8n, 8n + 8] for runs,
+  // which two comparisons with n and n + 1 find without a subtraction.
   logic discarding;
   logic [INDEX_BITS-1:0] beat_index;
+  logic [INDEX_BITS:0] beat_number;
+  logic count_zero;
+  logic array_end;
+  logic run_end;
+  logic at_expected;
+
+  assign beat_number = (INDEX_BITS + 1)'(beat_index) + 1'b1;
+  assign count_zero = count_value == 13'd0;
+  assign array_end = count_value[3:0] != 4'd0
+    ? (INDEX_BITS + 1)'(count_value[12:4]) == (INDEX_BITS + 1)'(beat_index)
+    : (INDEX_BITS + 1)'(count_value[12:4]) == beat_number;
+  assign run_end = count_value[2:0] != 3'd0
+    ? (INDEX_BITS + 1)'(count_value[12:3]) == (INDEX_BITS + 1)'(beat_index)
+    : (INDEX_BITS + 1)'(count_value[12:3]) == beat_number;
+
+  always_comb begin
+    case (count_type)
+      TYPE_ARRAY: at_expected = count_zero ? beat_index == '0 : array_end;
+      TYPE_RUN: at_expected = count_zero ? beat_index == '0 : run_end;
+      default: at_expected = beat_index == INDEX_BITS'(BEATS_MAX - 1);
+    endcase
+  end
+
+  // The beat pop comes late from the key dispatcher, across the band, so the
+  // storage works out its next state for both values and the pop selects
+  // last
+  logic [1:0] take_if;
+  logic [1:0] load_if;
+  logic [1:0] gate_if;
+  logic [1:0] read_if;
+
+  always_comb begin
+    for (int pop = 0; pop < 2; pop++) begin
+      take_if[pop] = source_valid && (discarding || (count_valid && (!beat_valid || pop[0])));
+      load_if[pop] = take_if[pop] && !discarding;
+      gate_if[pop] = load_if[pop] || !rst_n;
+      read_if[pop] = read_pointer ^ take_if[pop];
+    end
+  end
+
   logic head_free;
   logic source_take;
   logic head_load;
-  logic at_expected;
   logic container_end;
-  logic storage_read;
-  logic storage_write;
 
   assign head_free = !beat_valid || beat_pop;
-  assign source_take = source_valid && (discarding || (count_valid && head_free));
-  assign head_load = source_take && !discarding;
-  assign at_expected = beat_index == count_last_index;
+  assign source_take = beat_pop ? take_if[1] : take_if[0];
+  assign head_load = beat_pop ? load_if[1] : load_if[0];
   assign container_end = source_last || at_expected;
   assign count_pop = head_load && container_end;
-  assign storage_read = source_take && stored_any;
-  assign storage_write = beat_taken && !(source_take && !stored_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,7 +283,7 @@ module soe_ingress
       beat_index <= '0;
     end else begin
       if (head_load) begin
-        beat_index <= container_end ? '0 : beat_index + 1'b1;
+        beat_index <= container_end ? '0 : beat_number[INDEX_BITS-1:0];
         discarding <= at_expected && !source_last;
       end else if (source_take && source_last) begin
         discarding <= 1'b0;
@@ -279,7 +304,7 @@ module soe_ingress
 
   soe_clock_gate head_gate (
     .clk(clk),
-    .enable(head_load || !rst_n),
+    .enable(beat_pop ? gate_if[1] : gate_if[0]),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
@@ -317,39 +342,52 @@ module soe_ingress
     assign storage[entry] = entry_data;
   end
 
+  // Fill after this edge, with a beat leaving and with none
+  logic [DATA_DEPTH-1:0] filled_taken;
+  logic [DATA_DEPTH-1:0] filled_kept;
+
+  assign filled_taken = beat_taken ? filled : {1'b0, filled[DATA_DEPTH-1:1]};
+  assign filled_kept = beat_taken ? {filled[DATA_DEPTH-2:0], 1'b1} : filled;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      stored <= '0;
+      filled <= '0;
     end else begin
-      if (storage_write) begin
+      if (beat_taken) begin
         write_pointer <= !write_pointer;
       end
-      if (storage_read) begin
-        read_pointer <= !read_pointer;
-      end
-      stored <= stored_next;
+      read_pointer <= beat_pop ? read_if[1] : read_if[0];
+      filled <= source_take ? filled_taken : filled_kept;
     end
   end
 
   // Data ready. The storage must take the beat that may be accepted at this
   // edge and one more, because the head register waits while a count is
   // missing; the pop of this cycle is counted so that two entries suffice.
-  logic data_room;
+  // As for the descriptors, the pin's flip-flop drives nothing else.
+  logic ready_allowed;
+  logic ready_if_taken;
+  logic ready_if_kept;
+  logic data_ready_next;
 
-  assign stored_next = stored + 2'(storage_write) - 2'(storage_read);
-  assign data_room = 32'(stored_next) + 32'(data_ready) < DATA_DEPTH;
+  assign ready_allowed = !(waiting && !(desc_taken && pin_open));
+  assign ready_if_taken = !filled_taken[DATA_DEPTH - 1 - 32'(data_ready_copy)] && ready_allowed;
+  assign ready_if_kept = !filled_kept[DATA_DEPTH - 1 - 32'(data_ready_copy)] && ready_allowed;
+  assign data_ready_next = source_take ? ready_if_taken : ready_if_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_ready <= 1'b0;
+      data_ready_copy <= 1'b0;
     end else begin
-      data_ready <= data_room && !(waiting && !(desc_taken && pin_open));
+      data_ready <= data_ready_next;
+      data_ready_copy <= data_ready_next;
     end
   end
 
   storage_room: assert property (@(posedge clk) disable iff (!rst_n)
-    !(storage_write && !storage_read && stored == 2'(DATA_DEPTH)));
+    !(beat_taken && !source_take && filled[DATA_DEPTH-1]));
 
 endmodule
