@@ -430,7 +430,10 @@ after its credit entered the column head register, whatever the row:
 
 So the collector can credit the next lane in the cycle after the last credit
 of the previous one, beats arrive in credit order, and two beats never meet in
-one return register. For an empty result (beats = 0) the collector sends one
+one return register. The collector takes the valid, first and last bits of
+each arriving beat from its own delay line of credits, and an assertion checks
+that the lane's bits agree, so that the lanes' late valid bits drive no wide
+select. For an empty result (beats = 0) the collector sends one
 credit with release set, which frees the result and returns no beat. The
 collector's result FIFO has room for the beats of every credit in flight plus
 the output slice, so the result stream keeps one beat a cycle under
