@@ -388,12 +388,23 @@ def case_edge(rng):
     a = [m.array_container(1, odd[:100]), m.run_container(2, [(50, 9)]), m.array_container(6, [])]
     b = [m.array_container(0, [7]), m.run_container(1, full), m.run_container(2, [(40, 30)]), bitmap_from_values(3, odd)]
     streams.query(m.ANDNOT, 0x15, a, b)
+
+    # Run beats that straddle word edges. One beat spread over eight words
+    # fills the word source, and each later beat ends in the word where the
+    # next one starts. A run also crosses the middle of a word. The same pair
+    # goes six times in a row, so that every lane takes a copy.
+    spread = [(512 * word + 10, 3) for word in range(8)]
+    straddling = [(256 * 14 + 132 + 32 * number, 3) for number in range(32)]
+    runs = spread + straddling + [(256 * 40 + 120, 15)]
+    keys = range(1, 7)
+    streams.query(m.AND, 0x16, [m.run_container(key, runs) for key in keys], [m.run_container(key, full) for key in keys])
     return streams, [
         "Empty containers on both streams (an array and a run list of one padded beat, an empty bitmap), one-element",
         "containers, results of exactly 4,096 and 4,097 values, the full-range run (0, 65535), single-value runs, runs",
         "ending at or cut at 65,535, run AND run results at both thresholds (4r < 2c, and r of 2,047 and 2,048 above",
         "4,096 values), garbage in padding slots, a close marker with op and tag set, and queries with no result:",
-        "full even against full odd arrays, an empty query, and ANDNOT with every value removed.",
+        "full even against full odd arrays, an empty query, and ANDNOT with every value removed. Last, six copies of",
+        "a run list whose beats straddle word edges, with a run across the middle of a word, AND the full range.",
     ]
 
 
@@ -493,7 +504,7 @@ def case_bad(rng):
     ]
 
 
-WORKLOAD_PAIRS = 62
+WORKLOAD_PAIRS = 60
 CLUSTERED_PAIRS = 12
 
 
@@ -666,6 +677,16 @@ def case_lanes(rng):
     ]
 
 
+def case_queued(rng):
+    streams = Streams()
+    a = [m.array_container(key, random_values(rng, 5, 0, 255)) for key in range(1, 4)]
+    streams.query(m.ANDNOT, 0x58, a, [])
+    return streams, [
+        "Queued passes: three one-beat arrays passed by ANDNOT, meant to be sent back to back to a single enabled",
+        "lane, so that the second waits at the descriptor head and the third in the descriptor FIFO behind it.",
+    ]
+
+
 CASES = (
     ("basic", case_basic, 101),
     ("edge", case_edge, 102),
@@ -674,6 +695,7 @@ CASES = (
     ("clustered", case_clustered, 105),
     ("dropped_first", case_dropped_first, 106),
     ("lanes", case_lanes, 107),
+    ("queued", case_queued, 108),
 )
 
 

@@ -1075,12 +1075,21 @@ module soe_tb;
   // Descriptor acceptance at the pins, for the latency part
   longint desc_cycle_a = -1;
   longint desc_cycle_b = -1;
+  longint accepted_a[$];
   always @(posedge clk) begin
-    if (opa_desc_valid && opa_desc_ready)
+    if (opa_desc_valid && opa_desc_ready) begin
       desc_cycle_a = cycle;
+      accepted_a.push_back(cycle);
+    end
     if (opb_desc_valid && opb_desc_ready)
       desc_cycle_b = cycle;
   end
+
+  // Cycles from a job's later descriptor to its last result beat that
+  // DESC_LATENCY, TURNAROUND and the row's descent leave, as the first
+  // single job of the latency part shows them
+  longint port_offset = 0;
+  bit port_offset_seen = 1'b0;
 
   // Descriptor latency: the first query of the lanes case goes one job at a
   // time on an idle engine, and jobs take lanes 0 to 5 in turn from reset
@@ -1096,8 +1105,6 @@ module soe_tb;
     logic [31:0] turnaround;
     longint accepted;
     longint offset;
-    longint first_offset;
-    bit offset_seen;
 
     if (!load_case("lanes"))
       return;
@@ -1114,8 +1121,7 @@ module soe_tb;
     worst = 0;
     foreach (lane_worst[i])
       lane_worst[i] = -1;
-    offset_seen = 1'b0;
-    first_offset = 0;
+    port_offset_seen = 1'b0;
     for (int s = 0; s < first_burst; s++) begin
       bit with_result;
       logic [15:0] key;
@@ -1179,12 +1185,12 @@ module soe_tb;
         accepted = desc_cycle_a > desc_cycle_b ? desc_cycle_a : desc_cycle_b;
         offset = u_sink.last_beat_cycle[next_result - 1] - accepted - longint'(value[7:0])
                  - longint'(turnaround[15:0]) - longint'(lane % 3);
-        if (!offset_seen) begin
-          first_offset = offset;
-          offset_seen = 1'b1;
-        end else if (offset != first_offset) begin
+        if (!port_offset_seen) begin
+          port_offset = offset;
+          port_offset_seen = 1'b1;
+        end else if (offset != port_offset) begin
           fail($sformatf("latency part: job %0d on lane %0d: DESC_LATENCY %0d and TURNAROUND %0d leave %0d cycles to the result port, %0d for the first job",
-                         jobs + 1, lane, value[7:0], turnaround[15:0], offset, first_offset));
+                         jobs + 1, lane, value[7:0], turnaround[15:0], offset, port_offset));
         end
       end
       jobs++;
@@ -1213,6 +1219,56 @@ module soe_tb;
     wait_idle("lanes case");
     check_counters("lanes case");
     check_status_idle("lanes case");
+  endtask
+
+  // Three passes sent back to back to lane 5 alone, which leaves the lane
+  // choice where the lanes case left it for the stretches. The third
+  // descriptor waits in the descriptor FIFO's storage while the first two
+  // jobs run, and its latency, the largest, must leave the same offset to the
+  // result port as a single job. The two rounds start 16 cycles apart, so
+  // that the time stamp of that descriptor differs in bit 4 between them.
+  localparam int QUEUED_LANE = 5;
+
+  task automatic queued_part();
+    logic [31:0] latency;
+    logic [31:0] turnaround;
+    longint offset;
+    int base;
+
+    if (!load_case("queued"))
+      return;
+    if (!port_offset_seen) begin
+      fail("queued jobs: no offset from a single job to compare with");
+      return;
+    end
+    walk();
+    reg_set(REG_LANE_ENABLE, 32'(1) << QUEUED_LANE);
+    for (int round = 0; round < 2; round++) begin
+      clear_counters();
+      push_expected();
+      base = u_sink.last_beat_cycle.size();
+      while (cycle % 32 != 16 * round)
+        @(posedge clk);
+      accepted_a.delete();
+      push_streams();
+      wait_idle("queued jobs");
+      reg_get(REG_DESC_LATENCY, latency);
+      reg_get(REG_TURNAROUND, turnaround);
+      if (accepted_a.size() != a_desc.size() || u_sink.last_beat_cycle.size() != base + case_res.size()) begin
+        fail($sformatf("queued jobs: %0d descriptors taken and %0d results, expected %0d and %0d", accepted_a.size(),
+                       u_sink.last_beat_cycle.size() - base, a_desc.size(), case_res.size()));
+        continue;
+      end
+
+      // The last job's descriptor is the one before the close marker
+      offset = u_sink.last_beat_cycle[base + case_res.size() - 1] - accepted_a[a_desc.size() - 2]
+               - longint'(latency[7:0]) - longint'(turnaround[15:0]) - longint'(QUEUED_LANE % 3);
+      $display("queued jobs, round %0d: DESC_LATENCY %0d, TURNAROUND %0d", round, latency[7:0], turnaround[15:0]);
+      if (offset != port_offset)
+        fail($sformatf("queued jobs, round %0d: DESC_LATENCY %0d and TURNAROUND %0d leave %0d cycles to the result port, %0d for a single job",
+                       round, latency[7:0], turnaround[15:0], offset, port_offset));
+    end
+    reg_set(REG_LANE_ENABLE, 32'h3F);
   endtask
 
   // Type-pair stretches back to back, sources never idle and no stall
@@ -1285,6 +1341,7 @@ module soe_tb;
   task automatic test_workload();
     cycle_limit = 3000000;
     latency_part();
+    queued_part();
     stretch_part();
   endtask
 
