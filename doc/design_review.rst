@@ -156,7 +156,7 @@ layout runs recorded in ``runs/``.
    * - DR-1
      - The window stays at 16, the only value that keeps the turnaround:
        a full no-match array pair merges in 518 cycles (unit test). The
-       workload's all-array stretch gives a pair interval of 255.98 and the
+       workload's all-array stretch gives a pair interval of 256.00 and the
        workload's turnaround is 1,057 cycles. First synthesis recorded.
    * - DR-2
      - Open. The dropped-first run passes functionally with each pair's
@@ -176,12 +176,14 @@ layout runs recorded in ``runs/``.
        control output unknown. The edge case's all-empty AND query returns
        its completion record.
    * - DR-6
-     - Not yet covered: the top has been placed (band of 40 um), and its
-       global route is the next run.
+     - The top's global route, with the 40 um band, left no gcell edge short
+       of tracks (2,484 tracks over the adjusted capacity after repair), and
+       detailed routing ended with no violation.
    * - DR-7
-     - Not yet covered by sign-off's electrical checks. The channels hold
-       fixed repeaters for the upper lanes' test nets, and the channel check
-       measures 12.000 um between columns and rows.
+     - The lane passes sign-off's electrical and clock checks. The channels
+       hold fixed repeaters for the upper lanes' test nets, and the channel
+       check measures 12 um at most between columns and rows. The top's
+       electrical check is in the top's run record.
    * - DR-8
      - The edge run (empty containers on each stream) and the resets run
        (core reset in mid-container, then a new query) pass.

@@ -64,3 +64,25 @@ run is in the file that the last column names.
      - n/a
      - 70,863 synthesized
      - lane_retiming.rst
+   * - lane build and sign-off
+     - soe_lane
+     - f096def
+     - GDS, whole sign-off
+     - +50.1
+     - 0
+     - +13.7
+     - 0 short (3,163 over adjusted)
+     - 0
+     - 93,590 placed
+     - lane_signoff.rst
+   * - top build
+     - soe_top
+     - a41a132
+     - GDS
+     - +5.1
+     - 0
+     - +19.5
+     - 0 short (2,484 over adjusted)
+     - 0
+     - 20,027 synthesized
+     - top_build.rst

@@ -75,10 +75,10 @@ set clock_pitch [um [[[ord::get_db_tech] findLayer $horizontal_pin_layer] getPit
 dict for {place inst} $lanes {
   lassign $place column row
   # The core width is rounded up to the site, so the right column is placed
-  # from the left one to keep the channel between them at its width. Rows
-  # step by a whole number of pitches, which keeps each row channel at most
-  # its width.
-  set x [expr {$column ? $core_x0 + $lane_width + $lane_channel : $core_x0}]
+  # from the left one, rounded down to the pitch on which the macro placer
+  # puts it, to keep the channel between them within its width. Rows step by
+  # a whole number of pitches for the same reason.
+  set x [expr {$column ? [snap_down [expr {$core_x0 + $lane_width + $lane_channel}] $clock_pitch] : $core_x0}]
   set row_step [snap_down [expr {$lane_height + $lane_channel}] $clock_pitch]
   set y [expr {[snap_up $band_top $clock_pitch] + $row * $row_step}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$column ? "R0" : "MY"}]
@@ -91,7 +91,7 @@ dict for {place inst} $lanes {
 # Their rows take clock buffers and repeaters only: soft blockages keep the
 # placer's logic out and let the later buffers in.
 set left_x1 [expr {$core_x0 + $lane_width}]
-set right_x0 [expr {$left_x1 + $lane_channel}]
+set right_x0 [snap_down [expr {$left_x1 + $lane_channel}] $clock_pitch]
 set lanes_y0 [snap_up $band_top $clock_pitch]
 set channels [list [list $left_x1 $band_top $right_x0 $core_y1]]
 for {set row 0} {$row < 2} {incr row} {

@@ -1,0 +1,71 @@
+Lane sign-off, first whole run
+==============================
+
+The lane was built from RTL to GDS at commit f096def (``make lane``, about
+three minutes) and judged by a whole ``signoff run signoff/soe_lane.toml``
+(52 minutes with four jobs). Every check passed but ``record``, which had no
+row in ``runs/signoff.csv`` yet; the row was then written with ``--record``
+for the area and size figures. The run is therefore SIGNOFF FAIL, not PASS.
+
+Excerpt of the verdicts::
+
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        3 of 3 items passed
+   PASS  bench        12 of 12 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          22 of 22 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR record       runs/signoff.csv has no row for soe_lane
+   SIGNOFF FAIL soe_lane (not signed off): 27 passed; failed: record
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, slow
+     - +50.1 ps
+   * - hold slack, func, fast
+     - +13.7 ps
+   * - clock latency and skew
+     - 285 ps, 26 ps
+   * - clock slew at registers (typical)
+     - 36 ps
+   * - cells synthesized, placed
+     - 70,857, 93,590
+   * - utilization (cells, taps and macros over the core)
+     - 63.9%
+   * - router violations, DRC markers beyond the stock set
+     - 0, 0
+   * - power on the workload
+     - 50.0 mW (33.1 mW of it the six SRAMs at 3 mW each, assumed)
+   * - static IR drop
+     - 0.25% (1.7 mV), limit 1%
+   * - coverage, lines and branches
+     - 99.9%, 99.3%
+   * - mutants caught, all and control
+     - 86.7%, 85.0%
+
+The power and IR drop rest on the SRAMs' assumed 3 mW and their typical-only
+timing view, so they are estimates. The project's own utilization figure
+(cells over the core less the macros and their halos) was 54.7% at
+placement; sign-off's 63.9% counts taps and macros and the cells after
+repair. Global routing left 3,163 tracks over the adjusted capacity on 3,013
+gcell edges and none short of tracks, and detailed routing ended with no
+violation.
