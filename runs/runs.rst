@@ -78,11 +78,22 @@ run is in the file that the last column names.
    * - top build
      - soe_top
      - a41a132
-     - GDS
-     - +5.1
+     - GDS, sign-off slack, electrical, clocks, routing
+     - +10.9
      - 0
-     - +19.5
+     - +19.2
      - 0 short (2,484 over adjusted)
+     - 0
+     - 20,027 synthesized
+     - top_build.rst
+   * - top rebuilt, channels within 12 um
+     - soe_top
+     - 8a9c400
+     - GDS
+     - +7.5 (flow)
+     - 0
+     - +19.0 (flow)
+     - 0 short (3,772 over adjusted)
      - 0
      - 20,027 synthesized
      - top_build.rst
