@@ -713,6 +713,38 @@ has 32: the six lanes' 24 on scan_in[23:0], seven clk chains on 24 to 30 and
 one reg_clk chain on 31. Clock gates (``soe_clock_gate``, the ASAP7 ICG) take scan_en as their
 test enable.
 
+Clock trees
+~~~~~~~~~~~
+
+The lane builds its own tree from its clk pin. The top's trunk climbs the
+vertical channel to the six lanes' clk pins, and the top's own registers are
+balanced against the lanes' insertion delay, which the top reads from the
+lane's timing view. The SRAMs are clocked from the register tree, not from a
+tree of their own.
+
+.. list-table:: Clock tree targets (slow corner, routed)
+   :header-rows: 1
+
+   * - Level and clock
+     - Insertion delay at the registers
+     - Spread of register arrivals
+   * - soe_lane, clk
+     - at most 350 ps
+     - at most 100 ps
+   * - soe_top, clk
+     - at most 600 ps
+     - at most 100 ps
+   * - soe_top, reg_clk
+     - at most 350 ps
+     - at most 100 ps
+
+The clock's 5% derate on each side costs a tenth of the insertion delay that
+two registers do not share, so 350 ps in the lane keeps that cost within the
+35 ps of setup uncertainty. The top's clk adds a trunk of up to 250 ps to the
+lane's 350 ps. A spread of 100 ps keeps the hold repair between neighbouring
+registers small, since hold buffers must stay under 10% of the cell area.
+Clock nets stay within 80 ps of transition.
+
 Floorplan
 ---------
 

@@ -3,7 +3,7 @@
 CHECK_DIR := build/checks
 PYTHON ?= python3
 
-.PHONY: scan-flush xreset targets clocks
+.PHONY: scan-flush xreset targets clocks flat-timing
 
 # Cell behaviour from the kit's Liberty
 # The reader leaves out the clock gate, whose model is in tb/models.
@@ -75,3 +75,84 @@ clocks:
 	LEVEL=$(LEVEL) DEF=$(CLOCK_DEF) SPEF='$(CLOCK_SPEF)' SDC=constraints/$(LEVEL)_func.sdc \
 	  LEFS='$(check_lefs)' LIBS='$(clock_libs)' \
 	  taskset -c $(CPUS) $(OPENROAD) -no_init -exit scripts/report_clocks.tcl | tee $(CHECK_DIR)/$(LEVEL)/clocks.log
+
+# Flat timing across the hierarchy, from each level's sign-off layout and
+# parasitics (make flat-timing once both levels have a sign-off run)
+FLAT_TOP_DIR ?= build/signoff/soe_top
+FLAT_LANE_DIR ?= build/signoff/soe_lane
+FLAT_DIR ?= $(CHECK_DIR)/flat
+FLAT_EXTRA_SDC ?=
+FLAT_LANES := u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5
+flat_corner_setup = SS
+flat_corner_hold = FF
+flat_libs_setup = $(SLOW_LIBS) $(SRAM_LIB)
+flat_libs_hold = $(FAST_LIBS) $(SRAM_LIB)
+
+# $(call flat_session,MODE,CHECK)
+define flat_session
+	@MODE=$(1) CHECK=$(2) LANES='$(FLAT_LANES)' LIBS='$(flat_libs_$(2))' \
+	  TOP_NETLIST=$(FLAT_TOP_DIR)/layout/final.v LANE_NETLIST=$(FLAT_LANE_DIR)/layout/final.v \
+	  TOP_SPEF=$(FLAT_TOP_DIR)/parasitics/$(flat_corner_$(2)).spef \
+	  LANE_SPEF=$(FLAT_LANE_DIR)/parasitics/$(flat_corner_$(2)).spef \
+	  EXTRA_SDC='$(FLAT_EXTRA_SDC)' REPORT=$(FLAT_DIR)/$(1)_$(2).rpt \
+	  $(run_layout) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 && status=0 || status=$$?; \
+	  grep -E '^(flat timing|  worst|unannotated|drivers without)' $(FLAT_DIR)/$(1)_$(2).log; \
+	  grep -q '^flat timing $(1) $(2): PASS$$' $(FLAT_DIR)/$(1)_$(2).log || { \
+	    [ $$status -eq 0 ] && { tail -5 $(FLAT_DIR)/$(1)_$(2).log; echo 'flat timing $(1) $(2): FAIL (no verdict)'; }; \
+	    echo $(1)_$(2) >> $(FLAT_DIR)/failed; }
+
+endef
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/failed
+	$(foreach mode,func shift,$(foreach check,setup hold,$(call flat_session,$(mode),$(check))))
+	@if [ -e $(FLAT_DIR)/failed ]; then echo "flat timing: FAIL ($$(tr '\n' ' ' < $(FLAT_DIR)/failed))"; false; \
+	  else echo 'flat timing: PASS'; fi
+
+# Sign-off of every level from a clean checkout
+# The levels are built to GDS, each is judged by the sign-off command (the
+# lane first, since the top's levels check reads the lane's run), and then
+# the project's own checks run. Each prints one verdict line, and the target
+# fails unless every level says SIGNOFF PASS and every check passes.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_LOGS := build/signoff_logs
+signoff_env = env -u LIBS -u DONT_USE -u PLATFORM_DIR -u THREADS
+
+# $(call signoff_level,LEVEL)
+define signoff_level
+	@$(signoff_env) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || true; \
+	  verdict=$$(tail -1 $(SIGNOFF_LOGS)/$(1).log); \
+	  case "$$verdict" in SIGNOFF*) echo "$(1): $$verdict";; *) echo "$(1): SIGNOFF FAIL (no verdict, see $(SIGNOFF_LOGS)/$(1).log)";; esac \
+	  | tee -a $(SIGNOFF_LOGS)/verdicts
+
+endef
+
+# $(call signoff_check,NAME,MAKE ARGUMENTS)
+define signoff_check
+	@$(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
+	  && echo '$(1): PASS' | tee -a $(SIGNOFF_LOGS)/verdicts \
+	  || echo '$(1): FAIL, see $(SIGNOFF_LOGS)/$(1).log' | tee -a $(SIGNOFF_LOGS)/verdicts
+
+endef
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/verdicts
+	@$(MAKE) --no-print-directory lane top $(LANE)/3_place.v $(TOP)/3_place.v > $(SIGNOFF_LOGS)/build.log 2>&1 \
+	  || { tail -30 $(SIGNOFF_LOGS)/build.log; echo 'build: FAIL'; false; }
+	@echo 'build: both levels to GDS'
+	$(call signoff_level,soe_lane)
+	$(call signoff_level,soe_top)
+	$(call signoff_check,flat timing,flat-timing)
+	$(foreach level,soe_lane soe_top,\
+	  $(call signoff_check,$(level) floorplan,check-floorplan LEVEL=$(level))\
+	  $(call signoff_check,$(level) targets,targets LEVEL=$(level) CHECK_DEF=build/$(level)/6_final.def)\
+	  $(call signoff_check,$(level) clocks,clocks LEVEL=$(level) CLOCK_DEF=build/$(level)/6_final.def CLOCK_SPEF=build/$(level)/6_final.spef)\
+	  $(call signoff_check,$(level) scan flush,scan-flush LEVEL=$(level)))
+	$(call signoff_check,reset from unknown,xreset)
+	@echo 'sign-off verdicts:'
+	@cat $(SIGNOFF_LOGS)/verdicts
+	@! grep -v -E '(: SIGNOFF PASS |: PASS$$)' $(SIGNOFF_LOGS)/verdicts > /dev/null

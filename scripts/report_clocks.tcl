@@ -16,6 +16,9 @@ foreach file [concat $::env(DEF) $::env(SDC) $::env(LEFS) $::env(LIBS)] {
 # The kit's cells have timing groups on output pins, which the reader notes
 # once a cell.
 suppress_message STA 1212
+# The top's tie cells share their nets' names, so the reader takes those
+# nets' inner nodes for pins of the cells.
+suppress_message STA 1652
 if {[catch {
   foreach lib $::env(LIBS) {
     read_liberty $lib
@@ -114,7 +117,51 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
-report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -setup -include_internal_latency -digits 1
 report_clock_skew -hold -include_internal_latency -digits 1
-puts "report_clocks $level: done"
+
+# Insertion delay and spread at the registers, against the specification's
+# targets (slow corner, ps)
+set targets {
+  soe_lane {clk {insertion 350 spread 100}}
+  soe_top {clk {insertion 600 spread 100} reg_clk {insertion 350 spread 100}}
+}
+set failures 0
+foreach clock [lsort [dict keys $clock_ports]] {
+  if {![dict exists $targets $level $clock]} {
+    stop "no target for clock $clock of $level"
+  }
+  set limits [dict get $targets $level $clock]
+  sta::redirect_string_begin
+  report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 1
+  set report [sta::redirect_string_end]
+  puts $report
+  set insertion {}
+  set spread {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line - low high]} {
+      lappend insertion $high
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+skew\s*$} $line - value]} {
+      lappend spread $value
+    }
+  }
+  if {![llength $insertion] || [llength $insertion] != [llength $spread]} {
+    stop "cannot read the latency report of clock $clock"
+  }
+  foreach {name values} [list insertion $insertion spread $spread] {
+    set worst [tcl::mathfunc::max {*}$values]
+    set limit [dict get $limits $name]
+    set line [format "%s %s %.1f ps, target at most %d ps" $clock $name $worst $limit]
+    if {$worst > $limit} {
+      puts "FAIL $line"
+      incr failures
+    } else {
+      puts "ok   $line"
+    }
+  }
+}
+if {$failures} {
+  puts "report_clocks $level: $failures failures"
+  exit 1
+}
+puts "report_clocks $level: pass"
