@@ -299,7 +299,9 @@ doc/images/soe_top_placed.png: $(TOP)/3_place.def flow/common/image.tcl
 	convert $(TOP)/reports/placed.png -resize 900x -colors 64 $@
 
 # Floorplan and scan targets of a placed level
-check-floorplan: $(LEVEL_DIR)/3_place.def
+FLOORPLAN_DEF ?= $(LEVEL_DIR)/3_place.def
+
+check-floorplan: $(FLOORPLAN_DEF)
 	LEVEL=$(LEVEL) DEF=$< LEFS='$(if $(filter soe_top,$(LEVEL)),$(TOP_LEFS),$(LANE_LEFS))' \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
