@@ -210,7 +210,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/grid.stamp
 	@$(top_env) $(run_layout) flow/soe_top/grid.tcl $(call log,2_2_grid)
 
 $(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(PLACE_COMMON) flow/soe_top/settings.tcl flow/soe_top/place.tcl \
-    flow/soe_top/channel_repeaters.tcl flow/soe_top/edge_ties.tcl \
+    flow/soe_top/channel_repeaters.tcl flow/soe_top/edge_ties.tcl flow/soe_top/scan_order.tcl \
     $(LANE)/soe_lane_slow.lib FORCE
 	$(call stamp,)
 

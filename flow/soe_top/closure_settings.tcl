@@ -9,10 +9,10 @@ set block_clock_pins {u_lane_*/clk}
 
 # Timing repair
 set setup_margin 10
-set hold_margin 20
+set hold_margin 12
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set routed_setup_margin 5
-set routed_hold_margin 12
+set routed_hold_margin 8
 
 # Routing
 set routing_adjustment 0.25

@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/scan_stitch.tcl
+source flow/soe_top/scan_order.tcl
 source flow/soe_top/settings.tcl
 load_stage $level_dir/2_floorplan.odb
 
