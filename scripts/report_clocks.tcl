@@ -16,9 +16,6 @@ foreach file [concat $::env(DEF) $::env(SDC) $::env(LEFS) $::env(LIBS)] {
 # The kit's cells have timing groups on output pins, which the reader notes
 # once a cell.
 suppress_message STA 1212
-# The top's tie cells share their nets' names, so the reader takes those
-# nets' inner nodes for pins of the cells.
-suppress_message STA 1652
 if {[catch {
   foreach lib $::env(LIBS) {
     read_liberty $lib

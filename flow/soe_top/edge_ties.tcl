@@ -54,7 +54,7 @@ proc group_edge_ties {lanes group_size tie_cells} {
       for {set start 0} {$start < [llength $found]} {incr start $group_size} {
         set group [lrange $found $start [expr {$start + $group_size - 1}]]
         set name "[$lane getName]_edge_tie_$count"
-        set tie [odb::dbInst_create $block [$db findMaster [lindex $tie_cells $value]] $name]
+        set tie [odb::dbInst_create $block [$db findMaster [lindex $tie_cells $value]] "${name}_cell"]
         set net [odb::dbNet_create $block $name]
         [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
         foreach item $group {
