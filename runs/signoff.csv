@@ -28,3 +28,33 @@ soe_lane,setup_slack_ns,0.050056
 soe_lane,synth_cells,70857
 soe_lane,timed_endpoints,41754
 soe_lane,wire_length_um,975736
+soe_top,bench_clustered_turnaround_cycles,1337
+soe_top,bench_cycles,70010
+soe_top,bench_descriptor_latency_cycles,7
+soe_top,bench_descriptor_latency_lane0_cycles,5
+soe_top,bench_descriptor_latency_lane1_cycles,6
+soe_top,bench_descriptor_latency_lane2_cycles,7
+soe_top,bench_descriptor_latency_lane3_cycles,5
+soe_top,bench_descriptor_latency_lane4_cycles,6
+soe_top,bench_descriptor_latency_lane5_cycles,7
+soe_top,bench_dropped_first_turnaround_cycles,1378
+soe_top,bench_lane_turnaround_cycles,1057
+soe_top,bench_pair_interval_cycles,256
+soe_top,bench_pair_interval_cycles_array_and_array,256
+soe_top,bench_pair_interval_cycles_array_or_array,256
+soe_top,bench_pair_interval_cycles_bitmap_or_bitmap,256
+soe_top,bench_pair_interval_cycles_run_and_run,256
+soe_top,bench_reg_ack_edges,5
+soe_top,cell_area_um2,5196.79
+soe_top,core_area_um2,230480
+soe_top,die_area_um2,232576
+soe_top,excepted_endpoints,2254
+soe_top,exceptions,14
+soe_top,hold_slack_ns,0.0113
+soe_top,max_delays_ns,11.176
+soe_top,period_ns,1.176
+soe_top,power_mw,310.524
+soe_top,setup_slack_ns,0.005433
+soe_top,synth_cells,20021
+soe_top,timed_endpoints,43270
+soe_top,wire_length_um,516081
