@@ -124,7 +124,7 @@ $(LANE)/2_1_floorplan.odb: $(LANE)/floorplan.stamp
 	@echo '$(LANE): floorplan'
 	@$(lane_env) $(run_layout) flow/soe_lane/floorplan.tcl $(call log,2_1_floorplan)
 
-$(LANE)/grid.stamp: $(LANE)/2_1_floorplan.odb $(FLOW_COMMON) flow/soe_lane/settings.tcl flow/soe_lane/grid.tcl FORCE
+$(LANE)/grid.stamp: $(LANE)/2_1_floorplan.odb $(FLOW_COMMON) flow/soe_lane/settings.tcl flow/soe_lane/grid.tcl flow/common/grid_vias.tcl FORCE
 	$(call stamp,)
 
 $(LANE)/2_floorplan.odb: $(LANE)/grid.stamp

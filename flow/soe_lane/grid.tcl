@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/soe_lane/settings.tcl
+source flow/common/grid_vias.tcl
 load_stage $level_dir/2_1_floorplan.odb
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -28,6 +29,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+set removed [remove_vias_near_pins {VDD VSS} $macro_master M4 0.040]
+puts "grid: $removed supply vias taken out beside the SRAMs' pins"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
