@@ -58,5 +58,8 @@ set sync_first_stage {*first_stage*}
 set place_density 0.55
 set repeater_cell BUFx4f_ASAP7_75t_R
 set channel_pins {scan_en test_mode scan_in* scan_out*}
-set edge_tie_group 24
+# Lanes' constant inputs share a tie cell four at a time: at 24 a net, the
+# wire's own resistance gave the far pins 0.889 ns of transition at the
+# slow corner (limit 0.142 ns) in the whole top sign-off at 514c20b.
+set edge_tie_group 4
 set tie_cells {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
