@@ -3,10 +3,10 @@
 # The top row of lanes has its return chain inputs on the die's north edge,
 # held at 0. Synthesis ties them all to one cell, and placement repair
 # then gives every pin a tie and a buffer of its own in the nearest rows,
-# from where 700 wires crowd the one micron between the lanes and the die
-# edge. Here each lane gets a tie cell for every group of pins along its
-# edge, and the repairs leave these nets alone, so that each group takes
-# one track along the edge.
+# from where 700 wires crowd the edge. Here each lane gets a tie cell for
+# every group of pins along one edge, put at the group's middle pin after
+# global placement so that legalization takes it to the rows beside that
+# edge, and the repairs leave these nets alone.
 proc tied_value {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -39,7 +39,11 @@ proc group_edge_ties {lanes group_size tie_cells} {
   set count 0
   set old_nets {}
   foreach lane $lanes {
-    set pins {0 {} 1 {}}
+    # Pins are grouped by value and by edge: the lane's own constant inputs
+    # (lane_id) lie on another edge than the return chain's.
+    set lane_box [$lane getBBox]
+    set middle [expr {([$lane_box yMin] + [$lane_box yMax]) / 2}]
+    set pins {}
     foreach iterm [$lane getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || ![$iterm isInputSignal]} continue
@@ -47,9 +51,11 @@ proc group_edge_ties {lanes group_size tie_cells} {
       if {$value eq ""} continue
       dict set old_nets [$net getName] $net
       set box [$iterm getBBox]
-      dict lappend pins $value [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+      set edge [expr {[$box yMin] > $middle ? "north" : "south"}]
+      dict lappend pins [list $value $edge] [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
     }
-    dict for {value found} $pins {
+    dict for {key found} $pins {
+      set value [lindex $key 0]
       set found [lsort -integer -index 1 $found]
       for {set start 0} {$start < [llength $found]} {incr start $group_size} {
         set group [lrange $found $start [expr {$start + $group_size - 1}]]

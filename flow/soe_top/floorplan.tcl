@@ -50,7 +50,7 @@ set lane_cell [[ord::get_db] findMaster $lane_master]
 set lane_width [um [$lane_cell getWidth]]
 set lane_height [um [$lane_cell getHeight]]
 set core_width [snap_up [expr {2 * $lane_width + $lane_channel}] 0.054]
-set core_height [snap_up [expr {$band_height + 3 * $lane_height + 2 * $lane_channel}] 0.27]
+set core_height [snap_up [expr {$band_height + 3 * $lane_height + 2 * $lane_channel + $tie_strip}] 0.27]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: lane %.3f x %.3f um, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -9,10 +9,14 @@ load_stage $level_dir/2_floorplan.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/soe_top/channel_repeaters.tcl
 source flow/soe_top/edge_ties.tcl
-group_edge_ties [top_row_lanes $lanes] $edge_tie_group $tie_cells
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Tie cells of the upper lanes' constant inputs, put at their pins after
+# global placement, so that legalization takes them to the strip of rows
+# just above the lanes
+group_edge_ties [top_row_lanes $lanes] $edge_tie_group $tie_cells
 
 # Scan chains of the top's own logic by location
 stitch_scan_chains $scan_chains $sync_first_stage

@@ -6,6 +6,11 @@ set lane_master soe_lane
 set lane_channel 12.0
 set macro_halo 1.0
 set band_height 40.0
+# Rows above the upper lanes for the tie cells of their constant inputs
+# (ten rows). With the lanes flush with the core's edge, legalization took
+# those cells into the channels, up to 150 um from their pins, and the wires
+# gave the pins 0.50 ns of transition (limit 0.14 ns).
+set tie_strip 2.7
 # The lanes are sized so that the die keeps this height to width.
 set top_aspect 1.3
 set tap_distance 25
