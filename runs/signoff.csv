@@ -16,18 +16,18 @@ soe_lane,bench_pair_interval_cycles_array_or_array,256
 soe_lane,bench_pair_interval_cycles_bitmap_or_bitmap,256
 soe_lane,bench_pair_interval_cycles_run_and_run,256
 soe_lane,bench_reg_ack_edges,5
-soe_lane,cell_area_um2,11914
+soe_lane,cell_area_um2,11963
 soe_lane,core_area_um2,32126.3
 soe_lane,die_area_um2,32936.9
 soe_lane,excepted_endpoints,0
 soe_lane,exceptions,4
-soe_lane,hold_slack_ns,0.013663
+soe_lane,hold_slack_ns,0.017695
 soe_lane,period_ns,1.176
-soe_lane,power_mw,49.8006
-soe_lane,setup_slack_ns,0.050056
+soe_lane,power_mw,49.6708
+soe_lane,setup_slack_ns,0.065226
 soe_lane,synth_cells,70857
 soe_lane,timed_endpoints,41754
-soe_lane,wire_length_um,975736
+soe_lane,wire_length_um,991995
 soe_top,bench_clustered_turnaround_cycles,1337
 soe_top,bench_cycles,70010
 soe_top,bench_descriptor_latency_cycles,7
