@@ -69,3 +69,55 @@ placement; sign-off's 63.9% counts taps and macros and the cells after
 repair. Global routing left 3,163 tracks over the adjusted capacity on 3,013
 gcell edges and none short of tracks, and detailed routing ended with no
 violation.
+
+Whole runs at f17fd10 and 115481c
+---------------------------------
+
+With the record row written, a whole run on the lane of f17fd10 (six jobs,
+38 minutes, ``--record``) ended in SIGNOFF PASS with 27 checks passed and
+the same figures as above.
+
+The top's whole run then found M4 spacing markers in every lane, at one SRAM
+pin edge that the lane's sampled DRC had not drawn (see the top's sign-off
+record). The lane's grid was changed to take out the 34 supply vias that
+caused them (commit 115481c), and the rebuilt lane was judged by a second
+whole run (six jobs, 56 minutes, ``--record``)::
+
+   PASS  drc          3 of 3 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS soe_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f17fd10
+     - 115481c
+   * - setup slack, worst corner
+     - +50.1 ps
+     - +65.2 ps
+   * - hold slack, worst corner
+     - +13.7 ps
+     - +17.7 ps
+   * - power on the workload
+     - 49.8 mW
+     - 49.7 mW
+   * - static IR drop
+     - 0.25%
+     - 0.24% (1.7 mV)
+   * - wire length
+     - 975,736 um
+     - 991,995 um
+   * - clock latency, skew
+     - 285 ps, 26 ps
+     - 265 ps, 21 ps
+   * - mutants caught, all and control
+     - 86.7%, 85.0%
+     - 86.7%, 85.0%
+
+The mutation check passes its bars, but seven mutants survived: four of the
+30 drawn over all modules and three of the 20 in control logic, in the type
+conversion, the array merge's gallop, a bitmap expander and a word source.
+The report names each of them, and each needs a sharper test. The bench's runs take 79 s of RTL simulation together,
+over the 40 s that sign-off asks of a bench; the check does not fail on it.

@@ -6,6 +6,11 @@ slow corner (setup) and the fast corner (hold, after the clock tree), with
 placement figures from estimated wires and ideal clocks. The record of each
 run is in the file that the last column names.
 
+The RTL has been frozen since commit 2145efe, the last change under ``rtl/``
+that a run called for (the collector's handshake pins, for top timing). The
+runs from f17fd10 on are on that RTL, and coverage and the mutation check
+run on every landing since then.
+
 .. list-table::
    :header-rows: 1
 
@@ -97,3 +102,58 @@ run is in the file that the last column names.
      - 0
      - 20,027 synthesized
      - top_build.rst
+   * - top scan by clock gate
+     - soe_top
+     - f954334
+     - GDS, own checks
+     - +6.4 (flow)
+     - 0
+     - +11.7 (flow)
+     - n/a
+     - 0
+     - 32,652 placed
+     - top_build.rst
+   * - lane whole sign-off
+     - soe_lane
+     - f17fd10
+     - GDS, whole sign-off (PASS)
+     - +50.1
+     - 0
+     - +13.7
+     - 0 short
+     - 0
+     - 70,857 synthesized
+     - lane_signoff.rst
+   * - top whole sign-off
+     - soe_top
+     - 514c20b
+     - GDS, whole sign-off (FAIL: electrical, crossings, drc)
+     - +5.4
+     - 0
+     - +11.3
+     - n/a (not kept)
+     - 42
+     - 20,021 synthesized
+     - top_signoff.rst
+   * - lane grid without vias by SRAM pins
+     - soe_lane
+     - 115481c
+     - GDS, whole sign-off (PASS)
+     - +65.2
+     - 0
+     - +17.7
+     - 0 short (3,448 over adjusted)
+     - 0
+     - 94,022 placed
+     - lane_signoff.rst
+   * - top ties in a strip of rows
+     - soe_top
+     - cd05d09
+     - GDS, sign-off electrical and slack
+     - +25.5
+     - 0
+     - +11.5
+     - 0 short (1,717 over adjusted)
+     - 0 router
+     - 33,262 placed
+     - top_signoff.rst

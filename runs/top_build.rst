@@ -45,3 +45,32 @@ had overflowed the strip above the lanes by 11,000 tracks), the lanes stand
 on the M4 pitch so that their clock pins meet the top's tracks, and the scan
 ports take 10% of the period outside in the functional mode, since the 40%
 first used left 35 ps too little for the wires to the top row of lanes.
+
+Scan chains by clock gate
+-------------------------
+
+The first routed top held 7,261 hold buffers, 10.5% of its cell area and
+over the 10% target. Most sat on scan paths between registers of different
+clock gates, which the strips of the location order mixed freely, so that
+every shift path crossed the skew between two gated branches. The top's
+chains now walk the registers of one clock gate at a time, in the order of
+the gates' places (``flow/soe_top/scan_order.tcl``), and the hold margin of
+the repair is 12 ps before routing and 8 ps after it (commit f954334).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - f954334
+   * - hold buffers
+     - 7,261 (10.5%)
+     - 3,087 (5.3%)
+   * - setup, hold (flow)
+     - +7.5 ps, +19.0 ps
+     - +6.4 ps, +11.7 ps
+   * - cells placed
+     - n/a
+     - 32,652
+
+The scan flush passed on the new chains (32 chains, 4,840 shifts).
