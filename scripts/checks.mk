@@ -130,15 +130,24 @@ define signoff_level
 endef
 
 # $(call signoff_check,NAME,MAKE ARGUMENTS)
+# NAME holds spaces, so its log name is quoted.
 define signoff_check
-	@$(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
-	  && echo '$(1): PASS' | tee -a $(SIGNOFF_LOGS)/verdicts \
-	  || echo '$(1): FAIL, see $(SIGNOFF_LOGS)/$(1).log' | tee -a $(SIGNOFF_LOGS)/verdicts
+	@$(MAKE) --no-print-directory $(2) > '$(SIGNOFF_LOGS)/$(1).log' 2>&1 \
+	  && echo '$(1): PASS' | tee -a $(SIGNOFF_LOGS)/check_verdicts \
+	  || echo '$(1): FAIL, see $(SIGNOFF_LOGS)/$(1).log' | tee -a $(SIGNOFF_LOGS)/check_verdicts
 
 endef
 
-.PHONY: signoff
-signoff:
+# Both levels to GDS and judged by the sign-off command, then the project's
+# own checks on what they judged. signoff-checks alone repeats the checks.
+.PHONY: signoff signoff-levels signoff-checks
+.NOTPARALLEL: signoff
+signoff: signoff-levels signoff-checks
+	@echo 'sign-off verdicts:'
+	@cat $(SIGNOFF_LOGS)/verdicts $(SIGNOFF_LOGS)/check_verdicts
+	@! grep -v -h -E '(: SIGNOFF PASS |: PASS$$)' $(SIGNOFF_LOGS)/verdicts $(SIGNOFF_LOGS)/check_verdicts > /dev/null
+
+signoff-levels:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/verdicts
 	@$(MAKE) --no-print-directory lane top $(LANE)/3_place.v $(TOP)/3_place.v > $(SIGNOFF_LOGS)/build.log 2>&1 \
@@ -146,6 +155,10 @@ signoff:
 	@echo 'build: both levels to GDS'
 	$(call signoff_level,soe_lane)
 	$(call signoff_level,soe_top)
+
+signoff-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/check_verdicts
 	$(call signoff_check,flat timing,flat-timing)
 	$(foreach level,soe_lane soe_top,\
 	  $(call signoff_check,$(level) floorplan,check-floorplan LEVEL=$(level))\
@@ -153,6 +166,3 @@ signoff:
 	  $(call signoff_check,$(level) clocks,clocks LEVEL=$(level) CLOCK_DEF=build/$(level)/6_final.def CLOCK_SPEF=build/$(level)/6_final.spef)\
 	  $(call signoff_check,$(level) scan flush,scan-flush LEVEL=$(level)))
 	$(call signoff_check,reset from unknown,xreset)
-	@echo 'sign-off verdicts:'
-	@cat $(SIGNOFF_LOGS)/verdicts
-	@! grep -v -E '(: SIGNOFF PASS |: PASS$$)' $(SIGNOFF_LOGS)/verdicts > /dev/null
