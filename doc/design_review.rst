@@ -144,8 +144,8 @@ Outcomes
 --------
 
 The covering tests and runs were run on the RTL of the landing that carries
-this table, in the testbench's nine runs (every run passes) and in the first
-layout runs recorded in ``runs/``.
+this table, in the testbench's nine runs (every run passes) and in the
+layout and sign-off runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -177,13 +177,16 @@ layout runs recorded in ``runs/``.
        its completion record.
    * - DR-6
      - The top's global route, with the 40 um band, left no gcell edge short
-       of tracks (2,484 tracks over the adjusted capacity after repair), and
-       detailed routing ended with no violation.
+       of tracks (1,717 tracks over the adjusted capacity after repair, at
+       cd05d09), detailed routing ended with no violation, and sign-off's
+       routing check passed in the whole top run at 0c868e7.
    * - DR-7
-     - The lane passes sign-off's electrical and clock checks. The channels
-       hold fixed repeaters for the upper lanes' test nets, and the channel
-       check measures 12 um at most between columns and rows. The top's
-       electrical check is in the top's run record.
+     - Sign-off's electrical and clock checks pass at both levels in both
+       modes (lane 115481c, top 0c868e7). The channels hold fixed repeaters
+       for the upper lanes' test nets, and the channel check measures 12 um
+       at most between columns and rows. The upper lanes' constant inputs
+       first broke the slew limit, and their tie cells now stand in a strip
+       of rows above those lanes (top sign-off record).
    * - DR-8
      - The edge run (empty containers on each stream) and the resets run
        (core reset in mid-container, then a new query) pass.
@@ -199,7 +202,10 @@ layout runs recorded in ``runs/``.
        pairs to lanes back to back and pass.
    * - SR-3
      - Each domain sees the other's reset through soe_sync. The reset_phases
-       and resets runs pass; the crossing check of sign-off has not run yet.
+       and resets runs pass, and sign-off's crossing check passes at both
+       levels (lane 115481c, top 0c868e7). The reset's assertion is
+       declared as a crossing into the synchronizers' asynchronous clears,
+       so that check would not tell an unsynchronized use of rst_n apart.
    * - SR-4
      - Open. Bitmap pairs are combined during load, but the clustered run
        measures 1,337 cycles, and run AND run with a run result 1,290 in the

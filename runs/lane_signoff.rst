@@ -121,3 +121,8 @@ The mutation check passes its bars, but seven mutants survived: four of the
 conversion, the array merge's gallop, a bitmap expander and a word source.
 The report names each of them, and each needs a sharper test. The bench's runs take 79 s of RTL simulation together,
 over the 40 s that sign-off asks of a bench; the check does not fail on it.
+
+Because the DRC check reads only a sample of windows, the lane of 115481c
+was checked once more on another draw (``--only drc --seed 2``): 72 other
+windows, no marker beyond the stock set. At least 213 of the 357 windows
+have not been drawn by either run.

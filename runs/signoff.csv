@@ -45,16 +45,16 @@ soe_top,bench_pair_interval_cycles_array_or_array,256
 soe_top,bench_pair_interval_cycles_bitmap_or_bitmap,256
 soe_top,bench_pair_interval_cycles_run_and_run,256
 soe_top,bench_reg_ack_edges,5
-soe_top,cell_area_um2,5196.79
-soe_top,core_area_um2,230480
-soe_top,die_area_um2,232576
+soe_top,cell_area_um2,5246.86
+soe_top,core_area_um2,231616
+soe_top,die_area_um2,233718
 soe_top,excepted_endpoints,2254
 soe_top,exceptions,14
-soe_top,hold_slack_ns,0.0113
+soe_top,hold_slack_ns,0.011494
 soe_top,max_delays_ns,11.176
 soe_top,period_ns,1.176
 soe_top,power_mw,310.524
-soe_top,setup_slack_ns,0.005433
-soe_top,synth_cells,20021
+soe_top,setup_slack_ns,0.025476
+soe_top,synth_cells,20010
 soe_top,timed_endpoints,43270
-soe_top,wire_length_um,516081
+soe_top,wire_length_um,529002
