@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -501,7 +502,10 @@ def main():
     for path in [args.cells] + args.models:
         if not os.path.isfile(path):
             raise CheckError(f"no model file {path}")
+    # A build cut off part way leaves files that the next one trips on, so
+    # each run starts from an empty folder.
     build = os.path.join(args.work, "obj")
+    shutil.rmtree(build, ignore_errors=True)
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads),
                "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0",
