@@ -398,6 +398,14 @@ def case_edge(rng):
     runs = spread + straddling + [(256 * 40 + 120, 15)]
     keys = range(1, 7)
     streams.query(m.AND, 0x16, [m.run_container(key, runs) for key in keys], [m.run_container(key, full) for key in keys])
+
+    # Runs 0 and 1 of a beat that touch at 104, whose low byte has bit 6 set,
+    # and runs 8 and 9 whose end and start bytes (0x10 and 0x50) differ in
+    # bit 6 alone. The expansion must drop the shared boundary of the first
+    # pair and keep both boundaries of the second.
+    boundaries = [(90, 13), (104, 10)] + [(300 + 20 * k, 4) for k in range(6)] + [(778, 5), (848, 3), (1100, 2)]
+    streams.query(m.AND, 0x17, [m.run_container(1, boundaries), m.run_container(2, boundaries)],
+                  [m.run_container(1, full), bitmap_from_values(2, range(2048))])
     return streams, [
         "Empty containers on both streams (an array and a run list of one padded beat, an empty bitmap), one-element",
         "containers, results of exactly 4,096 and 4,097 values, the full-range run (0, 65535), single-value runs, runs",
@@ -405,6 +413,8 @@ def case_edge(rng):
         "4,096 values), garbage in padding slots, a close marker with op and tag set, and queries with no result:",
         "full even against full odd arrays, an empty query, and ANDNOT with every value removed. Last, six copies of",
         "a run list whose beats straddle word edges, with a run across the middle of a word, AND the full range.",
+        "Then a run list with two touching runs at the start of a beat and two runs 64 apart in the next beat, AND",
+        "the full range and AND a bitmap.",
     ]
 
 
