@@ -119,7 +119,9 @@ whole run (six jobs, 56 minutes, ``--record``)::
 The mutation check passes its bars, but seven mutants survived: four of the
 30 drawn over all modules and three of the 20 in control logic, in the type
 conversion, the array merge's gallop, a bitmap expander and a word source.
-The report names each of them, and each needs a sharper test. The bench's runs take 79 s of RTL simulation together,
+``runs/mutant_survivors.rst`` follows each of them up: one is now caught by a
+new edge case, five are shown by reasoning and runs to change no output or
+only timing that the specification leaves free, and one is open. The bench's runs take 79 s of RTL simulation together,
 over the 40 s that sign-off asks of a bench; the check does not fail on it.
 
 Because the DRC check reads only a sample of windows, the lane of 115481c

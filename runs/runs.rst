@@ -157,3 +157,25 @@ run on every landing since then.
      - 0 router
      - 33,262 placed
      - top_signoff.rst
+   * - make signoff, clean checkout
+     - soe_lane
+     - 0c868e7
+     - GDS, whole sign-off (PASS)
+     - +65.2
+     - 0
+     - +17.7
+     - 0 short (3,448 over adjusted)
+     - 0
+     - 94,022 placed
+     - top_signoff.rst
+   * - make signoff, clean checkout
+     - soe_top
+     - 0c868e7
+     - GDS, whole sign-off (FAIL: record only)
+     - +25.5
+     - 0
+     - +11.5
+     - 0 short (1,717 over adjusted)
+     - 0
+     - 33,262 placed
+     - top_signoff.rst

@@ -88,6 +88,73 @@ The clock spread at the top's clk moved between 89.1 and 101.0 ps over three
 builds that differed only in placement. It is listed in ``signoff/pending``
 with its cause.
 
+Whole runs from a clean checkout
+--------------------------------
+
+``make signoff`` was run on a clean checkout of 0c868e7, whose layouts equal
+those of 115481c (lane) and cd05d09 (top) file for file. It built both
+levels to GDS in about 10 minutes and ran each level's whole sign-off with
+eight jobs (lane 61 minutes, top 80 minutes, beside other work)::
+
+   soe_lane: SIGNOFF PASS soe_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   soe_top: SIGNOFF FAIL soe_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+     fail wire_length_um: 5.29e+05, recorded as 5.1608e+05 (within 1.03e+04)
+
+The top's only miss was its record row, which still held the 514c20b
+layout's wire length. The row was renewed from the same layout with
+``--only size,placement,routing,slack --record``. The top's DRC ran on 482
+of its 2,408 windows and found no marker beyond the stock set. The mutation
+check passed its bars (93.3% and 85.0%) with five survivors, all in lane
+logic and not yet followed up: the load address's reset in the lane
+controller, an SRAM's chip enable held on, and three in the word source and
+the array merge's gallop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - soe_top, 0c868e7
+   * - setup, hold slack (worst corner)
+     - +25.5 ps, +11.5 ps
+   * - power on the workload
+     - 310.0 mW, six lanes at 49.67 mW each
+   * - static IR drop
+     - 1.84% (12.9 mV), limit 2%
+   * - clock latency, skew at the top's registers
+     - 467 ps, 23 ps
+   * - wire length
+     - 529,002 um
+   * - coverage, lines and branches
+     - 99.9%, 99.4%
+   * - mutants caught, all and control
+     - 93.3%, 85.0%
+
+In that first end-to-end run, the project's own checks that follow the two
+sign-off runs were all reported failed, although each of them had run: the
+log names hold spaces and were not quoted, so make took the second word as
+a target. The fix (commit 60c5eb4) quotes them and makes the checks a target
+of their own, ``make signoff-checks``, which was then run in the same
+checkout on the same builds. The top's scan flush failed once more there,
+because its build folder had been left half written when the first run was
+stopped. The flush now starts from an empty folder (commit 1a3c0d9).
+
+The own checks, as ``make signoff-checks`` printed them at 1a3c0d9::
+
+   flat timing: PASS
+   soe_lane floorplan: PASS
+   soe_lane targets: PASS
+   soe_lane clocks: PASS
+   soe_lane scan flush: PASS
+   soe_top floorplan: PASS
+   soe_top targets: PASS
+   soe_top clocks: FAIL, see build/signoff_logs/soe_top clocks.log
+   soe_top scan flush: PASS
+   reset from unknown: PASS
+
+The top's clock check fails on the spread at clk (101.0 ps against 100 ps),
+which is listed in ``signoff/pending``. No end-to-end ``make signoff`` has
+yet run with the fixed target in one go.
+
 Flat timing
 -----------
 
