@@ -151,6 +151,12 @@ The own checks, as ``make signoff-checks`` printed them at 1a3c0d9::
    soe_top scan flush: PASS
    reset from unknown: PASS
 
+A second whole top run on febd6a1, after the record row was renewed, passed
+the 25 checks that it finished (slack, electrical, clocks, power, IR drop,
+gatesim, coverage and bench among them). It was stopped before its DRC and
+mutation checks ended, so it has no verdict, and no top run has yet ended in
+SIGNOFF PASS.
+
 The top's clock check fails on the spread at clk (101.0 ps against 100 ps),
 which is listed in ``signoff/pending``. No end-to-end ``make signoff`` has
 yet run with the fixed target in one go.
