@@ -18,6 +18,25 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
 detailed_placement
 report_cts -out_file $level_dir/reports/cts_tree.txt
 
+# Delay before the lanes' clock pins
+# The tree brings each lane's clk pin ahead of the band's registers by about
+# the view's longest clock path, so the lane registers on the view's shortest
+# path were the earliest of the whole clock. About 25 ps of buffer before
+# each pin puts them among the band's registers.
+foreach pin [get_pins $block_clock_pins] {
+  set name [get_full_name $pin]
+  set lane [lindex [split $name /] 0]
+  foreach cell $lane_clock_delay_cells {
+    set iterm [[ord::get_db_block] findITerm $name]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -buffer_cell $cell -load_pins [list $name] \
+      -location [list [um $x] [um $y]] -buffer_name ${lane}_clock_delay -net_name ${lane}_clock
+  }
+}
+detailed_placement
+
 # Constraints again, with the port budgets counted from the built tree
 set ::clock_tree_built 1
 read_constraints
