@@ -52,7 +52,8 @@
       "+test=dropped_first",
       "+test=registers +stall +seed=5",
       "+test=resets +stall +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_phases"
+      "+test=reset_phases",
+      "+test=lane_jobs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1722,6 +1722,255 @@ module soe_tb;
     replay("traffic after the reset phases");
   endtask
 
+  // Directed single jobs, each in a lane of its own choosing
+  typedef bit [65535:0] value_set_t;
+
+  // Array beats of a set onto the operand or the expected beats, with at
+  // least one beat; returns the count
+  function automatic int push_array(bit expected, value_set_t values);
+    logic [255:0] beat;
+    int slot;
+    int count;
+    int total;
+    beat = '0;
+    slot = 0;
+    count = 0;
+    total = $countones(values);
+    for (int value = 0; value < 65536; value++) begin
+      if (values[value]) begin
+        beat[16 * slot +: 16] = 16'(value);
+        slot++;
+        count++;
+        if (slot == 16 || count == total) begin
+          if (expected)
+            case_expect.push_back(beat);
+          else
+            case_beats.push_back(beat);
+          beat = '0;
+          slot = 0;
+        end
+      end
+    end
+    if (count == 0) begin
+      if (expected)
+        case_expect.push_back(beat);
+      else
+        case_beats.push_back(beat);
+    end
+    return count;
+  endfunction
+
+  function automatic void add_array(bit stream_b, logic [15:0] key, value_set_t values);
+    int first;
+    int count;
+    first = case_beats.size();
+    count = push_array(1'b0, values);
+    add_container(stream_b, {1'b0, 2'd0, 13'(count), key}, first, case_beats.size() - first);
+  endfunction
+
+  function automatic void add_runs(bit stream_b, logic [15:0] key, value_set_t values);
+    logic [255:0] beat;
+    int first;
+    int slot;
+    int count;
+    int value;
+    first = case_beats.size();
+    beat = '0;
+    slot = 0;
+    count = 0;
+    value = 0;
+    while (value < 65536) begin
+      if (values[value]) begin
+        int start;
+        start = value;
+        while (value < 65536 && values[value])
+          value++;
+        beat[32 * slot +: 32] = {16'(value - start - 1), 16'(start)};
+        slot++;
+        count++;
+        if (slot == 8) begin
+          case_beats.push_back(beat);
+          beat = '0;
+          slot = 0;
+        end
+      end else begin
+        value++;
+      end
+    end
+    if (slot != 0 || count == 0)
+      case_beats.push_back(beat);
+    add_container(stream_b, {1'b0, 2'd2, 13'(count), key}, first, case_beats.size() - first);
+  endfunction
+
+  function automatic void add_bitmap(bit stream_b, logic [15:0] key, value_set_t values);
+    int first;
+    first = case_beats.size();
+    for (int word = 0; word < 256; word++)
+      case_beats.push_back(values[256 * word +: 256]);
+    add_container(stream_b, {1'b0, 2'd1, 13'd0, key}, first, 256);
+  endfunction
+
+  // Expected result of a pair whose operands are not both runs: nothing when
+  // empty, an array up to 4,096 values, else a bitmap
+  function automatic int add_expected(logic [15:0] key, logic [7:0] tag, value_set_t values);
+    int first;
+    int card;
+    int beats;
+    card = $countones(values);
+    if (card == 0)
+      return 0;
+    first = case_expect.size();
+    if (card <= 4096) begin
+      void'(push_array(1'b1, values));
+    end else begin
+      for (int word = 0; word < 256; word++)
+        case_expect.push_back(values[256 * word +: 256]);
+    end
+    beats = case_expect.size() - first;
+    case_res.push_back({tag, 7'd0, 9'(beats), 3'd0, 17'(card), 2'd0, card <= 4096 ? 2'd0 : 2'd1, key});
+    res_first.push_back(first);
+    res_length.push_back(beats);
+    return card;
+  endfunction
+
+  // One query of one pair, operand types 0 array, 1 bitmap and 2 runs
+  function automatic void single_pair_query(logic [1:0] op, logic [7:0] tag, logic [15:0] key, int a_type,
+                                            value_set_t a_values, int b_type, value_set_t b_values);
+    value_set_t result;
+    int card;
+    clear_case();
+    add_marker({1'b1, 1'b0, op, 20'd0, tag});
+    case (a_type)
+      0: add_array(1'b0, key, a_values);
+      1: add_bitmap(1'b0, key, a_values);
+      default: add_runs(1'b0, key, a_values);
+    endcase
+    case (b_type)
+      0: add_array(1'b1, key, b_values);
+      1: add_bitmap(1'b1, key, b_values);
+      default: add_runs(1'b1, key, b_values);
+    endcase
+    add_marker({1'b1, 1'b1, 2'd0, 20'd0, 8'd0});
+    result = op == 2'd0 ? a_values & b_values : op == 2'd1 ? a_values | b_values : a_values & ~b_values;
+    card = add_expected(key, tag, result);
+    case_cmp.push_back({33'(card), 17'(card != 0), 2'd0, 4'd0, tag});
+  endfunction
+
+  // Runs the case lists as one job in the given lane, with sources never idle
+  // and no output stall, and returns its TURNAROUND. STATUS is polled
+  // meanwhile to see that the lane took the job.
+  task automatic single_job(int lane, string label, output int turnaround);
+    logic [31:0] value;
+    logic [5:0] enabled;
+    enabled = 6'd1 << lane;
+    set_pressure(1'b0);
+    reg_set(REG_LANE_ENABLE, {26'd0, enabled});
+    clear_counters();
+    start_traffic();
+    fork
+      wait_idle(label);
+      watch_status(enabled, label);
+    join
+    if ((busy_seen & enabled) == 6'd0)
+      fail($sformatf("%s: lane %0d was never seen busy", label, lane));
+    reg_get(REG_TURNAROUND, value);
+    turnaround = int'(value[15:0]);
+    $display("%s: lane %0d, TURNAROUND %0d", label, lane, turnaround);
+  endtask
+
+  // Word stream rate. Each job ORs A with a dense bitmap and returns a
+  // bitmap, so that load, word stream and drain take 256 cycles each, and
+  // the word stream takes one cycle a word while A meets at most 16 values or
+  // 8 runs in every word. The jobs differ only in how A's values lie in its
+  // beats, so their turnarounds must agree.
+  localparam int RATE_LANE = 4;
+  localparam int RATE_SPREAD = 2;
+
+  task automatic word_rate_part();
+    value_set_t dense;
+    value_set_t sparse;
+    value_set_t values;
+    value_set_t runs;
+    string names[3] = '{"one value a word", "16 values a word across two beats", "8 runs a word across two beats"};
+    int turnaround[3];
+    int fastest;
+
+    dense = '0;
+    sparse = '0;
+    values = '0;
+    runs = '0;
+    for (int word = 0; word < 256; word++) begin
+      dense[256 * word +: 256] = pattern(2, 0, word);
+      sparse[256 * word + 37 + word % 64] = 1'b1;
+
+      // The first and last words are cut to half, so that every word starts
+      // halfway through a beat
+      for (int i = 0; i < 16; i++)
+        if ((word != 0 || i < 8) && (word != 255 || i >= 8))
+          values[256 * word + 16 * i + word % 16] = 1'b1;
+      for (int run = 0; run < 8; run++)
+        if ((word != 0 || run < 4) && (word != 255 || run >= 4))
+          for (int value = 0; value <= (word + run) % 5; value++)
+            runs[256 * word + 32 * run + 2 + value] = 1'b1;
+    end
+
+    single_pair_query(2'd1, 8'h61, 16'h0100, 0, sparse, 1, dense);
+    single_job(RATE_LANE, $sformatf("word rate, A %s", names[0]), turnaround[0]);
+    single_pair_query(2'd1, 8'h62, 16'h0101, 0, values, 1, dense);
+    single_job(RATE_LANE, $sformatf("word rate, A %s", names[1]), turnaround[1]);
+    single_pair_query(2'd1, 8'h63, 16'h0102, 2, runs, 1, dense);
+    single_job(RATE_LANE, $sformatf("word rate, A %s", names[2]), turnaround[2]);
+
+    fastest = turnaround[0];
+    foreach (turnaround[i])
+      if (turnaround[i] < fastest)
+        fastest = turnaround[i];
+    foreach (turnaround[i])
+      if (turnaround[i] > fastest + RATE_SPREAD)
+        fail($sformatf("word rate: A with %s took TURNAROUND %0d, %0d more than the fastest of the set",
+                       names[i], turnaround[i], turnaround[i] - fastest));
+  endtask
+
+  // Galloping. One side's windows nearly all lie below the other side's 16
+  // values, so the merge gallops over them. Each job runs in two lanes, and
+  // as every lane is the same partition, the two turnarounds must be equal.
+  // Both results hold values, because the release of an empty result does
+  // depend on the row.
+  localparam int GALLOP_LANE = 2;
+  localparam int GALLOP_OTHER_LANE = 3;
+
+  task automatic gallop_part();
+    value_set_t many;
+    value_set_t few;
+    logic [1:0] ops[2] = '{2'd0, 2'd2};
+    string names[2] = '{"gallop over A, AND", "gallop over B, ANDNOT"};
+    int turnaround[2];
+    many = '0;
+    few = '0;
+    for (int value = 0; value < 4096; value++)
+      many[value * 3] = 1'b1;
+    for (int i = 0; i < 16; i++)
+      few[12000 + 2 * i] = 1'b1;
+    foreach (ops[j]) begin
+      foreach (turnaround[k]) begin
+        if (j == 0)
+          single_pair_query(ops[j], 8'h64 + 8'(k), 16'h0200, 0, many, 0, few);
+        else
+          single_pair_query(ops[j], 8'h66 + 8'(k), 16'h0201, 0, few, 0, many);
+        single_job(k == 0 ? GALLOP_LANE : GALLOP_OTHER_LANE, names[j], turnaround[k]);
+      end
+      if (turnaround[0] != turnaround[1])
+        fail($sformatf("%s: TURNAROUND %0d in lane %0d and %0d in lane %0d", names[j], turnaround[0], GALLOP_LANE,
+                       turnaround[1], GALLOP_OTHER_LANE));
+    end
+  endtask
+
+  task automatic test_lane_jobs();
+    word_rate_part();
+    gallop_part();
+    reg_set(REG_LANE_ENABLE, 32'h3F);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1741,6 +1990,7 @@ module soe_tb;
       "registers": test_registers();
       "resets": test_resets();
       "reset_phases": test_reset_phases();
+      "lane_jobs": test_lane_jobs();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
