@@ -1,10 +1,11 @@
-Lane mutant survivors
-=====================
+Mutant survivors
+================
 
-The lane's mutation check drew seven mutants that every bench run passed. We
-read the RTL around each of them, worked out what it changes at the lane's
-ports, and either gave the bench a case that fails on it or wrote down why no
-test can see it. The RTL was not touched.
+The lane's mutation check drew seven mutants that every bench run passed, and
+the top's drew five more. We read the RTL around each of them, worked out
+what it changes at the ports, and either gave the bench a case that fails on
+it or wrote down why no test can see it. The RTL was not touched. The lane's
+seven were done first; lane 104 and the top's five are in the second part.
 
 Each mutant was applied by hand to a copy of the RTL outside the repository.
 To avoid one eight-minute simulator build per mutant, the copy held all seven
@@ -76,16 +77,7 @@ cycle sooner. The specification gives the converter's time only as about 8
 cycles of fill, so this is left free. The probe saw lane outputs move earlier
 in the clustered and edge runs, and every result was right.
 
-Mutant 104 (``soe_word_source.sv`` line 340, ``captured_plus_in_range`` stuck
-at 0 in ``source_a``) drops the read of the next beat when a beat is captured
-with no read following it. The beat is read again a cycle later, so the data
-is right and only A's word stream slows. TURNAROUND rose from 1,337 to 1,338
-cycles in the clustered run and from 1,378 to 1,379 in dropped_first, and the
-basic run and the new query 0x17 (at most 8 runs a word) also ended later.
-The specification says the word stream takes one cycle a word when each
-operand word meets at most 16 array values or 8 runs, so the mutant breaks a
-stated rule, but the bench has no check of the word stream's cycle count and
-no exact budget for the fill around it. This survivor stays open.
+Mutant 104 was left open in this round and is caught since the second part.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -122,8 +114,8 @@ no exact budget for the fill around it. This survivor stays open.
    * - 104
      - A's word stream takes extra cycles, also where each word meets at
        most 8 runs
-     - none yet
-     - no
+     - lane_jobs run, word rate (second part)
+     - yes
 
 Bench time
 ----------
@@ -179,3 +171,241 @@ The lane unit tests were not rerun, since only the edge case and its
 generator changed. The model's own tests (``make model-check``, 16 of 16)
 pass with the regenerated edge case. The slot 0 copy of mutant 5 and mutants 8, 27 and 97 rest
 on the reasoning above and on the bench and unit runs, not on a proof.
+
+Second part: lane 104 and the top's survivors
+---------------------------------------------
+
+The top's mutation check places each mutant in one lane instance, so the
+copy of the RTL held the six mutants behind run-time switches keyed on the
+instance path (104 on ``source_a`` of every lane, as the lane's draw has it).
+The mutated netlist of the check showed that mutant 99 sits in only one of
+the two unrolled copies of the ``plan_capture`` loop, the one for a head that
+does not shift, and the copy did the same. The probe hashed the top's
+outputs and every lane port each cycle. Each mutant was compared with the
+unmutated copy over the nine bench runs, and the top's five also over the
+basic, edge, bad, clustered and dropped_first runs with LANE_ENABLE holding
+only the mutated lane, so that every job of those cases ran there.
+
+.. list-table:: Probe, runs that differed from the frozen RTL
+   :header-rows: 1
+
+   * - Mutant
+     - Nine bench runs
+     - Cases forced into the mutated lane
+   * - lane 104
+     - basic, edge, workload, clustered, dropped_first
+     - not run (every lane carries it)
+   * - top 6
+     - none
+     - none (lane 1)
+   * - top 28
+     - none
+     - none (lane 5)
+   * - top 99
+     - basic, workload, resets
+     - basic, edge, dropped_first (lane 4)
+   * - top 105
+     - basic
+     - basic (lane 2)
+   * - top 108
+     - none
+     - none (lane 5)
+
+Every run passed on every mutant, so the three that differed only change
+timing in these cases.
+
+Caught by the new lane_jobs run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run builds its own single-pair queries and sends each to one lane by
+LANE_ENABLE, with no input gaps and no output stall, and reads TURNAROUND
+after each job. Results, descriptors and records are checked as in every
+run. It has two parts.
+
+The word rate part ORs three A containers with the same dense bitmap in
+lane 4: A with one value a word (16 beats), A with 16 values a word, and A
+with 8 runs a word. The last two are cut to half at the first and last word,
+so that every word lies across two beats. Each job loads for 256 cycles,
+streams 256 words and drains a bitmap of 256 beats. The specification's rule
+that the word stream takes one cycle a word when each operand word meets at
+most 16 array values or 8 runs, whether or not they span two beats, then
+makes the three turnarounds equal, whatever the pipeline fill is, because
+the jobs differ only in how A's values lie in its beats. The bench allows 2
+cycles between them. We take this as a sound reading of the rule: it needs
+no fill figure, only that the phases run in series as the specification
+says.
+
+The gallop part runs an array AND and an array ANDNOT in which one side's
+windows all lie below the other side's 16 values (4,096 multiples of 3
+against 16 even values from 12,000), each once in lane 2 and once in lane 3.
+Every lane is the same partition, the credit round trip brings each beat to
+the collector a fixed number of edges after its credit whatever the row, and
+TURNAROUND is the difference of two toggles that reach the top equally late.
+The same job must then give the same TURNAROUND in every lane, which the
+latency part of the workload run already relies on. The exception is an
+empty result, whose release is taken straight from the forward register and
+so depends on the row, which is why both jobs return values.
+
+Mutant 104 (``soe_word_source.sv`` line 340, ``captured_plus_in_range``
+stuck at 0 in ``source_a``) drops the read of the next beat when a beat is
+captured with no read following it. The beat is read again a cycle later, so
+the data is right and only A's word stream slows. It costs nothing where A
+has one beat a word aligned to the words (a first try of the word rate part
+had such a job, at 788 cycles with and without the mutant), but about half a
+cycle a word where the words lie across two beats::
+
+   BENCH FAIL cycle 4076: word rate: A with 16 values a word across two beats took TURNAROUND 914, 126 more than the fastest of the set
+   BENCH FAIL cycle 4076: word rate: A with 8 runs a word across two beats took TURNAROUND 914, 126 more than the fastest of the set
+
+Mutant 99 (``soe_word_source.sv`` line 346, ``pending_due`` stuck at 0 in
+``plan_capture`` of ``u_lane_4``'s ``source_a``) keeps a read beat out of
+the arrival register in every cycle in which the head does not move. The
+beat is dropped and read again, so again only A's word stream slows. In the
+workload run the lane turnaround rose from 1,057 to 1,202 cycles, over the
+1,100 of the specification, but that figure is a goal of the sign-off
+configuration, which the mutation check does not judge. The word rate part
+fails::
+
+   BENCH FAIL cycle 4340: word rate: A with 16 values a word across two beats took TURNAROUND 1042, 239 more than the fastest of the set
+   BENCH FAIL cycle 4340: word rate: A with 8 runs a word across two beats took TURNAROUND 1042, 239 more than the fastest of the set
+
+Mutant 105 (``soe_array_merge.sv`` line 476, ``gallop_start`` stuck at 0 as
+the load condition of ``gallop_base_q`` in ``u_lane_2``'s merge) leaves the
+gallop base at its power-up value. Every probe after the first then goes to
+a fixed window (the base plus 8, 16, 32 and so on) rather than ahead of the
+side's position, and the credit charged after the gallop is wrong. A probe
+behind the position always lies below, so the side restarts behind where it
+was. The windows walked again hold no value of the other side's window, so
+the result stays right, and only time is lost. How much depends on the
+power-up value, which Verilator sets from ``+verilator+rand+reset``:
+
+.. list-table:: Gallop part on mutant 105, AND job in lane 2 (lane 3: 333)
+   :header-rows: 1
+
+   * - Power-up value
+     - TURNAROUND in lane 2
+   * - all ones (reset mode 1, as the mutation check runs)
+     - 416
+   * - random (reset mode 2)
+     - 533
+   * - zeros (reset mode 0)
+     - no end: the side gallops back to the same window every time
+
+With all ones::
+
+   BENCH FAIL cycle 5033: gallop over A, AND: TURNAROUND 416 in lane 2 and 333 in lane 3
+   BENCH FAIL cycle 6245: gallop over B, ANDNOT: TURNAROUND 416 in lane 2 and 333 in lane 3
+
+and with zeros the run stops on no progress::
+
+   BENCH FAIL cycle 34183: gallop over A, AND: no progress for 30001 cycles: A 12/12 descriptors 782/782 beats, B 12/12 descriptors 769/769 beats, results 3/4 descriptors 3/4 containers, records 3/4
+
+Not caught, with the reason
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 6 (``soe_lane_ctrl.sv`` line 278, ``rst_n`` stuck at 1 as the reset
+condition of ``a_load_address`` in ``u_lane_1``) lets the load address follow
+its normal logic during reset. That logic clears it whenever the phase is not
+LOAD, and the phase is reset at the first reset edge. At most one beat still
+in the forward register can step it once in the first reset cycle, so the
+address is 0 from the second reset edge on, long before the 40 ns (34
+cycles) of rst_n's minimum low time end. In four-state simulation the phase
+is unknown only until that first edge, like every register before reset.
+No port differed in any run, nor with every job of the five cases in lane 1.
+No test at the ports can see it.
+
+Mutant 28 (``soe_sram_256x128.sv`` line 11, the chip enable of
+``u_lane_5.buffer_b.high_half`` held on) adds no write, because B's write
+strobe (``b_hit && own_load``) is itself a term of B's enable. It only makes
+the macro read in cycles in which the lane leaves it idle. No unit uses the
+read port in the cycle after such a read: the drain selects B only after its
+own read, a word source captures only the reads it issued, a bitmap side
+combines its word in the cycle that its own read returns it, and the merge
+takes windows from its own reads (in probe mode it loads B's port every
+cycle, but uses it only in steps that read B). No port differed in any run,
+nor with every job in lane 5. This is the kind of change to a RAM's idle pins
+that the check sets aside, but on the top it was left as a survivor.
+
+Mutant 108 (``soe_word_source.sv`` line 185, ``!waiting`` stuck at 1 in
+``consume`` of ``u_lane_5``'s ``source_b``) lets B's head be popped while B
+waits for A to finish the word. A side finishes word w with a head that runs
+past w, which cannot pop, or with no head left, except in one case: the next
+beat was the container's last, and all of its fields lay in w and were taken
+in w's step through the join. Only that beat can be popped early. It has
+nothing past w, so in the next word the side is exhausted instead of
+finishing on it, with the same fields, steps and counts. No port differed in
+any run, nor with every job in lane 5. We found no input that shows it at
+the ports.
+
+.. list-table:: Top survivors
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes at the ports
+     - Test that catches it
+     - Seen failing
+   * - 6
+     - nothing (the address is cleared one edge into reset)
+     - none
+     - no
+   * - 28
+     - nothing (reads of an idle macro that no unit uses)
+     - none
+     - no
+   * - 99
+     - A's word stream in lane 4 slows where the head waits
+     - lane_jobs run, word rate
+     - yes
+   * - 105
+     - merges in lane 2 gallop to the wrong windows and lose time, or
+       never end
+     - lane_jobs run, gallop
+     - yes
+   * - 108
+     - nothing (only a spent last beat is popped early)
+     - none
+     - no
+
+Bench time and runs
+~~~~~~~~~~~~~~~~~~~
+
+The lane_jobs run adds about 8,000 cycles. Each run was timed in turn on one
+core, from the top's sign-off build of the bench at the commit that added it,
+with the machine loaded by other work, so that the nine older runs also took
+longer than in the first part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Before
+     - After
+   * - the runs in turn on one core
+     - 79.7 s (nine runs)
+     - 81.9 s (lane_jobs 2.3 s)
+   * - signoff bench note, top, runs added up
+     - not measured here
+     - 113 s
+   * - signoff bench note, lane, runs added up
+     - not measured here
+     - 86 s
+
+Every figure is still over the 40 seconds that the bench is meant to take.
+
+Both levels' benches were run with ``--only lock,design,bench`` and pass.
+The lock check had nothing to compare in the working copy used, so it was
+not applicable there::
+
+   soe_top:  PASS  design  14 of 14 items passed, 12 s
+             PASS  bench   14 of 14 items passed, 266 s
+   soe_lane: PASS  design  14 of 14 items passed, 12 s
+             PASS  bench   13 of 13 items passed, 256 s
+
+What was not run: the mutation check itself, so the draws' new counts are
+not measured, and gatesim, coverage and the unit tests, since only the bench
+changed. The caught mutants were seen failing on the hand-made copy, not on
+the check's mutated netlists. Mutants 6, 28 and 108 rest on the reasoning
+above and on the probe runs, not on a proof. The workload's turnaround goal
+of 1,100 cycles is judged by the sign-off configuration and not by the bench,
+so a mutant that only slows the workload's largest job is still invisible to
+the mutation check.
