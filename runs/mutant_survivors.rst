@@ -409,3 +409,35 @@ above and on the probe runs, not on a proof. The workload's turnaround goal
 of 1,100 cycles is judged by the sign-off configuration and not by the bench,
 so a mutant that only slows the workload's largest job is still invisible to
 the mutation check.
+
+Mutation check after the merge
+------------------------------
+
+The mutation check then ran in CI on a clean checkout of 674b0a7, the merge
+of the lane_jobs run. Lane 104 and the top's 99 and 105 are no longer among
+the survivors, so the three are caught by the check's own mutated netlists
+too. The survivors are lane 5, 8, 27, 97 and 103, and the top's 6, 28 and
+108, each with the reason given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - make signoff at b20af43
+     - CI at 674b0a7
+   * - lane, all
+     - 90.0%
+     - 90.0%
+   * - lane, control
+     - 85.0%
+     - 90.0%
+   * - top, all
+     - 93.3%
+     - 93.3%
+   * - top, control
+     - 85.0%
+     - 95.0%
+
+The same CI run measured coverage at 100.0% of lines and 99.6% of branches
+at both levels, and its bench notes gave 81 s (lane) and 77 s (top) of bench
+runs added up.

@@ -179,3 +179,36 @@ run on every landing since then.
      - 0
      - 33,262 placed
      - top_signoff.rst
+   * - lane clock pins behind a buffer
+     - soe_top
+     - b20af43 (built on db7d38e)
+     - GDS, sign-off electrical and slack, own checks
+     - +39.3
+     - 0
+     - +11.4
+     - 0 short (1,077 over adjusted)
+     - 0 router
+     - 33,039 placed
+     - top_clock_spread.rst
+   * - make signoff, clean checkout
+     - soe_lane
+     - b20af43
+     - GDS, whole sign-off (PASS)
+     - +65.2
+     - 0
+     - +17.7
+     - 0 short (3,448 over adjusted)
+     - 0
+     - 94,022 placed
+     - top_signoff.rst
+   * - make signoff, clean checkout
+     - soe_top
+     - b20af43
+     - GDS, whole sign-off (PASS)
+     - +39.3
+     - 0
+     - +11.4
+     - 0 short (1,077 over adjusted)
+     - 0
+     - 33,039 placed
+     - top_signoff.rst

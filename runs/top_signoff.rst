@@ -154,12 +154,77 @@ The own checks, as ``make signoff-checks`` printed them at 1a3c0d9::
 A second whole top run on febd6a1, after the record row was renewed, passed
 the 25 checks that it finished (slack, electrical, clocks, power, IR drop,
 gatesim, coverage and bench among them). It was stopped before its DRC and
-mutation checks ended, so it has no verdict, and no top run has yet ended in
-SIGNOFF PASS.
+mutation checks ended, so it has no verdict.
 
-The top's clock check fails on the spread at clk (101.0 ps against 100 ps),
-which is listed in ``signoff/pending``. No end-to-end ``make signoff`` has
-yet run with the fixed target in one go.
+The top's clock check failed on the spread at clk (101.0 ps against 100 ps).
+The cause and the fix are in the top clock spread record.
+
+Sign-off of b20af43
+-------------------
+
+``make signoff SIGNOFF_JOBS=8`` was started on a clean checkout of db7d38e
+and stopped during the lane's sign-off, once the buffers before the lanes'
+clock pins had been judged (commit b20af43). It was then run on a clean
+checkout of b20af43 in one go: both levels to GDS in 8 minutes, the lane's
+whole sign-off in 52 minutes and the top's in 81, most of it the DRC on 482
+of the 2,408 windows, and then the own checks, beside other runs.
+The top's layout came out equal, file for file in its DEF, to the build
+that the clock spread record measured. The verdicts::
+
+   soe_lane: SIGNOFF PASS soe_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   soe_top: SIGNOFF PASS soe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing: PASS
+   soe_lane floorplan: PASS
+   soe_lane targets: PASS
+   soe_lane clocks: PASS
+   soe_lane scan flush: PASS
+   soe_top floorplan: PASS
+   soe_top targets: PASS
+   soe_top clocks: PASS
+SCAN_RESET_LINES
+
+From the top's report::
+
+   PASS  drc          3 of 3 items passed, 4846 s
+           note: the deck ran on 482 of the die's 2408 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2749 s
+   PASS  record       32 of 32 items passed, 0 s
+   figures: period_ns=1.176 setup_slack_ns=0.039294 hold_slack_ns=0.011359
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - soe_lane, b20af43
+     - soe_top, b20af43
+   * - setup, hold slack (worst corner)
+     - +65.2 ps, +17.7 ps
+     - +39.3 ps, +11.4 ps
+   * - power on the workload
+     - 49.67 mW
+     - 309.9 mW
+   * - static IR drop
+     - 0.24% (1.7 mV)
+     - 1.84% (12.9 mV)
+   * - wire length
+     - 991,995 um
+     - 529,002 um
+   * - coverage, lines and branches
+     - 99.9%, 99.3%
+     - 99.9%, 99.4%
+   * - mutants caught, all and control
+     - 90.0%, 85.0%
+     - 93.3%, 85.0%
+   * - clock insertion and spread (own check)
+     - 307.3 ps, 64.3 ps
+     - 532.4 ps, 97.8 ps
+   * - hold buffers (own check)
+     - 2.51% of cell area
+     - 5.06% of cell area
+
+The mutation checks in this run used the bench of b20af43. Its survivors
+are the same as before, and the cases added since for them are in the
+mutant survivors record.
 
 Flat timing
 -----------
@@ -182,3 +247,17 @@ a lane reads the same flat as in the lane's own sign-off (+17.7 ps). Setup
 in the top's own logic reads +33.6 ps flat against +25.5 ps by sign-off on
 the lane's timing views, so the views are the more pessimistic of the two
 here.
+
+In the run of b20af43 the flat timing read::
+
+   flat timing func setup: worst +26.7 ps, TNS 0.0 ps, 0 violating endpoints, from res_ready to u_collector.data_fifo.stored[2]$_SDFF_PP0_/D
+     worst inside a lane: +71.3 ps
+     worst across a lane's edge: +153.0 ps
+   flat timing func hold: worst +11.4 ps, TNS 0.0 ps, 0 violating endpoints, from reg_wdata[31] to u_reg_port.write_data_pin[31]$_DFF_P_/D
+     worst inside a lane: +17.7 ps
+
+The shift mode gave the same hold figures. Setup in the top's own logic
+reads +26.7 ps flat against +39.3 ps by sign-off on the lane's views, both
+on paths from res_ready into the collector. At cd05d09 the flat figure was
+the higher one, by 8.1 ps. We have not traced the difference between the
+two analyses; both pass.

@@ -1,0 +1,72 @@
+Top clock spread
+================
+
+The own clock check read a spread of 101.0 ps at the top's clk on the layout
+of db7d38e, against the specification's 100 ps. The check takes the latest
+late arrival and the earliest early arrival at any register, with the
+lanes' registers counted through the clock latency of the lane's timing
+view, at the slow corner with the 5% derate on each side.
+
+Cause
+-----
+
+We listed the arrivals of every register of the routed top by module
+(db7d38e, slow corner, sign-off parasitics). The worst pair was on the
+falling edge: the earliest register was a lane's, on the view's shortest
+clock path, and the latest a gated register of the collector's descriptor
+FIFO::
+
+   fall u_lane_3/clk  184.4 early, internal clock latency 250.1   -> 434.5 ps
+   fall u_collector.desc_fifo.gen_gated.gen_entry[0].entry_data[61] 535.5 ps late
+   rise u_lane_3/clk  173.3 early, internal clock latency 239.4   -> 412.7 ps
+   rise u_distribution.gen_column[1].a_head[188]                  502.1 ps late
+
+The tree builder brings each lane's clk pin to about the band's arrival less
+the view's longest clock path (267 to 292 ps, by the pin's slew), so the
+lane registers on the view's shortest path (235 to 260 ps) are the earliest
+of the clock. The band's own registers start only 0.2 ps later on the rising
+edge (412.9 ps early, in the ingress), so the lanes set the minimum by a
+hair, and the band alone reads 89.1 ps rising and 98.6 ps falling.
+
+Most of the spread is the derate. At about 480 ps of insertion, 5% on each
+side is about 45 ps between the early and late arrival of one register. With
+the derates set to 1.0 the same layout reads 56.3 ps rising and 65.8 ps
+falling. The specification counts the derate separately from the spread
+(Clock trees, in the specification), so the check's reading is the stricter
+one. We kept it.
+
+Fix
+---
+
+A BUFx4 in front of each lane's clk pin, inserted after the tree (commit
+b20af43), moves the lanes' registers about 23 ps later. The lanes then no
+longer hold the earliest arrival on either edge. The rising edge's latest
+register is now a lane's, and the falling edge's spread is the band's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - db7d38e
+     - with the buffers
+   * - lane clk pins, slow, late
+     - 200.8 to 205.5 ps
+     - 222.6 to 230.3 ps
+   * - clk spread, rising and falling (own check)
+     - 89.3 and 101.0 ps
+     - 91.1 and 97.8 ps
+   * - sign-off slack, setup and hold (``--only slack,electrical``)
+     - +25.5 and +11.5 ps
+     - +39.3 and +11.4 ps
+   * - hold buffers, share of cell area
+     - 3,210, 5.23%
+     - 3,070, 5.06%
+   * - cells placed
+     - 33,262
+     - 33,039
+
+The figures with the buffers come from a build of db7d38e with the change
+applied, built from the placed database on. Its electrical and slack checks
+passed. The margin left on the falling edge is 2.2 ps, and it is the band's
+own: a tree with less skew among the collector's gated registers, or less
+insertion, is what would give more.
