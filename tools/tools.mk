@@ -10,6 +10,7 @@ PNR := laypnr
 run_layout = taskset -c $(CPUS) $(PNR) -no_init -threads $(THREADS) -exit
 run_route = taskset -c $(ROUTE_CPUS) $(PNR) -no_init -threads $(ROUTE_THREADS) -exit
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+export ECO_HOOKS := tools/eco_hooks.tcl
 
 # A layout script under the run record, which fails on the checks that
 # checked_stage.tcl names and stops at whatever is dropped or guessed
