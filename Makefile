@@ -255,6 +255,63 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds flow/common/merge_gds
 	@$(call merge_gds,$<,$(TOP_LEFS),$(CELL_GDS) $(LANE)/6_final.gds) $(call log,6_gds)
 
 
+# ECO revision: the raised hold margin and the tighter data transition
+# limit, repaired on each level's routed database. Floorplan, pins, macros,
+# power grid and clock tree stay as built, and the top takes the revised
+# lane's views.
+LANE_ECO := build/soe_lane_eco
+TOP_ECO := build/soe_top_eco
+ECO_SDC := constraints/eco_margins.sdc
+
+lane_eco_env = $(lane_env) LEVEL_DIR=$(LANE_ECO) BASE_DIR=$(LANE) ECO_SDC=$(ECO_SDC)
+top_eco_env = $(top_env) LEVEL_DIR=$(TOP_ECO) BASE_DIR=$(TOP) ECO_SDC=$(ECO_SDC) \
+  MACRO_LIBS='$(SRAM_LIB) $(LANE_ECO)/soe_lane_slow.lib' \
+  SLOW_MACRO_LIBS='$(SRAM_LIB) $(LANE_ECO)/soe_lane_slow.lib' FAST_MACRO_LIBS='$(SRAM_LIB) $(LANE_ECO)/soe_lane_fast.lib'
+TOP_ECO_LEFS := $(PLATFORM_LEFS) $(LANE_ECO)/soe_lane.lef
+
+.PHONY: eco lane-eco top-eco
+eco: lane-eco top-eco
+lane-eco: $(LANE_ECO)/6_final.gds $(LANE_ECO)/soe_lane.lef
+top-eco: $(TOP_ECO)/6_final.gds
+
+$(LANE_ECO)/eco.stamp: $(LANE)/6_final.odb $(LANE)/6_final.spef $(ROUTE_COMMON) $(LANE_CLOSURE) \
+    flow/soe_lane/eco_settings.tcl flow/common/eco.tcl $(ECO_HOOKS) $(ECO_SDC) FORCE
+	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(LANE_ECO)/6_final.odb $(LANE_ECO)/6_final.def $(LANE_ECO)/6_final.spef &: $(LANE_ECO)/eco.stamp
+	@echo '$(LANE_ECO): ECO repair and routing'
+	@$(lane_eco_env) $(run_route) flow/common/eco.tcl $(call log,7_eco)
+
+$(LANE_ECO)/6_final.gds: $(LANE_ECO)/6_final.def flow/common/merge_gds.py
+	@echo '$(LANE_ECO): GDS'
+	@$(call merge_gds,$<,$(LANE_LEFS),$(CELL_GDS)) $(call log,6_gds)
+
+# The revised lane keeps the base lane's abstract, pin for pin.
+$(LANE_ECO)/abstract.stamp: $(LANE_ECO)/6_final.odb $(LANE_ECO)/6_final.spef $(FLOW_COMMON) flow/soe_lane/abstract.tcl \
+    constraints/soe_lane_flow.sdc FORCE
+	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
+
+$(LANE_ECO)/soe_lane.lef $(LANE_ECO)/soe_lane_slow.lib $(LANE_ECO)/soe_lane_fast.lib $(LANE_ECO)/soe_lane_typical.lib &: \
+    $(LANE_ECO)/abstract.stamp $(LANE)/soe_lane.lef
+	@echo '$(LANE_ECO): abstract'
+	@$(lane_eco_env) CORNER=slow LIBS='$(SLOW_LIBS)' $(run_layout) flow/soe_lane/abstract.tcl $(call log,4_abstract_slow)
+	@$(lane_eco_env) CORNER=fast LIBS='$(FAST_LIBS)' $(run_layout) flow/soe_lane/abstract.tcl $(call log,4_abstract_fast)
+	@$(lane_eco_env) CORNER=typical LIBS='$(TYPICAL_LIBS)' $(run_layout) flow/soe_lane/abstract.tcl $(call log,4_abstract_typical)
+	@cmp $(LANE)/soe_lane.lef $(LANE_ECO)/soe_lane.lef || { echo 'the revised lane abstract differs from the base'; false; }
+
+$(TOP_ECO)/eco.stamp: $(TOP)/6_final.odb $(TOP)/6_final.spef $(ROUTE_COMMON) $(TOP_CLOSURE) \
+    flow/soe_top/eco_settings.tcl flow/common/eco.tcl $(ECO_HOOKS) $(ECO_SDC) $(LANE_ECO)/soe_lane_slow.lib $(LANE_ECO)/soe_lane_fast.lib FORCE
+	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.spef &: $(TOP_ECO)/eco.stamp
+	@echo '$(TOP_ECO): ECO repair and routing'
+	@$(top_eco_env) $(run_route) flow/common/eco.tcl $(call log,7_eco)
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.def $(LANE_ECO)/6_final.gds $(LANE_ECO)/soe_lane.lef flow/common/merge_gds.py
+	@echo '$(TOP_ECO): GDS'
+	@$(call merge_gds,$<,$(TOP_ECO_LEFS),$(CELL_GDS) $(LANE_ECO)/6_final.gds) $(call log,6_gds)
+
+
 # Netlists of the placed levels
 $(LANE)/3_place.v $(TOP)/3_place.v: build/%/3_place.v: build/%/3_place.odb scripts/write_netlist.tcl
 	@echo '$(@D): netlist'

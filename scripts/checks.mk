@@ -68,7 +68,8 @@ targets:
 # (make clocks CLOCK_DEF=DEF, and CLOCK_SPEF=SPEF once routed)
 CLOCK_DEF ?= build/$(LEVEL)/3_place.def
 CLOCK_SPEF ?=
-clock_libs = $(SLOW_LIBS) $(SRAM_LIB) $(if $(filter soe_top,$(LEVEL)),$(LANE)/soe_lane_slow.lib)
+CLOCK_LANE_LIB ?= $(LANE)/soe_lane_slow.lib
+clock_libs = $(SLOW_LIBS) $(SRAM_LIB) $(if $(filter soe_top,$(LEVEL)),$(CLOCK_LANE_LIB))
 
 clocks:
 	@mkdir -p $(CHECK_DIR)/$(LEVEL)
@@ -138,8 +139,9 @@ define signoff_check
 
 endef
 
-# Both levels to GDS and judged by the sign-off command, then the project's
-# own checks on what they judged. signoff-checks alone repeats the checks.
+# Both levels and their ECO revision to GDS and judged by the sign-off
+# command, then the project's own checks on what they judged.
+# signoff-checks alone repeats the checks.
 .PHONY: signoff signoff-levels signoff-checks
 .NOTPARALLEL: signoff
 signoff: signoff-levels signoff-checks
@@ -150,11 +152,13 @@ signoff: signoff-levels signoff-checks
 signoff-levels:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/verdicts
-	@$(MAKE) --no-print-directory lane top $(LANE)/3_place.v $(TOP)/3_place.v > $(SIGNOFF_LOGS)/build.log 2>&1 \
+	@$(MAKE) --no-print-directory lane top eco $(LANE)/3_place.v $(TOP)/3_place.v > $(SIGNOFF_LOGS)/build.log 2>&1 \
 	  || { tail -30 $(SIGNOFF_LOGS)/build.log; echo 'build: FAIL'; false; }
-	@echo 'build: both levels to GDS'
+	@echo 'build: both levels and their ECO revision to GDS'
 	$(call signoff_level,soe_lane)
 	$(call signoff_level,soe_top)
+	$(call signoff_level,soe_lane_eco)
+	$(call signoff_level,soe_top_eco)
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -166,3 +170,13 @@ signoff-checks:
 	  $(call signoff_check,$(level) clocks,clocks LEVEL=$(level) CLOCK_DEF=build/$(level)/6_final.def CLOCK_SPEF=build/$(level)/6_final.spef)\
 	  $(call signoff_check,$(level) scan flush,scan-flush LEVEL=$(level)))
 	$(call signoff_check,reset from unknown,xreset)
+	$(call signoff_check,ECO flat timing,flat-timing FLAT_TOP_DIR=build/signoff/soe_top_eco \
+	  FLAT_LANE_DIR=build/signoff/soe_lane_eco FLAT_EXTRA_SDC=$(ECO_SDC) FLAT_DIR=$(CHECK_DIR)/flat_eco)
+	$(foreach level,soe_lane soe_top,\
+	  $(call signoff_check,$(level) ECO targets,targets LEVEL=$(level) CHECK_DIR=$(CHECK_DIR)/eco \
+	    CHECK_DEF=build/$(level)_eco/6_final.def)\
+	  $(call signoff_check,$(level) ECO clocks,clocks LEVEL=$(level) CHECK_DIR=$(CHECK_DIR)/eco \
+	    CLOCK_DEF=build/$(level)_eco/6_final.def CLOCK_SPEF=build/$(level)_eco/6_final.spef \
+	    CLOCK_LANE_LIB=$(LANE_ECO)/soe_lane_slow.lib)\
+	  $(call signoff_check,$(level) ECO scan flush,scan-flush LEVEL=$(level) CHECK_DIR=$(CHECK_DIR)/eco \
+	    FLUSH_NETLIST=build/$(level)_eco/6_final.v FLUSH_LANE_NETLIST=$(LANE_ECO)/6_final.v))
