@@ -317,6 +317,11 @@ $(LANE)/3_place.v $(TOP)/3_place.v: build/%/3_place.v: build/%/3_place.odb scrip
 	@echo '$(@D): netlist'
 	@NETLIST_ODB=$< NETLIST=$@ $(run_layout) scripts/write_netlist.tcl $(call log,3_netlist)
 
+# Netlists of the ECO revision, without fill
+$(LANE_ECO)/6_final_logic.v $(TOP_ECO)/6_final_logic.v: build/%/6_final_logic.v: build/%/6_final.odb scripts/write_netlist.tcl
+	@echo '$(@D): netlist'
+	@NETLIST_ODB=$< NETLIST=$@ $(run_layout) scripts/write_netlist.tcl $(call log,7_netlist)
+
 # Equivalence of the placed lane with its RTL
 # The scan chains are compared held in function, and their outputs, which
 # the RTL ties low, are left out.

@@ -152,7 +152,8 @@ signoff: signoff-levels signoff-checks
 signoff-levels:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/verdicts
-	@$(MAKE) --no-print-directory lane top eco $(LANE)/3_place.v $(TOP)/3_place.v > $(SIGNOFF_LOGS)/build.log 2>&1 \
+	@$(MAKE) --no-print-directory lane top eco $(LANE)/3_place.v $(TOP)/3_place.v \
+	  $(LANE_ECO)/6_final_logic.v $(TOP_ECO)/6_final_logic.v > $(SIGNOFF_LOGS)/build.log 2>&1 \
 	  || { tail -30 $(SIGNOFF_LOGS)/build.log; echo 'build: FAIL'; false; }
 	@echo 'build: both levels and their ECO revision to GDS'
 	$(call signoff_level,soe_lane)
@@ -179,4 +180,4 @@ signoff-checks:
 	    CLOCK_DEF=build/$(level)_eco/6_final.def CLOCK_SPEF=build/$(level)_eco/6_final.spef \
 	    CLOCK_LANE_LIB=$(LANE_ECO)/soe_lane_slow.lib)\
 	  $(call signoff_check,$(level) ECO scan flush,scan-flush LEVEL=$(level) CHECK_DIR=$(CHECK_DIR)/eco \
-	    FLUSH_NETLIST=build/$(level)_eco/6_final.v FLUSH_LANE_NETLIST=$(LANE_ECO)/6_final.v))
+	    FLUSH_NETLIST=build/$(level)_eco/6_final_logic.v FLUSH_LANE_NETLIST=$(LANE_ECO)/6_final_logic.v))

@@ -1,12 +1,12 @@
-# Netlist of a placed level, for the scan flush
+# Netlist of a placed or routed level, for the scan flush
 
 read_db $::env(NETLIST_ODB)
 
-# Taps have no function
+# Taps, fillers and decaps have no function
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]]} {
+    if {[regexp {^(TAPCELL|FILL|DECAP)} [$master getName]]} {
       lappend physical [$master getName]
     }
   }
