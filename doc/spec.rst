@@ -809,3 +809,18 @@ Layers and power
 
 The drops of the two levels add, so the 3% of the requirements is shared as
 above. Each SRAM is taken as drawing 3 mW.
+
+ECO revision
+------------
+
+The second stepping raises the hold uncertainty from 5 to 10 ps and lowers
+the transition limit on data nets from 150 to 100 ps, at both levels and in
+both modes. Clock nets keep their 80 ps limit, and setup and the SLVT cap
+must still be met. The base revision tapes out without these margins.
+
+The revision is an ECO on each level's routed database. Floorplan, pins,
+macros, power grid and clock tree stay as built, the RTL does not change,
+and at most 5% of a level's cells may be added or resized. The lane is
+revised first, and the top is then repaired against the revised lane's
+timing views. The lane's pins are frozen, so its abstract does not change
+and the top keeps its floorplan.
