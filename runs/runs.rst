@@ -3,7 +3,8 @@ Runs
 
 One row for each layout run that decided something. Times are in ps at the
 slow corner (setup) and the fast corner (hold, after the clock tree), with
-placement figures from estimated wires and ideal clocks. The record of each
+placement figures from estimated wires and ideal clocks. The ECO runs' hold
+figures include the revision's 10 ps of hold uncertainty. The record of each
 run is in the file that the last column names.
 
 The RTL has been frozen since commit 2145efe, the last change under ``rtl/``
@@ -212,3 +213,91 @@ run on every landing since then.
      - 0
      - 33,039 placed
      - top_signoff.rst
+   * - ECO attempt A, repair on base parasitics
+     - soe_lane
+     - uncommitted, on 2490930
+     - ECO route, flow extraction
+     - -5.7
+     - -5.7
+     - +11.4
+     - n/a
+     - 0
+     - 431 added, 550 resized
+     - eco_revision.rst
+   * - ECO attempt B, repair on global routes
+     - soe_lane
+     - uncommitted, on 2490930
+     - ECO route, flow extraction
+     - -9.5
+     - -13.7
+     - +13.1
+     - 7,811 incremental
+     - 0
+     - 1,313 added, 1,404 resized
+     - eco_revision.rst
+   * - ECO attempt C, every net routed again
+     - soe_lane
+     - uncommitted, on 2490930
+     - ECO route, flow extraction
+     - -16.5
+     - -26.7
+     - +13.1
+     - 4,566 incremental
+     - 0
+     - 1,602 added, 1,647 resized
+     - eco_revision.rst
+   * - ECO attempt C, every net routed again
+     - soe_top
+     - uncommitted, on 2490930
+     - stopped: 17.8% of cells changed
+     - -35.4 (routed)
+     - -61.7
+     - +6.9
+     - n/a
+     - 0
+     - 4,135 added, 2,808 resized
+     - eco_revision.rst
+   * - ECO D, routed repair loop, setup margin 4 ps
+     - soe_lane
+     - 18274ee
+     - GDS, whole sign-off (FAIL: record only)
+     - +7.3
+     - 0
+     - +12.7
+     - n/a
+     - 0
+     - 364 added, 440 resized
+     - eco_revision.rst
+   * - ECO E, setup margin 30 ps
+     - soe_lane
+     - 3e9fc04
+     - GDS, whole sign-off (PASS)
+     - +30.6
+     - 0
+     - +12.7
+     - n/a
+     - 0
+     - 364 added, 442 resized
+     - eco_revision.rst
+   * - ECO E, setup margin 30 ps
+     - soe_top
+     - 3e9fc04
+     - GDS, whole sign-off (PASS)
+     - +39.8
+     - 0
+     - +7.5
+     - n/a
+     - 0
+     - 703 added, 743 resized
+     - eco_revision.rst
+   * - ECO E, flat timing
+     - both
+     - 3e9fc04
+     - sign-off layouts, flat
+     - +26.5
+     - 0
+     - +7.5
+     - n/a
+     - n/a
+     - 441,164 in all
+     - eco_revision.rst

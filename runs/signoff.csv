@@ -28,6 +28,35 @@ soe_lane,setup_slack_ns,0.065226
 soe_lane,synth_cells,70857
 soe_lane,timed_endpoints,41754
 soe_lane,wire_length_um,991995
+soe_lane_eco,bench_clustered_turnaround_cycles,1337
+soe_lane_eco,bench_cycles,70010
+soe_lane_eco,bench_descriptor_latency_cycles,7
+soe_lane_eco,bench_descriptor_latency_lane0_cycles,5
+soe_lane_eco,bench_descriptor_latency_lane1_cycles,6
+soe_lane_eco,bench_descriptor_latency_lane2_cycles,7
+soe_lane_eco,bench_descriptor_latency_lane3_cycles,5
+soe_lane_eco,bench_descriptor_latency_lane4_cycles,6
+soe_lane_eco,bench_descriptor_latency_lane5_cycles,7
+soe_lane_eco,bench_dropped_first_turnaround_cycles,1378
+soe_lane_eco,bench_lane_turnaround_cycles,1057
+soe_lane_eco,bench_pair_interval_cycles,256
+soe_lane_eco,bench_pair_interval_cycles_array_and_array,256
+soe_lane_eco,bench_pair_interval_cycles_array_or_array,256
+soe_lane_eco,bench_pair_interval_cycles_bitmap_or_bitmap,256
+soe_lane_eco,bench_pair_interval_cycles_run_and_run,256
+soe_lane_eco,bench_reg_ack_edges,5
+soe_lane_eco,cell_area_um2,11985.4
+soe_lane_eco,core_area_um2,32126.3
+soe_lane_eco,die_area_um2,32936.9
+soe_lane_eco,excepted_endpoints,0
+soe_lane_eco,exceptions,4
+soe_lane_eco,hold_slack_ns,0.012696
+soe_lane_eco,period_ns,1.176
+soe_lane_eco,power_mw,49.6808
+soe_lane_eco,setup_slack_ns,0.03063
+soe_lane_eco,synth_cells,70857
+soe_lane_eco,timed_endpoints,41754
+soe_lane_eco,wire_length_um,992497
 soe_top,bench_clustered_turnaround_cycles,1337
 soe_top,bench_cycles,70010
 soe_top,bench_descriptor_latency_cycles,7
@@ -58,3 +87,33 @@ soe_top,setup_slack_ns,0.025476
 soe_top,synth_cells,20010
 soe_top,timed_endpoints,43270
 soe_top,wire_length_um,529002
+soe_top_eco,bench_clustered_turnaround_cycles,1337
+soe_top_eco,bench_cycles,70010
+soe_top_eco,bench_descriptor_latency_cycles,7
+soe_top_eco,bench_descriptor_latency_lane0_cycles,5
+soe_top_eco,bench_descriptor_latency_lane1_cycles,6
+soe_top_eco,bench_descriptor_latency_lane2_cycles,7
+soe_top_eco,bench_descriptor_latency_lane3_cycles,5
+soe_top_eco,bench_descriptor_latency_lane4_cycles,6
+soe_top_eco,bench_descriptor_latency_lane5_cycles,7
+soe_top_eco,bench_dropped_first_turnaround_cycles,1378
+soe_top_eco,bench_lane_turnaround_cycles,1057
+soe_top_eco,bench_pair_interval_cycles,256
+soe_top_eco,bench_pair_interval_cycles_array_and_array,256
+soe_top_eco,bench_pair_interval_cycles_array_or_array,256
+soe_top_eco,bench_pair_interval_cycles_bitmap_or_bitmap,256
+soe_top_eco,bench_pair_interval_cycles_run_and_run,256
+soe_top_eco,bench_reg_ack_edges,5
+soe_top_eco,cell_area_um2,5266.41
+soe_top_eco,core_area_um2,231616
+soe_top_eco,die_area_um2,233718
+soe_top_eco,excepted_endpoints,2254
+soe_top_eco,exceptions,14
+soe_top_eco,hold_slack_ns,0.007475
+soe_top_eco,max_delays_ns,11.176
+soe_top_eco,period_ns,1.176
+soe_top_eco,power_mw,310.048
+soe_top_eco,setup_slack_ns,0.039812
+soe_top_eco,synth_cells,20010
+soe_top_eco,timed_endpoints,43270
+soe_top_eco,wire_length_um,529453
