@@ -65,3 +65,18 @@ The first top DEF made for the column channel had been drawn for an older
 lane outline, and on today's lane views its channels measure 8.976 to
 9.300 um, so the check passed on it. The column case was therefore made again
 from the current routed top, as the table shows.
+
+The ECO stage's own guards were seen to stop on bad inputs as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guard
+     - Bad input
+     - Outcome
+   * - share of changed cells (``flow/common/eco.tcl``, 5%)
+     - an early repair on global routes at the top, which changed 17.8%
+     - ``eco: 6943 cells changed, over 5.0% of the base``, stage stopped
+   * - revised lane abstract against the base (``make lane-eco``)
+     - a base abstract with one line appended, in a scratch clone
+     - ``the revised lane abstract differs from the base``, views deleted
