@@ -211,9 +211,12 @@ Open points
 
 - The locked limits set the base's data transition limit of 150 ps
   (``max_slew_ns``), which the revision's configuration cannot tighten, and
-  whether its own clock entries at 10 ps bind ahead of the locked 5 ps was
-  not tested. The revision's 10 ps and 100 ps are carried by the
-  constraints that sign-off reads, and the electrical and slack checks
-  judged them.
+  its own clock entries at 10 ps do not bind ahead of the locked 5 ps: in a
+  scratch clone whose ECO constraints held 7 ps, ``signoff run
+  signoff/soe_lane_eco.toml --only sdc`` passed (22 of 22 items). The
+  revision's 10 ps and 100 ps are carried by the constraints that sign-off
+  reads, and the slack and electrical checks judged them, but nothing in
+  the configuration holds the constraints to them. This stands in
+  ``signoff/pending``.
 - The lane's setup margin fell by 35 ps, to the port paths that took slew
   buffers, which are set by the lane's 60% port budgets.
