@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 26,000 cells of one lane
-cells = 52000
+# ceiling at twice the corrected plan of 66,000 cells for one lane
+cells = 132000
 
 [timing]
 max_slew_ns = 0.150
@@ -32,3 +32,13 @@ top_supply_layer = "M6"
 # every SRAM is taken as drawing 3 mW
 [power]
 macro_mw = { fakeram_256x128 = 3.0 }
+
+# outline frozen with the RTL, at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33300
+
+# every pair of full containers, in every bench run
+[[goal]]
+figure = "bench_max_lane_turnaround_cycles"
+max = 1100

@@ -1,19 +1,5 @@
-include = "signoff/soe_lane.limits.toml"
+include = "signoff/soe_lane_eco.limits.toml"
 design = "designs/soe_lane.json"
-
-# The ECO revision: hold uncertainty of 10 ps and a data transition limit of
-# 100 ps, which the modes' constraints carry, repaired on the routed base
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 1.176
-uncertainty_ns = [0.010, 0.035]
-
-[[timing.clock]]
-name = "*"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.035]
 
 [files]
 synth = "build/soe_lane/1_synth.v"

@@ -78,13 +78,19 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# outline frozen with the RTL, 1.3 tall to 1 wide, lanes at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 236000
+
 # throughput and latency, from the bench's sustained workload
 [[goal]]
 figure = "bench_pair_interval_cycles"
 max = 256
 
+# turnaround of every pair of full containers, in every bench run
 [[goal]]
-figure = "bench_lane_turnaround_cycles"
+figure = "bench_max_lane_turnaround_cycles"
 max = 1100
 
 [[goal]]

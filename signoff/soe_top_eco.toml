@@ -1,25 +1,5 @@
-include = "signoff/soe_top.limits.toml"
+include = "signoff/soe_top_eco.limits.toml"
 design = "design.json"
-
-# The ECO revision: hold uncertainty of 10 ps and a data transition limit of
-# 100 ps, which the modes' constraints carry, repaired on the routed base
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 1.176
-uncertainty_ns = [0.010, 0.035]
-
-[[timing.clock]]
-name = "reg_clk"
-modes = ["func"]
-period_ns = 5.0
-uncertainty_ns = [0.010, 0.035]
-
-[[timing.clock]]
-name = "*"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.035]
 
 [files]
 synth = "build/soe_top/1_synth.v"
