@@ -140,6 +140,69 @@ Second review
      - The second field is length minus one, for operand and result runs
      - edge case (full-range run and single-value runs)
 
+Lane schedule review
+--------------------
+
+The lane's schedule was changed so that a conversion and the drain of its
+result overlap and the word stream skips empty words (Lane and Throughput
+and latency in the specification). Before the RTL, the change was worked
+through from the specification and the change alone, with small scripts
+for the cycle counts. The worst cases, the publish rule and the skip were
+worked in full; the merge, the probe and the pair interval only by their
+step bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - Run lists that touch each word 17 times (runs that cross word
+       boundaries count in both words) cost 736 word-stream cycles and 496
+       converter cycles, about 1,510 in all; the table's worst rows were
+       far too low
+     - high
+     - The table lists these rows as misses with their bounds, and the
+       rounding is the subject of the next changes
+     - the bench's worst-case runs and the lane's unit test
+   * - LR-2
+     - Rows with impossible data (17 values in 241 words), an AND merge
+       with no result, and missing bitmap-array and bitmap-run jobs
+     - medium
+     - Rows corrected and added
+     - the bench's worst-case runs
+   * - LR-3
+     - A run count that carries bit 255 of the last word written across
+       skipped words merges runs, and the descriptor's beats are then short
+     - high
+     - The first word of a gap is written as zero, so no run carries
+       across a gap
+     - bitmap unit test (random run lists with gaps, run counts checked)
+   * - LR-4
+     - The publish allowance had no value, and the credit's minimum was
+       stated as six cycles where the round trip gives seven to the
+       address
+     - medium
+     - The inequality, the converter's 8 cycles of fill and the allowance
+       of 8 are stated
+     - lane unit test with an assertion on every converted drain read
+       (fails at an allowance of 0, passes at 3)
+   * - LR-5
+     - The pair interval of 256 holds only while a lane's job stays below
+       about 1,520 cycles
+     - medium
+     - Stated in the specification
+     - workload run (pair_interval_cycles)
+   * - LR-6
+     - The skip was not defined for operands that break the ordering rule
+     - low
+     - The word index only increases, and values below it are ignored
+     - bad run
+
 Outcomes
 --------
 

@@ -476,9 +476,10 @@ Lane
      - ``soe_lane_ctrl``
      - phase sequencing, buffer port steering, result descriptor, status
 
-A job runs in up to four phases, in series because the buffers are
-single-port: load, compute, convert and drain. The method depends on the
-types and the operation.
+A job runs in up to four phases: load, compute, convert and drain. The
+buffers are single-port, so load and compute follow one another, but a
+conversion and the drain of its result overlap (below). The method depends
+on the types and the operation.
 
 .. list-table:: Lane methods
    :header-rows: 1
@@ -489,7 +490,7 @@ types and the operation.
    * - bitmap op bitmap
      - during load: each A and B beat pair is combined as it arrives and
        written to R, with its population count
-     - R, or A after conversion
+     - R, or A and B after conversion
    * - array AND array, array ANDNOT array
      - merge: window compare of A and B, matches (or A's values without a
        match) compacted into R
@@ -499,19 +500,76 @@ types and the operation.
        them, MERGE_WINDOW values a cycle
      - R
    * - every other pair
-     - word stream: for each word index, the A and B words (a bitmap word,
-       an expanded run word, or an expanded array word) are combined and
-       written to R with the population and run counts
-     - R, or A after conversion
+     - word stream: for each word index that either operand meets, the A
+       and B words (a bitmap word, an expanded run word, or an expanded
+       array word) are combined and written to R with the population and
+       run counts
+     - R, or A and B after conversion
    * - pass
      - during load: population count (bitmap) or run lengths (runs)
      - A or B
 
+The word stream skips the words that no operand meets. A bitmap operand
+meets every word, an array meets the words that hold its values, and a run
+list meets every word from a run's start to its end. When neither side meets
+a word w, the stream still writes w as zero in one step, and then goes
+straight to the lowest word above w that either side meets, or to word 255
+when none is left (word 255 is always written, and its write ends the
+stream). So a gap of empty words costs one cycle, and the run count never
+carries a run across a gap, because the word below the gap's end is zero.
+The word index only increases, and values or runs below it are ignored, as
+for a container that breaks the ordering rule. The words of a gap after its
+first are not written, and the lane keeps a map of the R words that the job
+has written (cleared at the first operand write, set by every write of R,
+from the word stream, a bitmap pair or the merge). Every read of R for the
+drain or the converter sees an unwritten word as zero.
+
 After a bitmap result of the word stream or of a bitmap pair, the lane knows
 the cardinality and the number of runs, and chooses the result type as the
-Results section says. If the type is array or run, the type converter reads R
-and writes the converted result into A. Drain then reads the buffer that
-holds the result.
+Results section says. A bitmap result is drained from R. If the type is
+array or run, the type converter reads R from word 0 and writes result beat
+k into A when k is even and into B when k is odd, at address k / 2. Both
+operands are spent by then. The lane knows the result's beats before the
+conversion starts (ceil(c / 16) for an array, ceil(r / 8) for r runs), so
+it can publish the result while the converter is still running, and the
+drain reads each beat from A or B behind the converter.
+
+The drain must never read a beat that the converter has not yet written.
+The converter produces at most one beat a cycle and the drain reads at most
+one, in order, so if the last beat is written in time every earlier one is
+too. The converter reads R from word 0 up to the last word that holds a
+value. A word that holds p values takes max(1, ceil(p / 16)) cycles, and in
+a conversion to runs a word that u runs touch takes max(1, ceil(u / 8)). The
+lane adds up, while the words are produced, the cycles above one of every
+word and notes the last word with a value. The converter's cycles are then
+at most B = last word + 1 + the cycles above one, and its last beat is
+written at most F = 8 cycles after that (its pipeline, the closing of a run
+that ends the result, and the zero padding of the last beat). The credit for
+beat j applies its buffer address no sooner than seven cycles after the
+ready flip (the status slot's descent of r + 1, the collector's register and
+the credit's climb and delay line). The lane therefore publishes a converted
+result of N beats PUBLISH_ALLOWANCE = 8 cycles plus B - N after the
+conversion starts, or 8 cycles after if B is below N. The allowance keeps
+five cycles above the smallest value that the lane's unit test accepts
+(3), where an assertion checks every drain read of a converted beat.
+
+In a cycle where the drain reads the buffer that the converter writes, the
+converter's beat waits one cycle in a holding register and is written in
+the next cycle. The drain was then reading an earlier beat of the same
+parity, two or more below the held one, so it never wants the held beat at
+once. Its next read is of the other buffer or none, and the converter's next
+beat goes to the other buffer too, so the held beat is always written at
+once and one holding register is enough, with or without result stalls. An
+empty result is released without a conversion.
+
+Results of the merge, the probe and passes are drained as before, after
+their compute. Their cardinality, and hence the descriptor that travels
+with the first beat, is known only at the end.
+
+A lane's job takes its turnaround plus about 12 cycles before the next
+job's first write (the done toggle's descent, pairing and the forward
+chain), so the pair interval of 256 holds for full pairs only while
+turnarounds stay below about 1,520 cycles.
 
 A lane's buffers hold one job, so a lane is free again only when its result
 has been drained. Six lanes at 1,100 cycles a job still take a pair every 184
@@ -565,64 +623,125 @@ takes 256 cycles to arrive and sets the pair interval. The dispatcher and the
 collector must add no cycle between jobs or containers for the interval to
 stay at 256.
 
-Lane turnaround, full containers, no stall at the result port:
+Lane turnaround, full containers, no stall at the result port. Each row is
+the worst data that we know for its method, and the bound adds about 20
+cycles of pipeline fill to the load, compute, and convert or drain cycles.
 
 .. list-table::
    :header-rows: 1
 
-   * - Job
+   * - Job and worst data
      - Load
      - Compute
-     - Convert
-     - Drain
-     - Total (with about 30 cycles of pipeline fill)
-   * - bitmap OR bitmap (c over 4,096)
+     - Convert and drain
+     - Bound
+   * - bitmap OR bitmap, c over 4,096
      - 256
      - 0
-     - 0
-     - 256
-     - about 540
-   * - bitmap AND bitmap, c = 4,096, values clustered
-     - 256
-     - 0
-     - at most 496
-     - 256
-     - about 1,040
-   * - array AND array, no match (A even, B odd values)
-     - 256
-     - 512 at a window of 16
-     - 0
-     - 1
-     - about 800
-   * - array AND array, all matching
-     - 256
+     - drain 256
+     - about 530
+   * - bitmap AND bitmap, 4,096 values in words 0 to 15
      - 256
      - 0
+     - 256 (the converter ends after word 15)
+     - about 530
+   * - bitmap AND bitmap, 4,096 values in words 240 to 255, or 17 values
+       in each of 240 words and 1 in each of 16
      - 256
-     - about 800
-   * - array OR array, random values
-     - 256
-     - about 370
      - 0
+     - 496
+     - about 770
+   * - array AND array, B equal to A shifted by 8 values (4,088 matches)
      - 256
-     - about 910
-   * - array AND bitmap
+     - 512
+     - drain 256
+     - about 1,045
+   * - array ANDNOT array, A even and B odd values (nothing removed)
      - 256
-     - at most 512
-     - 0
-     - at most 256
-     - at most about 1,050
+     - 512
+     - drain 256
+     - about 1,045
+   * - array AND bitmap, array ANDNOT bitmap, bitmap AND array, 4,096
+       values whose beats each span two bitmap words
+     - 256
+     - 511
+     - drain 256
+     - about 1,045
+   * - array OR array, 4,096 values each in words 0 to 15 (or 240 to 255)
+     - 256
+     - 256
+     - 256 (or 496)
+     - about 790 (or 1,030)
+   * - array OR array, 4,096 values each in 16 words of its own
+     - 256
+     - 512
+     - drain 256
+     - about 1,045
+   * - run OR run, 2,048 runs each in words 0 to 127 and 128 to 255
+     - 256
+     - 512
+     - 256
+     - about 1,045
+   * - run AND run, about 2,000 result runs spread evenly
+     - 256
+     - about 395
+     - about 380
+     - about 1,050
+   * - array OR array, array OR bitmap or bitmap ANDNOT array, A equal to
+       B, 17 values in each of 240 words and 1 in each of 16
+     - 256
+     - 496
+     - 496
+     - about 1,270 (misses)
+   * - bitmap AND run, run list with 9 runs touching each word
+     - 256
+     - 511
+     - 496
+     - about 1,285 (misses)
+   * - array OR array, 33 values in each of 124 words for A and 124 other
+       words for B, and 4 more words each
+     - 256
+     - 752
+     - drain 256
+     - about 1,285 (misses)
+   * - run AND run, 2,041 runs touching each of 255 words 9 times, run
+       result
+     - 256
+     - 511
+     - 511
+     - about 1,300 (misses)
+   * - run OR run, 2,048 single-value runs each, 17 a word in words 0 to
+       119 of A and 128 to 247 of B
+     - 256
+     - 736
+     - 496
+     - about 1,510 (misses)
+   * - run AND run, 17 runs touching each word of one half in each
+       operand, and a long run over the other half
+     - 256
+     - 764
+     - 493
+     - about 1,535 (misses)
 
 The converter takes max(1, ceil(p / 16)) cycles for a word that holds p
-values, plus about 8 cycles of pipeline fill. With 4,096 values that is at most
-504 cycles (240 words of 17 values and 16 others). The word stream takes one cycle a word when each operand word
-meets at most 16 array values or 8 runs, whether or not they span two beats,
-and more for denser words. A run-run AND whose result is returned as runs
-needs the word stream and then a conversion to runs, which measured 1,290
-cycles for 2,000 result runs in the lane's unit test. Clustered array and run operands in the word stream, such as two
-arrays of 4,096 values that each fill 16 words, can take up to 1,500 cycles,
-which misses the 1,100-cycle target. Those cases are listed as open, with
-their measured figures, in the project's pending list.
+values, or max(1, ceil(u / 8)) for a word that u runs touch, up to the last
+word that holds a value, plus about 8 cycles of pipeline fill. In the word
+stream, a side that meets a word takes one step for a bitmap word,
+max(1, ceil(p / 16)) steps for an array word of p values and
+max(1, ceil(u / 8)) for a run word that u runs touch, and a side that does
+not meet the word takes none. The word takes the larger of the two sides'
+steps. A word whose values span two beats takes one step if they fit in the
+sixteen field slots. Both sides' words are taken in one pass in word order,
+so operands in words of their own add up (the rows at 512).
+
+Both counts round up at every word, and a run that crosses a word boundary
+counts in both words. Operands and results with a little over 16 values or
+8 runs in each word therefore cost nearly two cycles for every sixteen
+values, once in the word stream and once more in the converter, and the
+rows marked as misses are over the 1,100-cycle target for that reason. By
+these counts the word stream takes at most about 800 cycles and the
+converter 511, so no job takes more than about 1,590 cycles. The misses are
+open in the project's pending list with their measured figures.
 
 A descriptor for a top-row lane with its first beat behind it takes this
 path:
