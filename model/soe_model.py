@@ -286,6 +286,97 @@ def passes(op, side):
     return op == OR or op == ANDNOT and side == "a"
 
 
+# Lane schedule
+# Cycle estimates of a full pair in a lane, by the counting rules of the
+# specification's Throughput and latency section. They give the bound of a
+# job, not the cycle the RTL will take.
+
+PIPELINE_FILL = 20
+CONVERTER_FILL = 8
+
+
+def word_values(bits):
+    mask = (1 << 256) - 1
+    return [(bits >> (256 * word) & mask).bit_count() for word in range(256)]
+
+
+def word_touches(bits):
+    mask = (1 << 256) - 1
+    counts = []
+    for word in range(256):
+        chunk = bits >> (256 * word) & mask
+        counts.append((chunk & ~(chunk << 1)).bit_count())
+    return counts
+
+
+def side_steps(ctype, bits):
+    if ctype == BITMAP:
+        return [1] * 256
+    if ctype == ARRAY:
+        return [max(1, -(-count // 16)) if count else 0 for count in word_values(bits)]
+    return [max(1, -(-count // 8)) if count else 0 for count in word_touches(bits)]
+
+
+def stream_cycles(a_type, a_bits, b_type, b_bits):
+    a_steps = side_steps(a_type, a_bits)
+    b_steps = side_steps(b_type, b_bits) if b_type is not None else [0] * 256
+    cycles = 0
+    word = 0
+    while word < 256:
+        steps = max(a_steps[word], b_steps[word])
+        if steps:
+            cycles += steps
+            word += 1
+            continue
+        # The first empty word is written, and the stream jumps to the next
+        # word met, or to word 255
+        cycles += 1
+        following = [later for later in range(word + 1, 256) if a_steps[later] or b_steps[later]]
+        word = following[0] if following else (256 if word == 255 else 255)
+    return cycles
+
+
+def convert_cycles(bits, to_runs):
+    counts = word_touches(bits) if to_runs else word_values(bits)
+    values = word_values(bits)
+    last = max((word for word in range(256) if values[word]), default=-1)
+    divisor = 8 if to_runs else 16
+    return sum(max(1, -(-counts[word] // divisor)) for word in range(last + 1))
+
+
+def lane_method(op, a_type, b_type):
+    if a_type == BITMAP and b_type == BITMAP:
+        return "fold"
+    if a_type == ARRAY and b_type == ARRAY and op != OR:
+        return "merge"
+    if a_type == ARRAY and b_type == BITMAP and op != OR or a_type == BITMAP and b_type == ARRAY and op == AND:
+        return "probe"
+    return "stream"
+
+
+def turnaround_estimate(op, a_type, a_bits, b_type, b_bits):
+    """Load, compute, convert and drain cycles and their total for a pair."""
+    result = pair_result(op, a_type, a_bits, b_type, b_bits, 0, 0)
+    beats = len(result.beats) if result else 0
+    method = lane_method(op, a_type, b_type)
+    phases = {"load": 256, "compute": 0, "convert": 0, "drain": beats}
+    if method == "merge":
+        phases["compute"] = len(array_beats(values_from_bits(a_bits))) + len(array_beats(values_from_bits(b_bits)))
+    elif method == "probe":
+        array_bits = a_bits if a_type == ARRAY else b_bits
+        array = values_from_bits(array_bits)
+        phases["compute"] = sum(1 + int(beat[0] >> 8 != beat[-1] >> 8) for beat in
+                                (array[index:index + 16] for index in range(0, len(array), 16)))
+    elif method == "stream":
+        phases["compute"] = stream_cycles(a_type, a_bits, b_type, b_bits)
+    if result and result.ctype != BITMAP and method in ("fold", "stream"):
+        phases["convert"] = convert_cycles(a_bits & b_bits if op == AND else a_bits | b_bits if op == OR
+                                           else a_bits & ~b_bits, result.ctype == RUN) + CONVERTER_FILL
+        phases["drain"] = 0
+    phases["total"] = sum(phases.values()) + PIPELINE_FILL
+    return phases
+
+
 # Lane choice
 
 def next_lane(previous, enable=LANE_ENABLE_ALL):

@@ -364,6 +364,23 @@ def test_regeneration():
                 assert filecmp.cmp(Path(scratch) / name / file_name, CASES / name / file_name, shallow=False), (name, file_name)
 
 
+def test_schedule_estimates():
+    # Rows of the turnaround table in the specification
+    clustered = m.bits_from_values(range(4096))
+    elsewhere = m.bits_from_values(range(4096, 8192))
+    near_16 = m.bits_from_values([word * 256 + 15 * index for word in range(240) for index in range(17)]
+                                         + [word * 256 for word in range(240, 256)])
+    rows = [
+        (m.OR, m.ARRAY, clustered, m.ARRAY, clustered, 790),
+        (m.OR, m.ARRAY, clustered, m.ARRAY, elsewhere, 1045),
+        (m.OR, m.ARRAY, near_16, m.ARRAY, near_16, 1270),
+        (m.AND, m.BITMAP, clustered | elsewhere, m.BITMAP, clustered, 530),
+    ]
+    for op, a_type, a_bits, b_type, b_bits, bound in rows:
+        total = m.turnaround_estimate(op, a_type, a_bits, b_type, b_bits)["total"]
+        assert abs(total - bound) <= 10, (op, a_type, b_type, total, bound)
+
+
 if __name__ == "__main__":
     failures = 0
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]
