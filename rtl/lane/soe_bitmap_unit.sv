@@ -39,7 +39,10 @@ module soe_bitmap_unit
   output logic [255:0] wr_data,
   output logic         done,
   output logic [16:0]  cardinality,
-  output logic [15:0]  runs
+  output logic [15:0]  runs,
+  output logic [7:0]   last_word,
+  output logic [11:0]  value_cycles,
+  output logic [12:0]  run_cycles
 );
 
   localparam logic [1:0] OP_A_ALONE = 2'd3;
@@ -77,6 +80,7 @@ module soe_bitmap_unit
   end
 
   // Step control
+  logic [7:0] word_next;
   logic       streaming;
   logic [7:0] word;
   logic       first_step;
@@ -104,7 +108,7 @@ module soe_bitmap_unit
         streaming <= 1'b0;
       end
       if (advance) begin
-        word <= word + 8'd1;
+        word <= word_next;
       end
       if (issue) begin
         first_step <= advance;
@@ -113,6 +117,8 @@ module soe_bitmap_unit
   end
 
   // Word sources
+  logic [8:0]       a_hint;
+  logic [8:0]       b_hint;
   logic [15:0]      a_field_en;
   logic [15:0][7:0] a_field_code;
   logic [15:0]      b_field_en;
@@ -131,6 +137,7 @@ module soe_bitmap_unit
     .advance(advance),
     .ready(ready_a),
     .done(done_a),
+    .hint(a_hint),
     .field_en(a_field_en),
     .field_code(a_field_code),
     .rd_en(rd_a_en),
@@ -151,12 +158,33 @@ module soe_bitmap_unit
     .advance(advance),
     .ready(ready_b),
     .done(done_b),
+    .hint(b_hint),
     .field_en(b_field_en),
     .field_code(b_field_code),
     .rd_en(rd_b_en),
     .rd_addr(rd_b_addr),
     .rd_data(rd_b_data)
   );
+
+  // Empty words
+  // A word that neither side meets in its one step is still written, as
+  // zero, and the stream then goes straight to the lowest word that a side
+  // meets next. Past the last one it goes to word 255, whose write ends the
+  // stream.
+  logic       step_empty;
+  logic [8:0] hint_low;
+
+  always_comb begin
+    step_empty = first_step && !a_bitmap && !b_bitmap && a_field_en == '0 && b_field_en == '0;
+    hint_low = a_hint < b_hint ? a_hint : b_hint;
+    if (!step_empty) begin
+      word_next = word + 8'd1;
+    end else if (hint_low[8]) begin
+      word_next = 8'd255;
+    end else begin
+      word_next = hint_low[7:0];
+    end
+  end
 
   // Expansion
   logic [255:0] a_mask;
@@ -356,10 +384,25 @@ module soe_bitmap_unit
     .sum(starts_sum)
   );
 
+  // A run that goes on from the word below touches this word too
+  logic       count_carry;
+  logic       sum_carry;
+  logic [7:0] sum_index;
+  logic       word_carry;
+  logic [7:0] word_index;
+
+  assign count_carry = count_index != 8'd0 && previous_top && wr_data[0];
+
   always_ff @(posedge clk) begin
+    if (count_valid) begin
+      sum_carry <= count_carry;
+      sum_index <= count_index;
+    end
     if (sum_valid) begin
       word_population <= population_sum;
       word_runs <= starts_sum;
+      word_carry <= sum_carry;
+      word_index <= sum_index;
     end
   end
 
@@ -392,6 +435,34 @@ module soe_bitmap_unit
     end else if (total_valid) begin
       cardinality <= cardinality_next;
       runs <= runs_next;
+    end
+  end
+
+  // Converter cycle bound
+  // A conversion takes max(1, ceil(p / 16)) cycles for a word of p values,
+  // or max(1, ceil(u / 8)) for a word that u runs touch, up to the last word
+  // that holds a value. We count the cycles above one and that last word.
+  logic [8:0] word_touches;
+  logic [8:0] word_values;
+
+  assign word_values = word_population[8:0];
+  assign word_touches = {1'b0, word_runs} + {8'd0, word_carry};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || load_start || stream_start) begin
+      last_word <= '0;
+      value_cycles <= '0;
+      run_cycles <= '0;
+    end else if (total_valid && !run_pass) begin
+      if (word_values != '0) begin
+        last_word <= word_index;
+      end
+      if (word_values > 9'd16) begin
+        value_cycles <= value_cycles + 12'((word_values - 9'd1) >> 4);
+      end
+      if (word_touches > 9'd8) begin
+        run_cycles <= run_cycles + 13'((word_touches - 9'd1) >> 3);
+      end
     end
   end
 

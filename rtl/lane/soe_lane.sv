@@ -222,6 +222,9 @@ module soe_lane
   logic unit_done;
   logic [16:0] unit_cardinality;
   logic [15:0] unit_runs;
+  logic [7:0] unit_last_word;
+  logic [11:0] unit_value_cycles;
+  logic [12:0] unit_run_cycles;
 
   soe_bitmap_unit bitmap_unit (
     .clk(clk),
@@ -253,7 +256,10 @@ module soe_lane
     .wr_data(unit_wr_data),
     .done(unit_done),
     .cardinality(unit_cardinality),
-    .runs(unit_runs)
+    .runs(unit_runs),
+    .last_word(unit_last_word),
+    .value_cycles(unit_value_cycles),
+    .run_cycles(unit_run_cycles)
   );
 
   // Type converter
@@ -369,6 +375,9 @@ module soe_lane
     .unit_done(unit_done),
     .unit_cardinality(unit_cardinality),
     .unit_runs(unit_runs),
+    .unit_last_word(unit_last_word),
+    .unit_value_cycles(unit_value_cycles),
+    .unit_run_cycles(unit_run_cycles),
     .convert_start(convert_start),
     .convert_to_runs(convert_to_runs),
     .convert_cardinality(convert_cardinality),

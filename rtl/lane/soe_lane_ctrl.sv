@@ -3,7 +3,9 @@
 // command comes with the first beats, so the cycle that accepts it also
 // writes and folds them, with the decoded command standing in for the job
 // register. A result is published through the lane's status slot and drained
-// one beat for every credit that leaves the chain's delay line.
+// one beat for every credit that leaves the chain's delay line. A converted
+// result is published while the converter still runs, once a bound on the
+// converter's cycles shows that the drain can no longer overtake it.
 module soe_lane_ctrl
   import soe_pkg::*;
 (
@@ -97,6 +99,9 @@ module soe_lane_ctrl
   input  logic unit_done,
   input  logic [16:0] unit_cardinality,
   input  logic [15:0] unit_runs,
+  input  logic [7:0] unit_last_word,
+  input  logic [11:0] unit_value_cycles,
+  input  logic [12:0] unit_run_cycles,
 
   // Type converter
   output logic convert_start,
@@ -321,6 +326,49 @@ module soe_lane_ctrl
     end
   end
 
+  // Converted result
+  // The converter writes at most one beat a cycle, so the drain stays behind
+  // it if the last beat does. Its cycles are bounded by the unit's word
+  // figures, and the allowance covers the converter's pipeline and the
+  // holding register, less the six cycles that a credit takes at least.
+  localparam int PUBLISH_ALLOWANCE = 8;
+
+  logic [8:0] plan_beats;
+  logic [13:0] plan_bound;
+  logic [13:0] plan_wait;
+  logic [13:0] publish_wait;
+  logic [8:0] converted_beats;
+
+  always_comb begin
+    if (convert_runs_choice) begin
+      plan_beats = 9'((17'(unit_runs) + 17'd7) >> 3);
+      plan_bound = 14'(unit_last_word) + 14'd1 + 14'(unit_run_cycles);
+    end else begin
+      plan_beats = 9'((unit_cardinality + 17'd15) >> 4);
+      plan_bound = 14'(unit_last_word) + 14'd1 + 14'(unit_value_cycles);
+    end
+    plan_wait = plan_bound + 14'(PUBLISH_ALLOWANCE) - 14'(plan_beats);
+    if (plan_bound + 14'(PUBLISH_ALLOWANCE) < 14'(plan_beats)) begin
+      plan_wait = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      publish_wait <= '0;
+    end else if (phase == DECIDE) begin
+      publish_wait <= plan_wait;
+    end else if (phase == CONVERT && publish_wait != '0) begin
+      publish_wait <= publish_wait - 14'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == DECIDE) begin
+      converted_beats <= plan_beats;
+    end
+  end
+
   // Result
   logic converted;
   logic to_runs;
@@ -353,7 +401,7 @@ module soe_lane_ctrl
     end else if (converted) begin
       publish_type = to_runs ? TYPE_RUN : TYPE_ARRAY;
       publish_cardinality = unit_cardinality;
-      publish_beats = convert_beats;
+      publish_beats = converted_beats;
     end else begin
       publish_type = TYPE_BITMAP;
       publish_cardinality = unit_cardinality;
@@ -375,11 +423,30 @@ module soe_lane_ctrl
     end
   end
 
+  // R words written in this job
+  // The word stream leaves the words that no operand meets unwritten, so
+  // the drain and the converter read those as zero.
+  logic [255:0] r_written;
+  logic convert_word_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || accept) begin
+      r_written <= '0;
+    end else if (r_write) begin
+      r_written[r_address] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    convert_word_written <= r_written[convert_rd_addr];
+  end
+
   // Drain state
   logic drain_open;
   logic drain_a;
   logic drain_b;
   logic drain_r;
+  logic drain_converted;
   logic take;
   logic take_last;
   logic first_pending;
@@ -426,7 +493,7 @@ module soe_lane_ctrl
         end
       end
       CONVERT: begin
-        if (convert_done) begin
+        if (publish_wait == '0) begin
           phase_next = PUBLISH;
         end
       end
@@ -499,7 +566,7 @@ module soe_lane_ctrl
       own_stream <= phase_next == COMPUTE && job_stream;
       own_unit_r <= phase_next == IDLE || phase_next == LOAD || phase_next == DECIDE
                     || (phase_next == COMPUTE && !job_merge);
-      own_convert <= phase_next == CONVERT;
+      own_convert <= phase_next == CONVERT || (own_convert && !convert_done);
     end
   end
 
@@ -513,6 +580,7 @@ module soe_lane_ctrl
       drain_a <= 1'b0;
       drain_b <= 1'b0;
       drain_r <= 1'b0;
+      drain_converted <= 1'b0;
       first_pending <= 1'b0;
       drain_address <= '0;
       remaining <= '0;
@@ -526,9 +594,10 @@ module soe_lane_ctrl
     end else begin
       if (phase == PUBLISH) begin
         drain_open <= !publish_empty;
-        drain_a <= !publish_empty && (converted || (method_pass && !first_in_b));
+        drain_a <= !publish_empty && method_pass && !first_in_b;
         drain_b <= !publish_empty && method_pass && first_in_b;
         drain_r <= !publish_empty && !converted && !method_pass;
+        drain_converted <= !publish_empty && converted;
         first_pending <= 1'b1;
         drain_address <= '0;
         remaining <= publish_beats;
@@ -537,6 +606,7 @@ module soe_lane_ctrl
         drain_a <= 1'b0;
         drain_b <= 1'b0;
         drain_r <= 1'b0;
+        drain_converted <= 1'b0;
       end
       if (take) begin
         first_pending <= 1'b0;
@@ -548,9 +618,9 @@ module soe_lane_ctrl
       beat_valid <= take;
       beat_first <= take && first_pending;
       beat_last <= take && take_last;
-      select_a <= {16{take && drain_a}} & (take_last ? last_mask : '1);
-      select_b <= {16{take && drain_b}} & (take_last ? last_mask : '1);
-      select_r <= take && drain_r;
+      select_a <= {16{take && (drain_a || (drain_converted && !drain_address[0]))}} & (take_last ? last_mask : '1);
+      select_b <= {16{take && (drain_b || (drain_converted && drain_address[0]))}} & (take_last ? last_mask : '1);
+      select_r <= take && drain_r && r_written[drain_address];
       loaded_last <= beat_valid && beat_last;
     end
   end
@@ -635,36 +705,95 @@ module soe_lane_ctrl
   assign convert_cardinality = unit_cardinality;
   assign convert_runs = unit_runs;
 
+  // Converted beats
+  // Beat k goes to A when k is even and to B when odd, at address k / 2,
+  // while the drain reads behind it. A beat that meets a drain read of its
+  // buffer waits one cycle in the holding register. The drain reads beats in
+  // order, so its next read, and the converter's next beat, use the other
+  // buffer.
+  logic convert_to_a;
+  logic convert_to_b;
+  logic drain_read_a;
+  logic drain_read_b;
+  logic convert_write_a;
+  logic convert_write_b;
+  logic hold_valid;
+  logic hold_to_b;
+  logic [7:0] hold_address;
+  logic [255:0] hold_data;
+  logic hold_write_a;
+  logic hold_write_b;
+  logic [7:0] convert_address;
+  logic [7:0] drain_half_address;
+
+  assign convert_to_a = convert_wr_en && own_convert && !convert_wr_addr[0];
+  assign convert_to_b = convert_wr_en && own_convert && convert_wr_addr[0];
+  assign drain_read_a = credit_take && drain_converted && !drain_address[0];
+  assign drain_read_b = credit_take && drain_converted && drain_address[0];
+  assign convert_write_a = convert_to_a && !drain_read_a;
+  assign convert_write_b = convert_to_b && !drain_read_b;
+  assign hold_write_a = hold_valid && !hold_to_b;
+  assign hold_write_b = hold_valid && hold_to_b;
+  assign convert_address = {1'b0, convert_wr_addr[7:1]};
+  assign drain_half_address = {1'b0, drain_address[7:1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= (convert_to_a && drain_read_a) || (convert_to_b && drain_read_b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (convert_wr_en) begin
+      hold_to_b <= convert_wr_addr[0];
+      hold_address <= convert_address;
+      hold_data <= convert_wr_data;
+    end
+  end
+
   // Buffer steering
   // Every port is an AND-OR of the owners' flip-flops, one level in front of
-  // the macro pins.
+  // the macro pins. During a converted drain the converter, the holding
+  // register and the drain take turns, one of them a cycle on each buffer.
   assign a_enable = (a_hit && own_load)
                   || (merge_rd0_en && own_merge_ab)
                   || (merge_rd1_en && own_merge_ba)
                   || (unit_rd_a_en && own_stream)
-                  || (convert_wr_en && own_convert)
+                  || convert_write_a
+                  || hold_write_a
+                  || drain_read_a
                   || (credit_take && drain_a);
-  assign a_write = (a_hit && own_load) || (convert_wr_en && own_convert);
+  assign a_write = (a_hit && own_load) || convert_write_a || hold_write_a;
   assign a_address = (a_load_address & {8{own_load}})
                    | (merge_rd0_addr & {8{own_merge_ab}})
                    | (merge_rd1_addr & {8{own_merge_ba}})
                    | (unit_rd_a_addr & {8{own_stream}})
-                   | (convert_wr_addr & {8{own_convert}})
+                   | (convert_address & {8{convert_write_a}})
+                   | (hold_address & {8{hold_write_a}})
+                   | (drain_half_address & {8{drain_read_a}})
                    | (drain_address & {8{drain_a}});
-  assign a_write_data = own_convert ? convert_wr_data : a_data;
+  assign a_write_data = own_convert ? (hold_write_a ? hold_data : convert_wr_data) : a_data;
 
   assign b_enable = (b_hit && own_load)
                   || (merge_rd1_en && own_merge_ab)
                   || (merge_rd0_en && own_merge_ba)
                   || (unit_rd_b_en && own_stream)
+                  || convert_write_b
+                  || hold_write_b
+                  || drain_read_b
                   || (credit_take && drain_b);
-  assign b_write = b_hit && own_load;
+  assign b_write = (b_hit && own_load) || convert_write_b || hold_write_b;
   assign b_address = (b_load_address & {8{own_load}})
                    | (merge_rd1_addr & {8{own_merge_ab}})
                    | (merge_rd0_addr & {8{own_merge_ba}})
                    | (unit_rd_b_addr & {8{own_stream}})
+                   | (convert_address & {8{convert_write_b}})
+                   | (hold_address & {8{hold_write_b}})
+                   | (drain_half_address & {8{drain_read_b}})
                    | (drain_address & {8{drain_b}});
-  assign b_write_data = b_data;
+  assign b_write_data = own_convert ? (hold_write_b ? hold_data : convert_wr_data) : b_data;
 
   assign r_enable = (unit_wr_en && own_unit_r)
                   || (merge_wr_en && own_merge)
@@ -681,7 +810,7 @@ module soe_lane_ctrl
   assign merge_rd1_data = first_in_b ? a_read_data : b_read_data;
   assign unit_rd_a_data = a_read_data;
   assign unit_rd_b_data = b_read_data;
-  assign convert_rd_data = r_read_data;
+  assign convert_rd_data = r_read_data & {256{convert_word_written}};
 
   // Protocol checks
   // The dispatcher sends a job only to a free lane, and the collector
@@ -694,5 +823,24 @@ module soe_lane_ctrl
     credit_take |-> drain_open);
   release_only_when_empty: assert property (@(posedge clk) disable iff (!rst_n)
     release_hit |-> phase == RELEASE);
+
+  // The drain of a converted result reads only beats that are written, and
+  // the converter ends before the job does, with the beats that were planned
+  logic [8:0] converted_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || phase == DECIDE) begin
+      converted_written <= '0;
+    end else begin
+      converted_written <= converted_written + 9'(convert_write_a || convert_write_b) + 9'(hold_valid);
+    end
+  end
+
+  drain_behind_converter: assert property (@(posedge clk) disable iff (!rst_n)
+    (drain_read_a || drain_read_b) |-> {1'b0, drain_address} < converted_written);
+  converter_ends_first: assert property (@(posedge clk) disable iff (!rst_n)
+    job_done |-> !own_convert);
+  converted_beats_planned: assert property (@(posedge clk) disable iff (!rst_n)
+    convert_done |-> convert_beats == converted_beats);
 
 endmodule

@@ -20,6 +20,7 @@ module soe_word_source
   input  logic             advance,
   output logic             ready,
   output logic             done,
+  output logic [8:0]       hint,
   output logic [15:0]      field_en,
   output logic [15:0][7:0] field_code,
   output logic             rd_en,
@@ -225,6 +226,47 @@ module soe_word_source
         head_en[field] = head_meets[field / 2] && head_match[field] && head[field][7:0] != 8'hFF;
         head_code[field] = head[field][7:0] + 8'd1;
       end
+    end
+  end
+
+  // Next word met
+  // Read by the stream only when neither side has a field in word w, so
+  // the first field above w is the next word that this side meets. A side
+  // whose head is spent looks at the next beat, and one whose next beat has
+  // not arrived yet gives w + 1, which skips nothing.
+  logic [15:0] field_above;
+  logic [7:0]  head_above_word;
+  logic        head_above;
+
+  always_comb begin
+    for (int run = 0; run < 8; run++) begin
+      if (run_mode) begin
+        field_above[2 * run] = head_fields[2 * run] && head[2 * run + 1][15:8] > word;
+        field_above[2 * run + 1] = 1'b0;
+      end else begin
+        field_above[2 * run] = head_fields[2 * run] && head[2 * run][15:8] > word;
+        field_above[2 * run + 1] = head_fields[2 * run + 1] && head[2 * run + 1][15:8] > word;
+      end
+    end
+    head_above = head_valid && field_above != '0;
+    head_above_word = '0;
+    for (int field = 15; field >= 0; field--) begin
+      if (field_above[field]) begin
+        head_above_word = head[field][15:8];
+      end
+    end
+    if (bitmap_mode) begin
+      hint = {1'b0, word} + 9'd1;
+    end else if (!beat_mode || exhausted) begin
+      hint = 9'd256;
+    end else if (head_above) begin
+      hint = {1'b0, head_above_word};
+    end else if (next_here && !head_last) begin
+      hint = {1'b0, next_first_word};
+    end else if (head_valid && head_last) begin
+      hint = 9'd256;
+    end else begin
+      hint = {1'b0, word} + 9'd1;
     end
   end
 

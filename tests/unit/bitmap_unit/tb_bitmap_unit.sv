@@ -41,6 +41,9 @@ module tb_bitmap_unit;
   logic         done;
   logic [16:0]  cardinality;
   logic [15:0]  runs;
+  logic [7:0]   last_word;
+  logic [11:0]  value_cycles;
+  logic [12:0]  run_cycles;
 
   soe_bitmap_unit dut (.*);
 
@@ -50,6 +53,7 @@ module tb_bitmap_unit;
   logic [255:0] buffer_a [256];
   logic [255:0] buffer_b [256];
   logic [255:0] buffer_r [256];
+  logic         written [256];
 
   function automatic logic [255:0] noise();
     logic [255:0] value;
@@ -64,6 +68,7 @@ module tb_bitmap_unit;
     rd_b_data <= rd_b_en ? buffer_b[rd_b_addr] : noise();
     if (wr_en) begin
       buffer_r[wr_addr] <= wr_data;
+      written[wr_addr] <= 1'b1;
     end
   end
 
@@ -401,6 +406,7 @@ module tb_bitmap_unit;
       buffer_a[w] = side[0].image[w];
       buffer_b[w] = side[1].image[w];
       buffer_r[w] = noise();
+      written[w] = 1'b0;
       r_before[w] = buffer_r[w];
     end
     if (corrupt != 0 && case_count == 0) begin
@@ -499,11 +505,42 @@ module tb_bitmap_unit;
           errors++;
           $display("ERROR: %s: R word %0d written by a pass", name, w);
         end
-      end else if (buffer_r[w] !== expected[w]) begin
+      end else if (!written[w] && (mode != "stream" || expected[w] != '0)) begin
+        if (errors < 4) begin
+          $display("ERROR: %s: R word %0d not written, expected %h", name, w, expected[w]);
+        end
+        errors++;
+      end else if (written[w] && buffer_r[w] !== expected[w]) begin
         if (errors < 4) begin
           $display("ERROR: %s: R word %0d is %h, expected %h", name, w, buffer_r[w], expected[w]);
         end
         errors++;
+      end
+    end
+
+    // Converter cycle bound figures
+    if (mode != "pass") begin
+      int values;
+      int touches;
+      int want_last = 0;
+      int want_value_cycles = 0;
+      int want_run_cycles = 0;
+      for (int w = 0; w < 256; w++) begin
+        values = 0;
+        touches = 0;
+        for (int b = 0; b < 256; b++) begin
+          values += int'(expected[w][b]);
+          touches += int'(expected[w][b] && (b == 0 ? 1'b1 : !expected[w][b - 1]));
+        end
+        if (values != 0) want_last = w;
+        if (values > 16) want_value_cycles += (values - 1) / 16;
+        if (touches > 8) want_run_cycles += (touches - 1) / 8;
+      end
+      if (int'(last_word) != want_last || int'(value_cycles) != want_value_cycles
+          || int'(run_cycles) != want_run_cycles) begin
+        errors++;
+        $display("ERROR: %s: last word %0d, cycles %0d and %0d, expected %0d, %0d and %0d", name, last_word,
+                 value_cycles, run_cycles, want_last, want_value_cycles, want_run_cycles);
       end
     end
     if (run_pass) begin

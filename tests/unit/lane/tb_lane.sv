@@ -159,6 +159,29 @@ module tb_lane;
     end
     if (pattern == "same") begin
       values = other;
+    end else if (pattern == "near16") begin
+      // 17 values in each of words 0 to 239 and one in each of the rest
+      for (int word = 0; word < 256; word++) begin
+        for (int index = 0; index < (word < 240 ? 17 : 1); index++) values[256 * word + 15 * index] = 1'b1;
+      end
+    end else if (pattern == "touch9") begin
+      // Eight runs of three start in each word up to 254, the last of them
+      // crossing into the next word, so that nine runs touch each word
+      for (int word = 0; word < 255; word++) begin
+        for (int index = 0; index < 7; index++) begin
+          for (int value = 0; value < 3; value++) values[256 * word + 32 * index + 4 + value] = 1'b1;
+        end
+        for (int value = 0; value < 3; value++) values[256 * word + 254 + value] = 1'b1;
+      end
+      for (int value = 0; value < 3; value++) values[256 * 255 + 8 + value] = 1'b1;
+    end else if (pattern == "low17" || pattern == "high17") begin
+      // Single-value runs, 17 in each of 120 words and one in each of the
+      // next 8, in the lower or the upper half
+      for (int word = 0; word < 128; word++) begin
+        for (int index = 0; index < (word < 120 ? 17 : 1); index++) begin
+          values[(pattern == "high17" ? 32768 : 0) + 256 * word + 15 * index] = 1'b1;
+        end
+      end
     end else if (ctype == RUN) begin
       int average = amount > 0 ? 65536 / (2 * amount) : 1;
       int position = random_below(average);
