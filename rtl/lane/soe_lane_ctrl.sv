@@ -708,21 +708,22 @@ module soe_lane_ctrl
   // Converted beats
   // Beat k goes to A when k is even and to B when odd, at address k / 2,
   // while the drain reads behind it. A beat that meets a drain read of its
-  // buffer waits one cycle in the holding register. The drain reads beats in
-  // order, so its next read, and the converter's next beat, use the other
-  // buffer.
+  // buffer waits one cycle in that buffer's holding register. The drain
+  // reads beats in order, so its next read, and the converter's next beat,
+  // use the other buffer. Each buffer has its own register, so that the
+  // held beat stays beside the buffer's pins.
   logic convert_to_a;
   logic convert_to_b;
   logic drain_read_a;
   logic drain_read_b;
   logic convert_write_a;
   logic convert_write_b;
-  logic hold_valid;
-  logic hold_to_b;
-  logic [7:0] hold_address;
-  logic [255:0] hold_data;
   logic hold_write_a;
   logic hold_write_b;
+  logic [7:0] hold_a_address;
+  logic [7:0] hold_b_address;
+  logic [255:0] hold_a_data;
+  logic [255:0] hold_b_data;
   logic [7:0] convert_address;
   logic [7:0] drain_half_address;
 
@@ -732,24 +733,27 @@ module soe_lane_ctrl
   assign drain_read_b = credit_take && drain_converted && drain_address[0];
   assign convert_write_a = convert_to_a && !drain_read_a;
   assign convert_write_b = convert_to_b && !drain_read_b;
-  assign hold_write_a = hold_valid && !hold_to_b;
-  assign hold_write_b = hold_valid && hold_to_b;
   assign convert_address = {1'b0, convert_wr_addr[7:1]};
   assign drain_half_address = {1'b0, drain_address[7:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid <= 1'b0;
+      hold_write_a <= 1'b0;
+      hold_write_b <= 1'b0;
     end else begin
-      hold_valid <= (convert_to_a && drain_read_a) || (convert_to_b && drain_read_b);
+      hold_write_a <= convert_to_a && drain_read_a;
+      hold_write_b <= convert_to_b && drain_read_b;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (convert_wr_en) begin
-      hold_to_b <= convert_wr_addr[0];
-      hold_address <= convert_address;
-      hold_data <= convert_wr_data;
+    if (convert_to_a) begin
+      hold_a_address <= convert_address;
+      hold_a_data <= convert_wr_data;
+    end
+    if (convert_to_b) begin
+      hold_b_address <= convert_address;
+      hold_b_data <= convert_wr_data;
     end
   end
 
@@ -771,10 +775,10 @@ module soe_lane_ctrl
                    | (merge_rd1_addr & {8{own_merge_ba}})
                    | (unit_rd_a_addr & {8{own_stream}})
                    | (convert_address & {8{convert_write_a}})
-                   | (hold_address & {8{hold_write_a}})
+                   | (hold_a_address & {8{hold_write_a}})
                    | (drain_half_address & {8{drain_read_a}})
                    | (drain_address & {8{drain_a}});
-  assign a_write_data = own_convert ? (hold_write_a ? hold_data : convert_wr_data) : a_data;
+  assign a_write_data = own_convert ? (hold_write_a ? hold_a_data : convert_wr_data) : a_data;
 
   assign b_enable = (b_hit && own_load)
                   || (merge_rd1_en && own_merge_ab)
@@ -790,10 +794,10 @@ module soe_lane_ctrl
                    | (merge_rd0_addr & {8{own_merge_ba}})
                    | (unit_rd_b_addr & {8{own_stream}})
                    | (convert_address & {8{convert_write_b}})
-                   | (hold_address & {8{hold_write_b}})
+                   | (hold_b_address & {8{hold_write_b}})
                    | (drain_half_address & {8{drain_read_b}})
                    | (drain_address & {8{drain_b}});
-  assign b_write_data = own_convert ? (hold_write_b ? hold_data : convert_wr_data) : b_data;
+  assign b_write_data = own_convert ? (hold_write_b ? hold_b_data : convert_wr_data) : b_data;
 
   assign r_enable = (unit_wr_en && own_unit_r)
                   || (merge_wr_en && own_merge)
@@ -832,7 +836,7 @@ module soe_lane_ctrl
     if (!rst_n || phase == DECIDE) begin
       converted_written <= '0;
     end else begin
-      converted_written <= converted_written + 9'(convert_write_a || convert_write_b) + 9'(hold_valid);
+      converted_written <= converted_written + 9'(convert_write_a || convert_write_b) + 9'(hold_write_a || hold_write_b);
     end
   end
 
