@@ -54,7 +54,7 @@ Excerpt of the verdicts::
    * - router violations, DRC markers beyond the stock set
      - 0, 0
    * - power on the workload
-     - 50.0 mW (33.1 mW of it the six SRAMs at 3 mW each, assumed)
+     - 50.0 mW, of which 33.1 mW is the power report's macro power
    * - static IR drop
      - 0.25% (1.7 mV), limit 1%
    * - coverage, lines and branches
@@ -62,8 +62,13 @@ Excerpt of the verdicts::
    * - mutants caught, all and control
      - 86.7%, 85.0%
 
-The power and IR drop rest on the SRAMs' assumed 3 mW and their typical-only
-timing view, so they are estimates. The project's own utilization figure
+The power report's macro power adds the 3 mW that the limits assign to each
+SRAM (18.0 mW for six) to the SRAMs' own power from their Liberty view. The
+instance table of the ECO revision's run on 3e9fc04 shows the split, 15.1
+mW from the views (2.46 to 2.54 mW an SRAM) and 18.0 mW assigned, for 33.1
+mW. Earlier versions of this record read the 33.1 mW as six SRAMs at 3 mW
+each, which is wrong. The power and IR drop rest on the SRAMs' assumed 3 mW
+and their typical-only timing view, so they are estimates. The project's own utilization figure
 (cells over the core less the macros and their halos) was 54.7% at
 placement; sign-off's 63.9% counts taps and macros and the cells after
 repair. Global routing left 3,163 tracks over the adjusted capacity on 3,013

@@ -70,3 +70,45 @@ applied, built from the placed database on. Its electrical and slack checks
 passed. The margin left on the falling edge is 2.2 ps, and it is the band's
 own: a tree with less skew among the collector's gated registers, or less
 insertion, is what would give more.
+
+After the lane's schedule change
+--------------------------------
+
+The lane of f524390 and abdaca3 has later registers of its own (the
+holding registers beside A and B, behind their clock gates), and its timing
+view's longest clock path went up to 263.9 ps rising and 276.8 ps falling.
+With the buffers before the lanes' clock pins, lane 0 then held the latest
+arrival of the whole clock and the own check failed::
+
+   rise  u_ingress_b.data_pin[235]              411.1 early
+         u_lane_0/clk 250.5 + internal 263.9    514.4 late    103.3 ps
+   fall  u_collector.data_fifo ... entry[5]     431.9 early
+         u_lane_0/clk 265.7 + internal 276.8    542.5 late    110.6 ps
+
+The buffers now only push the lanes past the band, so we removed them
+(``lane_clock_delay_cells`` is empty). The lanes then sit inside the band's
+own window, and both ends of the spread are band registers. A tighter skew
+target for the tree builder (20 ps in place of 30) gave the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (build of the lane schedule RTL)
+     - with the buffers
+     - without
+   * - clk spread, rising and falling (own check)
+     - 103.3 and 110.6 ps (FAIL)
+     - 94.8 and 96.1 ps
+   * - clk insertion
+     - 542.5 ps
+     - 525.7 ps
+   * - flow's final slack, setup and hold
+     - +15.7 and +12.1 ps
+     - +3.5 and +11.9 ps
+
+The setup path that lost its margin is a port path (res_desc_ready to the
+gate of the collector's descriptor FIFO head), whose budget follows the
+gate's clock arrival. The falling edge keeps 3.9 ps below the target, and
+it is the collector's data FIFO that spans it (gated entries 5 and 0 at
+429.6 and 525.7 ps), so a tree with less skew among that FIFO's gated
+branches is what would give more.

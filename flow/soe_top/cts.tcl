@@ -20,9 +20,9 @@ report_cts -out_file $level_dir/reports/cts_tree.txt
 
 # Delay before the lanes' clock pins
 # The tree brings each lane's clk pin ahead of the band's registers by about
-# the view's longest clock path, so the lane registers on the view's shortest
-# path were the earliest of the whole clock. About 25 ps of buffer before
-# each pin puts them among the band's registers.
+# the view's longest clock path. A buffer before each pin moves the lanes'
+# registers later, for a lane whose earliest registers would otherwise be
+# the earliest of the whole clock. The list of cells may be empty.
 foreach pin [get_pins $block_clock_pins] {
   set name [get_full_name $pin]
   set lane [lindex [split $name /] 0]
