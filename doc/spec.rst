@@ -867,7 +867,7 @@ Clock nets stay within 80 ps of transition.
 Floorplan
 ---------
 
-The lane is 201.3 x 158.5 um. Its six SRAMs (16.72 x 84 um each) stand
+The lane's outline follows its synthesized cells at 54% utilization. Its six SRAMs (16.72 x 84 um each) stand
 upright in a row along the north edge as three facing pairs (A, B and R), with
 their pins on the inner edges of each pair and a pin channel between them, so
 that a buffer's 256-bit word leaves through one channel. The
@@ -899,7 +899,15 @@ pair, so the window stays at 16 and the planned sizes are corrected here: about
 66,000 cells a lane, 20,000 for the top's own logic, and 418,000 in all.
 The lane is widened rather than made taller, so that the die keeps its 1.3 to 1
 shape.
-The die is 416.8 x 541.9 um (1.3 to 1). Lanes stand in two columns of
+
+The lane schedule with overlapped conversion and drain added about 4,200
+cells (75,038 synthesized, with the holding registers, the map of written R
+words and the word stream's skip). At 54% the lane is now 208.7 x 164.7 um
+(34,366 um2) and the die 431.5 x 563.2 um (243,037 um2), over the outline
+goals of 33,300 and 236,000 um2 set at the RTL freeze. We kept the
+utilization, and the goals are open in the pending list.
+
+Lanes stand in two columns of
 three with 12 um channels, over a band of top logic along the south edge
 about 40 um tall. The left column is mirrored (MY), and the lane's clock pin is
 on its west edge, so that in both columns it faces the vertical channel where
