@@ -1036,6 +1036,7 @@ module soe_tb;
     if (value[15:0] == 16'd0)
       fail("dropped_first: TURNAROUND read 0 after traffic");
     $display("FIGURE dropped_first_turnaround_cycles %0d", value[15:0]);
+    $display("FIGURE lane_turnaround_cycles %0d", value[15:0]);
   endtask
 
   // Cases that also report the largest lane turnaround
@@ -1049,6 +1050,7 @@ module soe_tb;
     if (value[15:0] == 16'd0)
       fail($sformatf("%s: TURNAROUND read 0 after traffic", name));
     $display("FIGURE %s_turnaround_cycles %0d", name, value[15:0]);
+    $display("FIGURE lane_turnaround_cycles %0d", value[15:0]);
   endtask
 
   function automatic string type_name(logic [1:0] value);
@@ -1704,6 +1706,7 @@ module soe_tb;
   // rst_n in each cycle of a register transfer, alone and with reg_rst_n. A
   // slow initiator only differs once reg_ack is up, from about edge 4.
   task automatic test_reset_phases();
+    logic [31:0] value;
     for (int write = 0; write < 2; write++)
       for (int edges = 0; edges < 12; edges++)
         cut_transfer(0, edges, write[0], 1'b0);
@@ -1716,10 +1719,15 @@ module soe_tb;
     for (int edges = 0; edges < 10; edges++)
       cut_transfer(2, edges, 1'b1, 1'b0);
 
-    // The streams still work after all that
+    // The streams still work after all that, and the full bitmap jobs, with
+    // no result stall, report their largest turnaround
     clear_case();
     generate_bitmap_query(2'd1, 8'h54, 32'b0101, 32'b0110);
     replay("traffic after the reset phases");
+    reg_get(REG_TURNAROUND, value);
+    if (value[15:0] == 16'd0 || value[31:16] != '0)
+      fail($sformatf("traffic after the reset phases: TURNAROUND read %08h", value));
+    $display("FIGURE lane_turnaround_cycles %0d", value[15:0]);
   endtask
 
   // Directed single jobs, each in a lane of its own choosing
@@ -1859,6 +1867,8 @@ module soe_tb;
   // Runs the case lists as one job in the given lane, with sources never idle
   // and no output stall, and returns its TURNAROUND. STATUS is polled
   // meanwhile to see that the lane took the job.
+  int single_job_worst = 0;
+
   task automatic single_job(int lane, string label, output int turnaround);
     logic [31:0] value;
     logic [5:0] enabled;
@@ -1876,6 +1886,8 @@ module soe_tb;
     reg_get(REG_TURNAROUND, value);
     turnaround = int'(value[15:0]);
     $display("%s: lane %0d, TURNAROUND %0d", label, lane, turnaround);
+    if (turnaround > single_job_worst)
+      single_job_worst = turnaround;
   endtask
 
   // Word stream rate. Each job ORs A with a dense bitmap and returns a
@@ -1969,6 +1981,9 @@ module soe_tb;
     word_rate_part();
     gallop_part();
     reg_set(REG_LANE_ENABLE, 32'h3F);
+    if (single_job_worst == 0)
+      fail("lane jobs: TURNAROUND read 0 after every job");
+    $display("FIGURE lane_turnaround_cycles %0d", single_job_worst);
   endtask
 
   initial begin
