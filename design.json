@@ -48,8 +48,7 @@
       "+test=edge +stall +seed=3",
       "+test=bad +stall +seed=4",
       "+test=workload",
-      "+test=clustered",
-      "+test=dropped_first",
+      "+test=turnaround",
       "+test=registers +stall +seed=5",
       "+test=resets +stall +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_phases",

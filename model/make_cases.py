@@ -697,6 +697,159 @@ def case_queued(rng):
     ]
 
 
+# Worst-case pairs: one full-size pair of every type pair and operation class
+# at the data that costs the lane the most, for the lane turnaround.
+
+def probe_values():
+    """4,096 array values in which 255 of the 256 beats span two bitmap words.
+
+    Each beat takes eight values from the upper half of word w and eight from
+    the lower half of word w + 1; the last beat has 16 values in the upper half
+    of word 255, and word 0 holds eight values.
+    """
+    groups = [[256 * 0 + 128 + 16 * i for i in range(8)]]
+    for word in range(1, 256):
+        groups.append([256 * word + 8 + 16 * i for i in range(8)])
+        groups.append([256 * word + 128 + 16 * i for i in range(8)])
+    groups.append([256 * 255 + 136 + 16 * i for i in range(7)] + [256 * 255 + 255])
+    values = sorted(value for group in groups for value in group)
+    if len(values) != FULL_ARRAY or len(set(values)) != FULL_ARRAY:
+        raise ValueError("probe values are not 4,096 distinct values")
+    spanning = sum(len({value // 256 for value in values[16 * beat:16 * beat + 16]}) == 2 for beat in range(256))
+    if spanning != 255:
+        raise ValueError(f"{spanning} probe beats span two words, not 255")
+    return values
+
+
+def spread_word_values(words, per_word):
+    """per_word values in each word, spread over the word (and so over two beats of an array)."""
+    step = 256 // per_word
+    return [256 * word + step * i for word in words for i in range(per_word)]
+
+
+def dense_pair_around(rng, target):
+    """Two dense bitmaps whose AND is exactly target: the rest of the range is split between them."""
+    rest = sorted(set(range(m.VALUES)) - set(target))
+    rng.shuffle(rest)
+    half = len(rest) // 2
+    return m.bits_from_values(list(target) + rest[:half]), m.bits_from_values(list(target) + rest[half:])
+
+
+def case_worst(rng):
+    streams = Streams()
+    probe = probe_values()
+    probe_bits = m.bits_from_values(probe)
+    others = sorted(set(range(m.VALUES)) - set(probe))
+    rng.shuffle(others)
+    probe_dense = m.bits_from_values(probe + others[:len(others) // 2])
+    probe_complement = m.bits_from_values(others)
+    even = list(range(0, 2 * FULL_ARRAY, 2))
+    odd = list(range(1, 2 * FULL_ARRAY, 2))
+    low_words = list(range(FULL_ARRAY))
+    next_words = list(range(FULL_ARRAY, 2 * FULL_ARRAY))
+    seventeen = spread_word_values(range(240), 17) + spread_word_values([240], 16)
+    all_ones = (1 << m.VALUES) - 1
+    shared = random_values(rng, FULL_ARRAY)
+    clustered_a, clustered_b = dense_pair_around(rng, word_values(range(100, 116)))
+    sparse_words = [word for word in range(256) if word % 16 != 7]
+    sparse_target = spread_word_values(sparse_words, 17) + [256 * word + 77 for word in range(256) if word % 16 == 7]
+    sparse_a, sparse_b = dense_pair_around(rng, sparse_target)
+    even_starts = [k * m.VALUES // 2000 for k in range(2000)]
+    ninth = [(256 * word + 28 * i) for word in range(223) for i in range(9)][:2000]
+    disjoint_a = [(16 * k, 7) for k in range(FULL_RUNS)]
+    disjoint_b = [(32768 + 16 * k + 8, 7) for k in range(FULL_RUNS)]
+
+    # OR: word stream with clustered and 17-a-word arrays, disjoint run lists,
+    # full bitmaps, and full-size passes of each type on each side
+    a = [
+        m.array_container(1, low_words),
+        m.array_container(2, low_words),
+        m.array_container(3, seventeen),
+        m.run_container(4, disjoint_a),
+        m.bitmap_container(5, all_ones),
+        m.array_container(6, random_values(rng, FULL_ARRAY)),
+        m.run_container(8, random_runs(rng, FULL_RUNS)),
+        m.bitmap_container(10, m.bits_from_values(random_values(rng, 32768))),
+    ]
+    b = [
+        m.array_container(1, low_words),
+        m.array_container(2, next_words),
+        m.array_container(3, seventeen),
+        m.run_container(4, disjoint_b),
+        m.bitmap_container(5, all_ones),
+        m.bitmap_container(7, m.bits_from_values(random_values(rng, 32768))),
+        m.array_container(9, random_values(rng, FULL_ARRAY)),
+        m.run_container(11, random_runs(rng, FULL_RUNS)),
+    ]
+    streams.query(m.OR, 0x70, a, b)
+
+    # AND: merge with every value matching and with none, bitmap results to
+    # convert (16 full words; 17 values in 240 words), run results of 2,000
+    # runs (spread evenly; nine a word), and the probe both ways round
+    a = [
+        m.array_container(1, shared),
+        m.array_container(2, even),
+        m.bitmap_container(3, clustered_a),
+        m.bitmap_container(4, sparse_a),
+        m.run_container(5, [(start, 7) for start in even_starts]),
+        m.run_container(6, [(start, 5) for start in ninth]),
+        m.array_container(7, probe),
+        m.bitmap_container(8, probe_dense),
+    ]
+    b = [
+        m.array_container(1, shared),
+        m.array_container(2, odd),
+        m.bitmap_container(3, clustered_b),
+        m.bitmap_container(4, sparse_b),
+        m.run_container(5, [(start + 3, 7) for start in even_starts]),
+        m.run_container(6, [(start + 2, 5) for start in ninth]),
+        m.bitmap_container(7, probe_dense),
+        m.array_container(8, probe),
+    ]
+    streams.query(m.AND, 0x71, a, b)
+
+    # ANDNOT: nothing removed from 4,096 even values, and the probe against a
+    # dense bitmap that holds every value and one that holds none
+    a = [m.array_container(1, even), m.array_container(2, probe), m.array_container(3, probe)]
+    b = [m.array_container(1, odd), m.bitmap_container(2, probe_dense), m.bitmap_container(3, probe_complement)]
+    streams.query(m.ANDNOT, 0x72, a, b)
+
+    # Each pair must give the result it was built for
+    outcome = m.run(streams.a, streams.b)
+    got = {(result.tag, result.key): (m.TYPE_NAMES[result.ctype], result.cardinality) for result in outcome.results}
+    intended = {
+        (0x70, 1): ("array", 4096), (0x70, 2): ("bitmap", 8192), (0x70, 3): ("array", 4096), (0x70, 4): ("bitmap", 32768),
+        (0x70, 5): ("bitmap", 65536), (0x70, 6): ("array", 4096), (0x70, 9): ("array", 4096),
+        (0x71, 1): ("array", 4096), (0x71, 3): ("array", 4096), (0x71, 4): ("array", 4096), (0x71, 5): ("run", 10000),
+        (0x71, 6): ("run", 8000), (0x71, 7): ("array", 4096), (0x71, 8): ("array", 4096),
+        (0x72, 1): ("array", 4096), (0x72, 3): ("array", 4096),
+    }
+    for key, want in intended.items():
+        if got.get(key) != want:
+            raise ValueError(f"worst case {key}: result {got.get(key)}, built for {want}")
+    for key in ((0x71, 2), (0x72, 2)):
+        if key in got:
+            raise ValueError(f"worst case {key}: result {got[key]}, built to be empty")
+    for tag, key in ((0x70, 7), (0x70, 8), (0x70, 10), (0x70, 11)):
+        if got.get((tag, key), ("", 0))[0] not in ("bitmap", "run"):
+            raise ValueError(f"worst case {(tag, key)}: pass result {got.get((tag, key))}")
+    return streams, [
+        "Worst-case full-size pairs, one job each, for the lane turnaround. OR (tag 0x70): arrays of 4,096 values",
+        "filling the same 16 words (values 0 to 4,095 both, array result) and 16 different words (words 0-15 and",
+        "16-31, bitmap of 8,192); arrays of 17 values in each of words 0-239 and 16 in word 240, A equal to B",
+        "(array of 4,096); 2,048 runs of 8 values each in words 0-127 (A) and 128-255 (B, last run ending at",
+        "65,535); two full bitmaps (65,536 values); full-size passes: A array 4,096, B bitmap, A runs 2,048,",
+        "B array 4,096, A bitmap, B runs 2,048. AND (tag 0x71): arrays of 4,096 values all matching, and none",
+        "matching (even against odd, empty result); dense bitmaps whose AND is 16 full words (words 100-115),",
+        "and 17 values in each of 240 words with one in each of the other 16 (4,096 values); run lists of 2,000",
+        "runs giving 2,000 result runs spread evenly (10,000 values) and nine a word in words 0-222 (8,000 values),",
+        "both returned as runs; array AND bitmap and bitmap AND array with 4,096 array values, 255 of the 256 beats",
+        "spanning two bitmap words, all in a dense bitmap. ANDNOT (tag 0x72): 4,096 even values less 4,096 odd",
+        "ones (all returned); the same 4,096 probe values less a dense bitmap holding all of them (empty) and less",
+        "the bitmap of every other value (all returned).",
+    ]
+
+
 CASES = (
     ("basic", case_basic, 101),
     ("edge", case_edge, 102),
@@ -706,6 +859,7 @@ CASES = (
     ("dropped_first", case_dropped_first, 106),
     ("lanes", case_lanes, 107),
     ("queued", case_queued, 108),
+    ("worst", case_worst, 109),
 )
 
 

@@ -584,6 +584,30 @@ module soe_tb;
     end
   endfunction
 
+  // A job's descriptors, and later its beats, for the paced traffic
+  function automatic void push_step_part(int s, bit beats);
+    for (int i = 0; i < step_na[s]; i++)
+      if (beats) begin
+        for (int n = 0; n < a_length[step_a[s] + i]; n++) begin
+          u_source_a.push_beat(case_beats[a_first[step_a[s] + i] + n], n == a_length[step_a[s] + i] - 1);
+          pushed_a_beats++;
+        end
+      end else begin
+        u_source_a.push_desc(a_desc[step_a[s] + i]);
+        pushed_a_desc++;
+      end
+    for (int i = 0; i < step_nb[s]; i++)
+      if (beats) begin
+        for (int n = 0; n < b_length[step_b[s] + i]; n++) begin
+          u_source_b.push_beat(case_beats[b_first[step_b[s] + i] + n], n == b_length[step_b[s] + i] - 1);
+          pushed_b_beats++;
+        end
+      end else begin
+        u_source_b.push_desc(b_desc[step_b[s] + i]);
+        pushed_b_desc++;
+      end
+  endfunction
+
   function automatic void push_step(int s);
     for (int i = 0; i < step_na[s]; i++)
       push_item(1'b0, step_a[s] + i);
@@ -657,7 +681,9 @@ module soe_tb;
         finish_run();
       end
     end
-    repeat (64) @(posedge clk);
+    // The checks that follow take longer than any stray result would need
+    // to show at the port
+    repeat (16) @(posedge clk);
   endtask
 
   task automatic wait_records(int records, string label);
@@ -671,7 +697,7 @@ module soe_tb;
         finish_run();
       end
     end
-    repeat (64) @(posedge clk);
+    repeat (16) @(posedge clk);
   endtask
 
   task automatic wait_sent(string label);
@@ -1000,59 +1026,6 @@ module soe_tb;
     replay(name);
   endtask
 
-  // Dropped containers ahead of full pairs. Each pair waits for the result of
-  // the one before, so that its turnaround counts only its own load, merge
-  // and drain, and not a wait behind another lane's result.
-  task automatic test_dropped_first();
-    logic [31:0] value;
-    int next_result;
-    if (!load_case("dropped_first"))
-      return;
-    clear_counters();
-    walk();
-    count_steps(0);
-    push_expected();
-    next_result = 0;
-    for (int s = 0; s < step_kind.size(); s++) begin
-      push_step(s);
-      if (step_kind[s] == STEP_PAIR) begin
-        int quiet;
-        quiet = 0;
-        while (u_sink.container <= next_result && quiet < 30000) begin
-          @(posedge clk);
-          quiet++;
-        end
-        if (u_sink.container <= next_result) begin
-          fail($sformatf("dropped_first: result %0d did not arrive: %s", next_result, traffic_state()));
-          finish_run();
-        end
-        next_result++;
-      end
-    end
-    wait_idle("dropped_first");
-    check_counters("dropped_first");
-    check_status_idle("dropped_first");
-    reg_get(REG_TURNAROUND, value);
-    if (value[15:0] == 16'd0)
-      fail("dropped_first: TURNAROUND read 0 after traffic");
-    $display("FIGURE dropped_first_turnaround_cycles %0d", value[15:0]);
-    $display("FIGURE lane_turnaround_cycles %0d", value[15:0]);
-  endtask
-
-  // Cases that also report the largest lane turnaround
-  task automatic test_turnaround(string name);
-    logic [31:0] value;
-    if (!load_case(name))
-      return;
-    clear_counters();
-    replay(name);
-    reg_get(REG_TURNAROUND, value);
-    if (value[15:0] == 16'd0)
-      fail($sformatf("%s: TURNAROUND read 0 after traffic", name));
-    $display("FIGURE %s_turnaround_cycles %0d", name, value[15:0]);
-    $display("FIGURE lane_turnaround_cycles %0d", value[15:0]);
-  endtask
-
   function automatic string type_name(logic [1:0] value);
     case (value)
       2'd0: return "array";
@@ -1070,6 +1043,256 @@ module soe_tb;
       default: return "reserved";
     endcase
   endfunction
+
+  // Paced traffic for the lane turnaround. Results leave in job order, so a
+  // job whose result is ready while the result before it still drains waits,
+  // and TURNAROUND counts that wait. Job j then measures at most the measure
+  // of job j-1, plus its own drain, less the cycles between the two jobs'
+  // starts, plus twice the row difference of the two lanes (at most 4). The
+  // jobs are therefore spaced at least PACE_MARGIN cycles more than the next
+  // job's result beats, and at most PACE_IN_FLIGHT jobs are in flight, so that
+  // a lane is always free and the dispatcher takes each job at once. A job
+  // that waits then measures less than the one before it, and the largest
+  // TURNAROUND is that of a job that did not wait. Sources never pause inside
+  // a container and the result stream never stalls.
+  localparam int PACE_MARGIN = 8;
+  localparam int PACE_IN_FLIGHT = 5;
+
+  int job_step[$];
+  int job_result[$];
+  int job_results_through[$];
+  longint job_sent[$];
+  int paced_result_base;
+  int paced_record_base;
+
+  // Jobs in pairing order, each with its result, which the case lists give
+  // in the same order
+  function automatic void map_jobs();
+    int next_result;
+    next_result = 0;
+    job_step.delete();
+    job_result.delete();
+    job_results_through.delete();
+    job_sent.delete();
+    for (int s = 0; s < step_kind.size(); s++) begin
+      logic [15:0] key;
+      if (step_kind[s] != STEP_PAIR && step_kind[s] != STEP_PASS_A && step_kind[s] != STEP_PASS_B)
+        continue;
+      key = step_na[s] != 0 ? a_desc[step_a[s]][15:0] : b_desc[step_b[s]][15:0];
+      job_step.push_back(s);
+      if (next_result < case_res.size() && case_res[next_result][15:0] == key
+          && case_res[next_result][63:56] == query_tag[step_query[s]]) begin
+        job_result.push_back(next_result);
+        next_result++;
+      end else begin
+        job_result.push_back(-1);
+      end
+      job_results_through.push_back(next_result);
+      job_sent.push_back(-1);
+    end
+  endfunction
+
+  // A job is done once its own result or a later one has left the port, or
+  // its query's completion record, since results and releases go in job order
+  function automatic bit job_done(int j);
+    int arrived;
+    arrived = u_sink.container - paced_result_base;
+    if (job_result[j] >= 0)
+      return arrived >= job_results_through[j];
+    return arrived > job_results_through[j] || u_sink.cmp_count - paced_record_base > step_query[job_step[j]];
+  endfunction
+
+  function automatic int job_beats(int s);
+    int beats;
+    beats = 0;
+    if (step_na[s] != 0)
+      beats = a_length[step_a[s]];
+    if (step_nb[s] != 0 && b_length[step_b[s]] > beats)
+      beats = b_length[step_b[s]];
+    return beats;
+  endfunction
+
+  function automatic string job_name(int j);
+    int s;
+    logic [15:0] key;
+    string kind;
+    s = job_step[j];
+    key = step_na[s] != 0 ? a_desc[step_a[s]][15:0] : b_desc[step_b[s]][15:0];
+    case (step_kind[s])
+      STEP_PAIR: kind = {type_name(a_desc[step_a[s]][30:29]), " ", op_name(query_op[step_query[s]]), " ",
+                         type_name(b_desc[step_b[s]][30:29])};
+      STEP_PASS_A: kind = {"pass A ", type_name(a_desc[step_a[s]][30:29])};
+      default: kind = {"pass B ", type_name(b_desc[step_b[s]][30:29])};
+    endcase
+    return $sformatf("tag %02h key %0d %s", query_tag[step_query[s]], key, kind);
+  endfunction
+
+  // The cycles at the port between which a job's last result beat left its
+  // lane: about its own last beat at the port, or for an empty result the
+  // results on either side of it
+  function automatic longint job_left_after(int j);
+    int r;
+    if (job_result[j] >= 0)
+      return u_sink.last_beat_cycle[paced_result_base + job_result[j]] - 16;
+    r = paced_result_base + job_results_through[j] - 1;
+    if (r >= paced_result_base)
+      return u_sink.last_beat_cycle[r];
+    return job_sent[j];
+  endfunction
+
+  function automatic longint job_left_before(int j);
+    int r;
+    if (job_result[j] >= 0)
+      return u_sink.last_beat_cycle[paced_result_base + job_result[j]] + 2;
+    r = paced_result_base + job_results_through[j];
+    if (r < u_sink.last_beat_cycle.size())
+      return u_sink.last_beat_cycle[r];
+    return cycle;
+  endfunction
+
+  // TURNAROUND polled while the traffic runs, to tell which job set each rise
+  bit polling;
+  longint poll_start[$];
+  longint poll_end[$];
+  int poll_value[$];
+
+  task automatic poll_turnaround();
+    logic [31:0] value;
+    longint start;
+    poll_start.delete();
+    poll_end.delete();
+    poll_value.delete();
+    while (polling) begin
+      start = cycle;
+      reg_get(REG_TURNAROUND, value);
+      poll_start.push_back(start);
+      poll_end.push_back(cycle);
+      poll_value.push_back(int'(value[15:0]));
+    end
+  endtask
+
+  // The jobs that may have set a TURNAROUND first seen in poll k (k equal to
+  // the number of polls for the final read)
+  function automatic string setters(int k);
+    longint low;
+    longint high;
+    string names;
+    low = k > 0 ? poll_start[k - 1] : 0;
+    high = k < poll_end.size() ? poll_end[k] : cycle;
+    names = "";
+    foreach (job_step[j])
+      if (job_left_before(j) > low && job_left_after(j) < high)
+        names = {names, names == "" ? "" : "; ", job_name(j)};
+    if (names == "")
+      names = "no job found";
+    return names;
+  endfunction
+
+  // Runs the case lists paced as above from an idle engine with cleared
+  // registers, checks every result and counter, and returns TURNAROUND
+  task automatic paced_turnaround(string label, output int turnaround);
+    logic [31:0] value;
+    int last;
+    set_pressure(1'b0);
+    clear_counters();
+    walk();
+    count_steps(0);
+    paced_result_base = u_sink.container;
+    paced_record_base = u_sink.cmp_count;
+    push_expected();
+    map_jobs();
+    polling = 1'b1;
+    fork
+      poll_turnaround();
+      begin
+        int j;
+        int previous_beats;
+        j = 0;
+        previous_beats = 0;
+        for (int s = 0; s < step_kind.size(); s++) begin
+          if (j < job_step.size() && job_step[j] == s) begin
+            int gap;
+            int quiet;
+            // The descriptors go at once, since a drop ahead may wait for
+            // them; the beats once a lane is sure to be free and every earlier
+            // beat has been taken, and after the gap
+            push_step_part(s, 1'b0);
+            quiet = 0;
+            while (j >= PACE_IN_FLIGHT && !job_done(j - PACE_IN_FLIGHT) && quiet < 30000) begin
+              @(posedge clk);
+              quiet++;
+            end
+            if (quiet >= 30000) begin
+              fail($sformatf("%s: job %0d not done: %s", label, j - PACE_IN_FLIGHT, traffic_state()));
+              finish_run();
+            end
+            quiet = 0;
+            while (!(u_source_a.beats_idle() && u_source_b.beats_idle()) && quiet < 30000) begin
+              @(posedge clk);
+              quiet++;
+            end
+            if (quiet >= 30000) begin
+              fail($sformatf("%s: beats ahead of job %0d not taken: %s", label, j, traffic_state()));
+              finish_run();
+            end
+            gap = (job_result[j] >= 0 ? res_length[job_result[j]] : 0) + PACE_MARGIN - previous_beats;
+            if (j > 0 && gap > 0)
+              repeat (gap) @(posedge clk);
+            job_sent[j] = cycle;
+            previous_beats = job_beats(s);
+            push_step_part(s, 1'b1);
+            j++;
+          end else begin
+            push_step(s);
+          end
+        end
+        wait_idle(label);
+        polling = 1'b0;
+      end
+    join
+    check_counters(label);
+    check_status_idle(label);
+    reg_get(REG_TURNAROUND, value);
+    turnaround = int'(value[15:0]);
+    if (turnaround == 0 || value[31:16] != '0)
+      fail($sformatf("%s: TURNAROUND read %08h after traffic", label, value));
+
+    // Each rise of TURNAROUND and the job that made it
+    last = 0;
+    foreach (poll_value[k])
+      if (poll_value[k] > last) begin
+        $display("%s: TURNAROUND rose to %0d by cycle %0d, set by %s", label, poll_value[k], poll_end[k], setters(k));
+        last = poll_value[k];
+      end
+    if (turnaround > last)
+      $display("%s: TURNAROUND rose to %0d at the end, set by %s", label, turnaround, setters(poll_value.size()));
+    $display("%s: %0d jobs, largest TURNAROUND %0d", label, job_step.size(), turnaround);
+  endtask
+
+  // Full pairs of the given cases, each reporting its largest turnaround, and
+  // the largest of all under the common name
+  int paced_worst = 0;
+
+  task automatic turnaround_case(string name);
+    int turnaround;
+    if (!load_case(name))
+      return;
+    paced_turnaround(name, turnaround);
+    $display("FIGURE %s_turnaround_cycles %0d", name, turnaround);
+    if (turnaround > paced_worst)
+      paced_worst = turnaround;
+  endtask
+
+  task automatic test_turnaround(string name);
+    if (name == "turnaround") begin
+      turnaround_case("clustered");
+      turnaround_case("dropped_first");
+      turnaround_case("worst");
+    end else begin
+      turnaround_case(name);
+    end
+    $display("FIGURE lane_turnaround_cycles %0d", paced_worst);
+  endtask
 
   bit job_finished;
   logic [5:0] job_busy;
@@ -1175,7 +1398,7 @@ module soe_tb;
         fail($sformatf("latency part: job %0d made lanes %06b busy, expected lane %0d", jobs + 1, job_busy, lane));
       if (job_busy != 6'd0)
         lanes_seen++;
-      repeat (64) @(posedge clk);
+      repeat (16) @(posedge clk);
 
       reg_get(REG_DESC_LATENCY, value);
       reg_get(REG_TURNAROUND, turnaround);
@@ -1706,7 +1929,7 @@ module soe_tb;
   // rst_n in each cycle of a register transfer, alone and with reg_rst_n. A
   // slow initiator only differs once reg_ack is up, from about edge 4.
   task automatic test_reset_phases();
-    logic [31:0] value;
+    int turnaround;
     for (int write = 0; write < 2; write++)
       for (int edges = 0; edges < 12; edges++)
         cut_transfer(0, edges, write[0], 1'b0);
@@ -1723,11 +1946,8 @@ module soe_tb;
     // no result stall, report their largest turnaround
     clear_case();
     generate_bitmap_query(2'd1, 8'h54, 32'b0101, 32'b0110);
-    replay("traffic after the reset phases");
-    reg_get(REG_TURNAROUND, value);
-    if (value[15:0] == 16'd0 || value[31:16] != '0)
-      fail($sformatf("traffic after the reset phases: TURNAROUND read %08h", value));
-    $display("FIGURE lane_turnaround_cycles %0d", value[15:0]);
+    paced_turnaround("traffic after the reset phases", turnaround);
+    $display("FIGURE lane_turnaround_cycles %0d", turnaround);
   endtask
 
   // Directed single jobs, each in a lane of its own choosing
@@ -1999,8 +2219,7 @@ module soe_tb;
     power_on();
     case (test)
       "basic", "edge", "bad": test_case(test);
-      "clustered": test_turnaround(test);
-      "dropped_first": test_dropped_first();
+      "clustered", "dropped_first", "worst", "turnaround": test_turnaround(test);
       "workload": test_workload();
       "registers": test_registers();
       "resets": test_resets();

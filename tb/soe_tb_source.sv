@@ -48,6 +48,10 @@ module soe_tb_source (
            && !valid_next;
   endfunction
 
+  function automatic bit beats_idle();
+    return beat_queue.size() == 0 && !valid && !valid_next;
+  endfunction
+
   function automatic bit offer_now();
     return gap_percent == 0 || $urandom_range(99) >= gap_percent;
   endfunction
