@@ -203,6 +203,56 @@ step bounds.
      - The word index only increases, and values below it are ignored
      - bad run
 
+Converter rate review
+---------------------
+
+The converter was then changed to take 32 values or 16 runs a step, with a
+free cycle after a step that fills two output beats, and the lane's bound
+on its cycles follows the packer's fill. This change too was worked through
+from the specification and the change alone before its RTL landed, with
+scripts for the counts and a search over values per word for array results.
+The count, the example and the publish rule were worked in full; the merge
+and probe rows only by their arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The stated worst case of about 1,330 cycles was too low: run lists
+       with 17 runs touching each word of one half in each operand reach
+       about 1,560, and words of 33 values or of 225 values still cost the
+       converter about 510
+     - high
+     - The table's rows are the worst data found, marked as misses, and the
+       global bound is about 1,600
+     - the lane's unit test (halves17); the pending list
+   * - CR-2
+     - Whether a run that reaches bit 255 ends in its word needs the next
+       word, and the lane and the converter must count it the same way
+     - high
+     - Stated: the converter reads the next word first, and the lane counts
+       a word once it has the next
+     - bitmap unit test (the lane's figures against the expected words);
+       the lane's assertion on every converted drain read
+   * - CR-3
+     - How a word's values split into steps was not stated (a greedy and an
+       even split differ by 85 cycles on words of 36 values)
+     - medium
+     - Stated: lowest values first, 32 at a time
+     - converter unit test (cycle bound from the same rule)
+   * - CR-4
+     - Two rows did not fit their data (a run AND run result that is a
+       bitmap, a run OR run result that is an array)
+     - low
+     - Rows corrected
+     - none
+
 Outcomes
 --------
 

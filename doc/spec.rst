@@ -471,7 +471,8 @@ Lane
        match compaction, MERGE_WINDOW array values against one bitmap word
    * - type converter
      - ``soe_type_convert``
-     - array to bitmap words (expansion), bitmap to array and bitmap to runs
+     - array to bitmap words (expansion), bitmap to array and bitmap to runs,
+       32 values or 16 runs a step
    * - lane control
      - ``soe_lane_ctrl``
      - phase sequencing, buffer port steering, result descriptor, status
@@ -538,13 +539,28 @@ The drain must never read a beat that the converter has not yet written.
 The converter produces at most one beat a cycle and the drain reads at most
 one, in order, so if the last beat is written in time every earlier one is
 too. The converter reads R from word 0 up to the last word that holds a
-value. A word that holds p values takes max(1, ceil(p / 16)) cycles, and in
-a conversion to runs a word that u runs touch takes max(1, ceil(u / 8)). The
-lane adds up, while the words are produced, the cycles above one of every
-word and notes the last word with a value. The converter's cycles are then
+value. A word that holds p values takes max(1, ceil(p / 32)) steps, and in
+a conversion to runs a word that u runs touch takes max(1, ceil(u / 16)).
+A word's steps take its values lowest first, 32 (or 16 runs) at a time,
+and the last step takes the rest. A step passes its values (runs as start
+and length) to the packer, which writes one beat a cycle, so a step that
+fills two beats is followed by a free cycle in which the packer writes the
+second. A run touches a word's step count when it starts in it or goes on
+into it, but fills the packer only in the word where it ends. Whether a run
+that reaches bit 255 ends there is known from bit 0 of the next word, which
+the converter reads before it steps the word, and the lane counts that word
+once it has the next one too. The type is decided only after the last
+word, so the lane follows both fills at once (values, and the start and
+length of runs that end) and adds up, for each, the cycles above one of
+every word (steps and free cycles), and notes the last word with a value.
+For example, words of 17 values take one step each, and a free cycle
+follows one word in sixteen, so 240 such words and 16 of one value take 255
+cycles. Words of 32 values get a free cycle after every word, and words of
+33 values take three cycles, as before the change. The converter's cycles are then
 at most B = last word + 1 + the cycles above one, and its last beat is
 written at most F = 8 cycles after that (its pipeline, the closing of a run
-that ends the result, and the zero padding of the last beat). The credit for
+that ends the result, and the zero padding of the last beat), or one cycle
+later when that beat waits in a holding register. The credit for
 beat j applies its buffer address no sooner than seven cycles after the
 ready flip (the status slot's descent of r + 1, the collector's register and
 the credit's climb and delay line). The lane therefore publishes a converted
@@ -643,14 +659,13 @@ cycles of pipeline fill to the load, compute, and convert or drain cycles.
    * - bitmap AND bitmap, 4,096 values in words 0 to 15
      - 256
      - 0
-     - 256 (the converter ends after word 15)
-     - about 530
-   * - bitmap AND bitmap, 4,096 values in words 240 to 255, or 17 values
-       in each of 240 words and 1 in each of 16
+     - 264 (the converter ends after word 15)
+     - about 540
+   * - bitmap AND bitmap, result of 18 words of 225 values and one of 33
      - 256
      - 0
-     - 496
-     - about 770
+     - about 510
+     - about 795
    * - array AND array, B equal to A shifted by 8 values (4,088 matches)
      - 256
      - 512
@@ -667,81 +682,86 @@ cycles of pipeline fill to the load, compute, and convert or drain cycles.
      - 511
      - drain 256
      - about 1,045
-   * - array OR array, 4,096 values each in words 0 to 15 (or 240 to 255)
+   * - array OR array, A equal to B, 17 values in each of 240 words and 1
+       in each of 16
      - 256
+     - 496
+     - about 265
+     - about 1,050
+   * - run AND run, 2,041 runs touching each of 255 words 9 times, run
+       result
      - 256
-     - 256 (or 496)
-     - about 790 (or 1,030)
+     - 510
+     - about 265
+     - about 1,050
    * - array OR array, 4,096 values each in 16 words of its own
      - 256
      - 512
      - drain 256
      - about 1,045
-   * - run OR run, 2,048 runs each in words 0 to 127 and 128 to 255
+   * - run OR run, 2,048 runs of two values each in words 0 to 127 and
+       128 to 255
      - 256
      - 512
-     - 256
+     - drain 256
      - about 1,045
-   * - run AND run, about 2,000 result runs spread evenly
+   * - array OR array, single values in alternate words, then words of
+       225 to 241 values
      - 256
-     - about 395
-     - about 380
-     - about 1,050
-   * - array OR array, array OR bitmap or bitmap ANDNOT array, A equal to
-       B, 17 values in each of 240 words and 1 in each of 16
+     - about 500
+     - about 510
+     - about 1,290 (misses)
+   * - bitmap OR array or bitmap ANDNOT array, result of 18 words of 225
+       values and one of 33
      - 256
-     - 496
-     - 496
-     - about 1,270 (misses)
-   * - bitmap AND run, run list with 9 runs touching each word
+     - about 520
+     - about 510
+     - about 1,305 (misses)
+   * - bitmap AND run, run list touching each word 9 times, bitmap that
+       leaves words of 225 values
      - 256
      - 511
-     - 496
-     - about 1,285 (misses)
+     - about 510
+     - about 1,305 (misses)
    * - array OR array, 33 values in each of 124 words for A and 124 other
        words for B, and 4 more words each
      - 256
      - 752
      - drain 256
      - about 1,285 (misses)
-   * - run AND run, 2,041 runs touching each of 255 words 9 times, run
-       result
+   * - run OR run, 2,048 single-value runs each, 17 a word, A and B in
+       words of their own
      - 256
-     - 511
-     - 511
-     - about 1,300 (misses)
-   * - run OR run, 2,048 single-value runs each, 17 a word in words 0 to
-       119 of A and 128 to 247 of B
+     - about 750
+     - about 505
+     - about 1,540 (misses)
+   * - run AND run, 17 runs touching each word of 0 to 127 in A (its last
+       run long to 65,535) and of 128 to 255 in B, run result
      - 256
-     - 736
-     - 496
-     - about 1,510 (misses)
-   * - run AND run, 17 runs touching each word of one half in each
-       operand, and a long run over the other half
-     - 256
-     - 764
-     - 493
-     - about 1,535 (misses)
+     - 765
+     - about 510
+     - about 1,560 (misses)
 
-The converter takes max(1, ceil(p / 16)) cycles for a word that holds p
-values, or max(1, ceil(u / 8)) for a word that u runs touch, up to the last
-word that holds a value, plus about 8 cycles of pipeline fill. In the word
-stream, a side that meets a word takes one step for a bitmap word,
-max(1, ceil(p / 16)) steps for an array word of p values and
-max(1, ceil(u / 8)) for a run word that u runs touch, and a side that does
-not meet the word takes none. The word takes the larger of the two sides'
-steps. A word whose values span two beats takes one step if they fit in the
-sixteen field slots. Both sides' words are taken in one pass in word order,
-so operands in words of their own add up (the rows at 512).
+The converter's cycles are counted as in the Lane section, plus about 8
+cycles of pipeline fill. In the word stream, a side that meets a word takes
+one step for a bitmap word, max(1, ceil(p / 16)) steps for an array word of
+p values and max(1, ceil(u / 8)) for a run word that u runs touch, and a
+side that does not meet the word takes none. The word takes the larger of
+the two sides' steps. A word whose values span two beats takes one step if
+they fit in the sixteen field slots. Both sides' words are taken in one
+pass in word order, so operands in words of their own add up (the rows at
+512).
 
-Both counts round up at every word, and a run that crosses a word boundary
-counts in both words. Operands and results with a little over 16 values or
-8 runs in each word therefore cost nearly two cycles for every sixteen
-values, once in the word stream and once more in the converter, and the
-rows marked as misses are over the 1,100-cycle target for that reason. By
-these counts the word stream takes at most about 800 cycles and the
-converter 511, so no job takes more than about 1,590 cycles. The misses are
-open in the project's pending list with their measured figures.
+Both counts still round up at every word. The word stream pays nearly two
+cycles for every sixteen values of each side when words hold a little over
+16 values or 8 runs, and a run that crosses a word boundary counts in both
+words. The converter pays three cycles for a word of 33 values, and about
+two for every 32 values of words just over a multiple of 32. The rows
+marked as misses are over the 1,100-cycle target for these reasons, and the
+worst two are also over the 1,520 cycles below which the pair interval
+holds. By these counts the word stream takes at most about 800 cycles and
+the converter about 520, so no job takes more than about 1,600 cycles. The
+misses are open in the project's pending list with their figures.
 
 A descriptor for a top-row lane with its first beat behind it takes this
 path:
