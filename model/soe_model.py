@@ -337,11 +337,30 @@ def stream_cycles(a_type, a_bits, b_type, b_bits):
 
 
 def convert_cycles(bits, to_runs):
-    counts = word_touches(bits) if to_runs else word_values(bits)
+    """Converter steps of 32 values or 16 runs, and a free cycle after each
+    step that fills two output beats, up to the last word with a value."""
     values = word_values(bits)
+    touches = word_touches(bits)
     last = max((word for word in range(256) if values[word]), default=-1)
-    divisor = 8 if to_runs else 16
-    return sum(max(1, -(-counts[word] // divisor)) for word in range(last + 1))
+    mask = (1 << 256) - 1
+    cycles = 0
+    fill = 0
+    for word in range(last + 1):
+        if to_runs:
+            carried_on = word < 255 and bits >> (256 * word + 255) & 1 and bits >> (256 * word + 256) & 1
+            steps = max(1, -(-touches[word] // 16))
+            left = touches[word] - int(bool(carried_on))
+            per_step, scale = 16, 2
+        else:
+            steps = max(1, -(-values[word] // 32))
+            left = values[word]
+            per_step, scale = 32, 1
+        for _ in range(steps):
+            units = scale * min(per_step, left)
+            left -= units // scale
+            cycles += 1 + int(fill + units >= 32)
+            fill = (fill + units) % 16
+    return cycles
 
 
 def lane_method(op, a_type, b_type):

@@ -371,10 +371,10 @@ def test_schedule_estimates():
     near_16 = m.bits_from_values([word * 256 + 15 * index for word in range(240) for index in range(17)]
                                          + [word * 256 for word in range(240, 256)])
     rows = [
-        (m.OR, m.ARRAY, clustered, m.ARRAY, clustered, 790),
+        (m.OR, m.ARRAY, clustered, m.ARRAY, clustered, 800),
         (m.OR, m.ARRAY, clustered, m.ARRAY, elsewhere, 1045),
-        (m.OR, m.ARRAY, near_16, m.ARRAY, near_16, 1270),
-        (m.AND, m.BITMAP, clustered | elsewhere, m.BITMAP, clustered, 530),
+        (m.OR, m.ARRAY, near_16, m.ARRAY, near_16, 1050),
+        (m.AND, m.BITMAP, clustered | elsewhere, m.BITMAP, clustered, 540),
     ]
     for op, a_type, a_bits, b_type, b_bits, bound in rows:
         total = m.turnaround_estimate(op, a_type, a_bits, b_type, b_bits)["total"]
