@@ -439,30 +439,77 @@ module soe_bitmap_unit
   end
 
   // Converter cycle bound
-  // A conversion takes max(1, ceil(p / 16)) cycles for a word of p values,
-  // or max(1, ceil(u / 8)) for a word that u runs touch, up to the last word
-  // that holds a value. We count the cycles above one and that last word.
-  logic [8:0] word_touches;
+  // The converter takes max(1, ceil(p / 32)) steps for a word of p values,
+  // or max(1, ceil(u / 16)) for a word that u runs touch, and a free cycle
+  // after each step that fills two of its output beats. We follow its fill
+  // to count those, and give the cycles above one of every word and the
+  // last word that holds a value. A run word's share waits for the next
+  // word, which says whether the word's last run ends in it.
   logic [8:0] word_values;
+  logic [8:0] word_touches;
+  logic [3:0] value_fill;
+  logic [3:0] run_fill;
+  logic [8:0] held_touches;
+  logic       held_valid;
 
   assign word_values = word_population[8:0];
   assign word_touches = {1'b0, word_runs} + {8'd0, word_carry};
+
+  function automatic logic [4:0] value_share(input logic [8:0] values, input logic [3:0] fill);
+    logic [2:0] extra;
+    logic [5:0] rest;
+    extra = values == '0 ? 3'd0 : 3'((values - 9'd1) >> 5);
+    rest = 6'(values - {1'b0, extra, 5'd0});
+    return {1'b0, extra, 1'b0} + 5'({2'b0, fill} + rest >= 6'd32);
+  endfunction
+
+  function automatic logic [4:0] run_share(input logic [8:0] touches, input logic [8:0] ends,
+                                           input logic [3:0] fill);
+    logic [3:0] steps;
+    logic [3:0] full;
+    logic [5:0] units;
+    steps = touches == '0 ? 4'd1 : 4'((touches + 9'd15) >> 4);
+    full = 4'(ends >> 4) < steps ? 4'(ends >> 4) : steps;
+    units = {ends[3:0], 1'b0};
+    return 5'(steps) - 5'd1 + 5'(full) + 5'(full < steps && {2'b0, fill} + units >= 6'd32);
+  endfunction
+
+  logic [3:0] run_fill_after_held;
+  logic [8:0] held_ends;
+
+  assign held_ends = held_touches - {8'd0, word_carry};
+  assign run_fill_after_held = run_fill + {held_ends[2:0], 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n || load_start || stream_start) begin
       last_word <= '0;
       value_cycles <= '0;
       run_cycles <= '0;
+      value_fill <= '0;
+      run_fill <= '0;
+      held_valid <= 1'b0;
+      held_touches <= '0;
     end else if (total_valid && !run_pass) begin
       if (word_values != '0) begin
         last_word <= word_index;
       end
-      if (word_values > 9'd16) begin
-        value_cycles <= value_cycles + 12'((word_values - 9'd1) >> 4);
+      value_cycles <= value_cycles + 12'(value_share(word_values, value_fill));
+      value_fill <= value_fill + word_values[3:0];
+
+      // The held word ends here unless this word carries its last run on
+      if (held_valid && total_final) begin
+        run_cycles <= run_cycles + 13'(run_share(held_touches, held_ends, run_fill))
+                      + 13'(run_share(word_touches, word_touches, run_fill_after_held));
+      end else if (held_valid) begin
+        run_cycles <= run_cycles + 13'(run_share(held_touches, held_ends, run_fill));
+      end else if (total_final) begin
+        run_cycles <= run_cycles + 13'(run_share(word_touches, word_touches, run_fill));
       end
-      if (word_touches > 9'd8) begin
-        run_cycles <= run_cycles + 13'((word_touches - 9'd1) >> 3);
+      if (held_valid) begin
+        run_fill <= run_fill_after_held;
       end
+      held_valid <= !total_final;
+      held_touches <= word_touches;
     end
   end
 

@@ -1,13 +1,15 @@
 // Eight select slots of the converter. Each slot finds the segment that holds
 // its rank from the window thermometer and pulls that segment, then finds the
 // bit within it one cycle later. The even group takes ranks 16k + 2i (run
-// starts in run mode), the odd group ranks 16k + 2i + 1 (run ends).
+// starts in run mode), the odd group ranks 16k + 2i + 1 (run ends). A high
+// group takes the same ranks 16 higher (8 runs higher in run mode).
 module soe_convert_select #(
-  parameter bit ODD = 1'b0
+  parameter bit ODD = 1'b0,
+  parameter bit HIGH = 1'b0
 ) (
   input  logic              clk,
   input  logic              runs_mode,
-  input  logic [16:0][16:0] reached,
+  input  logic [16:0][32:0] reached,
   input  logic [16:0]       opens,
   input  logic [255:0]      marks,
   input  logic [15:0][3:0]  offset,
@@ -32,11 +34,11 @@ module soe_convert_select #(
     for (int i = 0; i < 8; i++) begin
       for (int s = 0; s < 17; s++) begin
         if (!runs_mode) begin
-          column[i][s] = reached[s][2 * i + int'(ODD)];
+          column[i][s] = reached[s][2 * i + int'(ODD) + (HIGH ? 16 : 0)];
         end else if (ODD && opens[s]) begin
-          column[i][s] = reached[s][i + 1];
+          column[i][s] = reached[s][i + 1 + (HIGH ? 8 : 0)];
         end else begin
-          column[i][s] = reached[s][i];
+          column[i][s] = reached[s][i + (HIGH ? 8 : 0)];
         end
       end
     end
@@ -78,14 +80,14 @@ module soe_convert_select #(
           pull_segment[i] = pull_segment[i] | 4'(s);
         end
       end
-      pull_rank[i] = base + (runs_mode ? 4'(i) : 4'(2 * i + int'(ODD)));
+      pull_rank[i] = base + (runs_mode ? 4'(i + (HIGH ? 8 : 0)) : 4'(2 * i + int'(ODD)));
       pull_valid[i] = !column[i][16];
     end
   end
 
   logic first_carried;
 
-  assign first_carried = runs_mode & !ODD & !column[0][0];
+  assign first_carried = runs_mode & !ODD & !HIGH & !column[0][0];
 
   // First stage registers
   logic [7:0][15:0] held_bits;

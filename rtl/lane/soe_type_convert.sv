@@ -1,9 +1,11 @@
 // Bitmap to array and bitmap to run list converter. We read the bitmap in R a
 // word a cycle, count each word's marks (set bits, or run starts) by 16-bit
 // segment, turn the counts into the rank of each segment's first mark, and
-// hold the word in the step stage for one cycle per 16 values or 8 runs. There
-// two groups of select slots pick out the marks, and a packer builds the beats
-// for A. A word that arrives while the queue is full is dropped and read again.
+// hold the word in the step stage for one cycle per 32 values or 16 runs.
+// There four groups of select slots pick out the marks, and a packer builds
+// the beats, one a cycle. A step that fills two beats is followed by a free
+// cycle. A word that arrives while the queue is full is dropped and read
+// again.
 module soe_type_convert
   import soe_pkg::*;
 (
@@ -238,9 +240,12 @@ module soe_type_convert
   logic [5:0] window;
   logic step_last;
   logic count_ready;
+  logic bubble;
+  logic step_issue;
 
   assign count_ready = count_valid & (~runs_mode | head_valid | last_word);
   assign step_take = count_ready & (~step_valid | step_last);
+  assign step_issue = step_valid & ~bubble;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -268,13 +273,13 @@ module soe_type_convert
       step_bound <= count_bound;
       step_opens <= count_opens;
       window <= 6'd0;
-    end else begin
-      window <= window + (runs_mode ? 6'd1 : 6'd2);
+    end else if (step_issue) begin
+      window <= window + (runs_mode ? 6'd2 : 6'd4);
     end
   end
 
   // Window thermometer
-  logic [16:0][16:0] reached;
+  logic [16:0][32:0] reached;
 
   soe_convert_window thermometer (
     .bound(step_bound),
@@ -282,7 +287,7 @@ module soe_type_convert
     .reached(reached)
   );
 
-  assign step_last = step_valid & (runs_mode ? reached[16][8] : reached[16][16]);
+  assign step_last = step_issue & (runs_mode ? reached[16][16] : reached[16][32]);
 
   // Rank of each segment's first mark against the window, mod 16
   logic [15:0][3:0] offset;
@@ -301,57 +306,88 @@ module soe_type_convert
   assign odd_marks = step_runs_mode ? (step_word & ~{step_next_bit, step_word[255:1]}) : step_word;
 
   // Select groups
-  logic [7:0][7:0] even_position;
-  logic [7:0] even_valid;
+  logic [1:0][7:0][7:0] even_position;
+  logic [1:0][7:0] even_valid;
   logic even_carried;
-  logic [7:0][7:0] odd_position;
-  logic [7:0] odd_valid;
+  logic [1:0][7:0][7:0] odd_position;
+  logic [1:0][7:0] odd_valid;
+  logic [1:0] carried;
 
-  soe_convert_select #(
-    .ODD(1'b0)
-  ) even_select (
-    .clk(clk),
-    .runs_mode(step_runs_mode),
-    .reached(reached),
-    .opens(step_opens),
-    .marks(even_marks),
-    .offset(offset),
-    .position(even_position),
-    .valid(even_valid),
-    .carried(even_carried)
-  );
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    soe_convert_select #(
+      .ODD(1'b0),
+      .HIGH(half == 1)
+    ) even_select (
+      .clk(clk),
+      .runs_mode(step_runs_mode),
+      .reached(reached),
+      .opens(step_opens),
+      .marks(even_marks),
+      .offset(offset),
+      .position(even_position[half]),
+      .valid(even_valid[half]),
+      .carried(carried[half])
+    );
 
-  soe_convert_select #(
-    .ODD(1'b1)
-  ) odd_select (
-    .clk(clk),
-    .runs_mode(step_runs_mode),
-    .reached(reached),
-    .opens(step_opens),
-    .marks(odd_marks),
-    .offset(offset),
-    .position(odd_position),
-    .valid(odd_valid),
-    .carried()
-  );
+    soe_convert_select #(
+      .ODD(1'b1),
+      .HIGH(half == 1)
+    ) odd_select (
+      .clk(clk),
+      .runs_mode(step_runs_mode),
+      .reached(reached),
+      .opens(step_opens),
+      .marks(odd_marks),
+      .offset(offset),
+      .position(odd_position[half]),
+      .valid(odd_valid[half]),
+      .carried()
+    );
+  end
+
+  assign even_carried = carried[0];
 
   // Marks in the step: values, or runs whose end is in the word
-  logic [15:0] rank_open;
-  logic [4:0] step_count;
+  logic [31:0] rank_open;
+  logic [5:0] step_count;
 
   always_comb begin
-    for (int m = 0; m < 16; m++) begin
+    for (int m = 0; m < 32; m++) begin
       if (!runs_mode) begin
         rank_open[m] = ~reached[16][m];
-      end else if (m < 8) begin
+      end else if (m < 16) begin
         rank_open[m] = ~reached[16][m + int'(step_opens[16])];
       end else begin
         rank_open[m] = 1'b0;
       end
     end
-    step_count = 5'd0;
-    for (int m = 0; m < 16; m++) begin
-      step_count = step_count + {4'd0, rank_open[m]};
+    step_count = 6'd0;
+    for (int m = 0; m < 32; m++) begin
+      step_count = step_count + {5'd0, rank_open[m]};
+    end
+  end
+
+  // Free cycle after a step that fills two beats
+  // The packer's fill is followed here from the steps sent to it. A final
+  // step may take fewer marks than counted, after which no step follows.
+  logic [3:0] shadow_fill;
+  logic [5:0] step_units;
+  logic [5:0] shadow_end;
+  logic step_sent;
+
+  assign step_units = runs_mode ? {step_count[4:0], 1'b0} : step_count;
+  assign shadow_end = {2'b0, shadow_fill} + step_units;
+  assign step_sent = step_issue & ~stopping & ~final_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      shadow_fill <= 4'd0;
+      bubble <= 1'b0;
+    end else begin
+      if (step_sent) begin
+        shadow_fill <= shadow_end[3:0];
+      end
+      bubble <= step_sent & shadow_end[5];
     end
   end
 
@@ -359,13 +395,13 @@ module soe_type_convert
   logic pull_valid;
   logic pull_end;
   logic [7:0] pull_addr;
-  logic [4:0] pull_count;
+  logic [5:0] pull_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       pull_valid <= 1'b0;
     end else begin
-      pull_valid <= step_valid & ~stopping & ~final_step;
+      pull_valid <= step_sent;
     end
   end
 
@@ -377,11 +413,11 @@ module soe_type_convert
 
   // End of the job at the last value or run asked for
   logic reach_target;
-  logic [4:0] take;
+  logic [5:0] take;
 
-  assign reach_target = (remaining[12:5] == 8'd0) & (remaining[4:0] <= pull_count);
+  assign reach_target = (remaining[12:6] == 7'd0) & (remaining[5:0] <= pull_count);
   assign final_step = pull_valid & (reach_target | pull_end);
-  assign take = reach_target ? remaining[4:0] : pull_count;
+  assign take = reach_target ? remaining[5:0] : pull_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,7 +432,7 @@ module soe_type_convert
   // Packer stage
   logic pack_valid;
   logic pack_final;
-  logic [4:0] pack_take;
+  logic [5:0] pack_take;
   logic [7:0] pack_addr;
 
   always_ff @(posedge clk) begin

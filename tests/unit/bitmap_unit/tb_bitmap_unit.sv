@@ -519,22 +519,46 @@ module tb_bitmap_unit;
     end
 
     // Converter cycle bound figures
+    // Steps of 32 values or 16 runs, and a free cycle after each step that
+    // fills two output beats, from the expected words
     if (mode != "pass") begin
       int values;
       int touches;
+      int ends;
       int want_last = 0;
       int want_value_cycles = 0;
       int want_run_cycles = 0;
+      int value_fill = 0;
+      int run_fill = 0;
       for (int w = 0; w < 256; w++) begin
+        int steps;
+        int left;
         values = 0;
         touches = 0;
         for (int b = 0; b < 256; b++) begin
           values += int'(expected[w][b]);
           touches += int'(expected[w][b] && (b == 0 ? 1'b1 : !expected[w][b - 1]));
         end
+        ends = touches - int'(w < 255 && expected[w][255] && expected[w + 1][0]);
         if (values != 0) want_last = w;
-        if (values > 16) want_value_cycles += (values - 1) / 16;
-        if (touches > 8) want_run_cycles += (touches - 1) / 8;
+        steps = values > 32 ? (values + 31) / 32 : 1;
+        left = values;
+        for (int k = 0; k < steps; k++) begin
+          int units = left > 32 ? 32 : left;
+          if (k > 0) want_value_cycles++;
+          if (value_fill + units >= 32) want_value_cycles++;
+          value_fill = (value_fill + units) % 16;
+          left -= units;
+        end
+        steps = touches > 16 ? (touches + 15) / 16 : 1;
+        left = ends;
+        for (int k = 0; k < steps; k++) begin
+          int units = 2 * (left > 16 ? 16 : left);
+          if (k > 0) want_run_cycles++;
+          if (run_fill + units >= 32) want_run_cycles++;
+          run_fill = (run_fill + units) % 16;
+          left -= units / 2;
+        end
       end
       if (int'(last_word) != want_last || int'(value_cycles) != want_value_cycles
           || int'(run_cycles) != want_run_cycles) begin

@@ -281,9 +281,22 @@ module tb_type_convert;
   endtask
 
   function automatic int word_steps(int w, bit run_list);
-    int per_step = run_list ? 8 : 16;
-    int steps = (word_marks[w] + per_step - 1) / per_step;
+    int per_step = run_list ? 16 : 32;
+    int steps = ((run_list ? word_touches(w) : word_marks[w]) + per_step - 1) / per_step;
     return steps > 1 ? steps : 1;
+  endfunction
+
+  // Runs that touch a word, and those of them that end in it
+  function automatic int word_touches(int w);
+    int touches = 0;
+    for (int b = 0; b < 256; b++) begin
+      touches += int'(bitmap[w][b] && (b == 0 || !bitmap[w][b - 1]));
+    end
+    return touches;
+  endfunction
+
+  function automatic int word_ends(int w);
+    return word_touches(w) - int'(w < 255 && bitmap[w][255] && bitmap[w + 1][0]);
   endfunction
 
   // A job cut short by a reset must leave the converter idle
@@ -395,10 +408,25 @@ module tb_type_convert;
     end
 
     // Cycle bound
+    // Each word's steps, and a free cycle after every step that fills two
+    // beats, followed from the packer's fill as the design does
     bound = 12;
-    for (int w = 0; w < 256; w++) begin
-      if (words_read[w]) begin
-        bound += word_steps(w, run_list);
+    begin
+      int fill = 0;
+      for (int w = 0; w < 256; w++) begin
+        if (words_read[w]) begin
+          int steps = word_steps(w, run_list);
+          int left = run_list ? word_ends(w) : word_marks[w];
+          bound += steps;
+          for (int k = 0; k < steps; k++) begin
+            int units = run_list ? 2 * (left > 16 ? 16 : left) : (left > 32 ? 32 : left);
+            left -= run_list ? units / 2 : units;
+            if (fill + units >= 32) begin
+              bound++;
+            end
+            fill = (fill + units) % 16;
+          end
+        end
       end
     end
     if (cycles > bound) begin
