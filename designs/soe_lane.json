@@ -40,8 +40,7 @@
       "+test=turnaround",
       "+test=registers +stall +seed=5",
       "+test=resets +stall +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_phases",
-      "+test=lane_jobs"
+      "+test=reset_phases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -829,9 +829,11 @@ module soe_tb;
     reg_expect(REG_ERRORS, 32'(expect_errors), label);
   endtask
 
-  // Lane status settles a few cycles after the last result
+  // Lane status settles a few cycles after the last result, which the
+  // counter reads before this call have mostly covered already
   task automatic check_status_idle(string label);
-    repeat (32) @(posedge clk);
+    while (cycle < u_sink.last_transfer + 32)
+      @(posedge clk);
     reg_expect(REG_STATUS, {23'd0, expect_query_open, 8'd0}, label);
   endtask
 
@@ -1283,16 +1285,6 @@ module soe_tb;
       paced_worst = turnaround;
   endtask
 
-  task automatic test_turnaround(string name);
-    if (name == "turnaround") begin
-      turnaround_case("clustered");
-      turnaround_case("dropped_first");
-      turnaround_case("worst");
-    end else begin
-      turnaround_case(name);
-    end
-    $display("FIGURE lane_turnaround_cycles %0d", paced_worst);
-  endtask
 
   bit job_finished;
   logic [5:0] job_busy;
@@ -1776,8 +1768,8 @@ module soe_tb;
     join
     reg_lock = 1'b0;
 
-    // The register side needs a few cycles to see the core out of reset
-    repeat (4) @(posedge reg_clk);
+    // The register side holds this request until it sees the core out of
+    // reset
     reg_get(REG_SCRATCH, value);
     if (kind == 1) begin
       if (write && ack_before_reset && value !== wdata)
@@ -2204,6 +2196,25 @@ module soe_tb;
     if (single_job_worst == 0)
       fail("lane jobs: TURNAROUND read 0 after every job");
     $display("FIGURE lane_turnaround_cycles %0d", single_job_worst);
+  endtask
+
+  // The turnaround run: paced full pairs of the clustered, dropped_first and
+  // worst cases, then the single jobs of the lane_jobs part
+  task automatic test_turnaround(string name);
+    if (name == "turnaround") begin
+      turnaround_case("clustered");
+      turnaround_case("dropped_first");
+      turnaround_case("worst");
+      word_rate_part();
+      gallop_part();
+      reg_set(REG_LANE_ENABLE, 32'h3F);
+      $display("FIGURE lane_jobs_turnaround_cycles %0d", single_job_worst);
+      if (single_job_worst > paced_worst)
+        paced_worst = single_job_worst;
+    end else begin
+      turnaround_case(name);
+    end
+    $display("FIGURE lane_turnaround_cycles %0d", paced_worst);
   endtask
 
   initial begin

@@ -32,6 +32,7 @@ module soe_tb_sink (
   int cmp_count = 0;
   longint cycle = 0;
   longint last_beat_cycle[$];
+  longint last_transfer = 0;
 
   int stall_percent = 0;
   int burst = 0;
@@ -170,6 +171,9 @@ module soe_tb_sink (
         if (desc_offered < expect_before_cmp[cmp_count] || last_offered < expect_before_cmp[cmp_count])
           fail($sformatf("completion record %0d offered before the last of its %0d results (%0d descriptors, %0d last beats)",
                          cmp_count, expect_before_cmp[cmp_count], desc_offered, last_offered));
+
+      if ((res_desc_valid && res_desc_ready) || (res_valid && res_ready) || (cmp_valid && cmp_ready))
+        last_transfer = cycle;
 
       // Result descriptor
       if (res_desc_valid && res_desc_ready) begin
