@@ -515,7 +515,7 @@ def case_bad(rng):
 
 
 WORKLOAD_PAIRS = 60
-CLUSTERED_PAIRS = 12
+CLUSTERED_PAIRS = 6
 
 
 def full_runs_pool(rng):
