@@ -814,6 +814,24 @@ def case_worst(rng):
     b = [m.array_container(1, odd), m.bitmap_container(2, probe_dense), m.bitmap_container(3, probe_complement)]
     streams.query(m.ANDNOT, 0x72, a, b)
 
+    # Word-stream limits: run lists of 17 a word and arrays of 33 a word,
+    # each side in words of its own
+    single_runs = [(256 * word + 15 * i, 0) for word in range(128) for i in range(17 if word < 120 else 1)]
+    triple_runs = [(256 * word + 15 * i, 2) for word in range(120) for i in range(17)]
+    thirty_three = spread_word_values(range(124), 33) + [256 * word for word in range(124, 128)]
+    a = [
+        m.run_container(1, single_runs),
+        m.array_container(2, thirty_three),
+    ]
+    b = [
+        m.run_container(1, [(start + 32768, length) for start, length in single_runs]),
+        m.array_container(2, [value + 32768 for value in thirty_three]),
+    ]
+    streams.query(m.OR, 0x73, a, b)
+    a = [m.run_container(1, triple_runs + [(32768, 32767)])]
+    b = [m.run_container(1, [(start + 32768, length) for start, length in triple_runs])]
+    streams.query(m.AND, 0x74, a, b)
+
     # Each pair must give the result it was built for
     outcome = m.run(streams.a, streams.b)
     got = {(result.tag, result.key): (m.TYPE_NAMES[result.ctype], result.cardinality) for result in outcome.results}
@@ -823,6 +841,7 @@ def case_worst(rng):
         (0x71, 1): ("array", 4096), (0x71, 3): ("array", 4096), (0x71, 4): ("array", 4096), (0x71, 5): ("run", 10000),
         (0x71, 6): ("run", 8000), (0x71, 7): ("array", 4096), (0x71, 8): ("array", 4096),
         (0x72, 1): ("array", 4096), (0x72, 3): ("array", 4096),
+        (0x73, 1): ("array", 4096), (0x73, 2): ("bitmap", 8192), (0x74, 1): ("run", 6120),
     }
     for key, want in intended.items():
         if got.get(key) != want:
@@ -846,7 +865,11 @@ def case_worst(rng):
         "both returned as runs; array AND bitmap and bitmap AND array with 4,096 array values, 255 of the 256 beats",
         "spanning two bitmap words, all in a dense bitmap. ANDNOT (tag 0x72): 4,096 even values less 4,096 odd",
         "ones (all returned); the same 4,096 probe values less a dense bitmap holding all of them (empty) and less",
-        "the bitmap of every other value (all returned).",
+        "the bitmap of every other value (all returned). OR (tag 0x73): 2,048 single-value runs, 17 in each of",
+        "words 0-119 and one in each of words 120-127 (A) and the same in the upper half (B), array of 4,096;",
+        "arrays of 33 values in each of words 0-123 and one in each of words 124-127 (A) and the same in the",
+        "upper half (B), bitmap of 8,192. AND (tag 0x74): runs of three values, 17 in each of words 0-119, and a",
+        "run over the upper half (A), against the same 2,040 runs in words 128-247 (B), 2,040 result runs.",
     ]
 
 

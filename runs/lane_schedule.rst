@@ -70,33 +70,62 @@ An assertion checks that every drain read of a converted beat comes after
 its write. With the publish allowance at 0 it fails in the unit test, at 3
 it passes, and the RTL uses 8.
 
+Attempt 2: the converter takes 32 values or 16 runs a step
+---------------------------------------------------------
+
+With the drain behind it, the converter's own cycles are the last term of a
+converted job, and its count rounds up at every word. The converter now
+takes up to 32 values or 16 runs a step, in two more select groups at the
+ranks 16 above the first two, and its packer writes one beat a cycle, with
+a free cycle after a step that fills two beats (5062e94). The bitmap unit's
+bound follows the packer's fill for both result types, so that the publish
+time stays exact. The change was worked through from the specification
+before its RTL landed (the converter rate review in the design review).
+
+.. list-table:: Lane unit test, turnaround in cycles
+   :header-rows: 1
+
+   * - Job
+     - Attempt 1 (abdaca3)
+     - Attempt 2 (5062e94)
+   * - array OR array, A equal to B, 17 values a word (near16)
+     - 1,277
+     - 1,052
+   * - bitmap AND bitmap, 17 values a word
+     - 775
+     - 550
+   * - run AND run, 9 runs touching each word (touch9)
+     - 1,305
+     - 1,051
+   * - run AND run, 2,000 result runs
+     - 1,035
+     - 928
+   * - run OR run, 17 single-value runs a word in each half (low17, high17)
+     - 1,517
+     - 1,291
+
+The assertion on converted drain reads fails at an allowance of 0 and
+passes at 3, as before. The converter's unit test bounds its cycles by the
+same count, and all 108 cases pass within it.
+
 What is still over 1,100 and why
 --------------------------------
 
-The misses left are the per-word rounding of the word stream and of the
-converter. A side takes max(1, ceil(p / 16)) steps for a word of p array
-values and max(1, ceil(u / 8)) for a word that u runs touch, and the
-converter the same for the result. Data with a little over 16 values or 8
-runs in each word therefore pays nearly two cycles for every sixteen values
-twice, and run lists whose runs cross word boundaries count those runs in
-both words. Disjoint operands also pay both sides in turn, because a word
-is written to R only when both sides have finished it. The reference model's
-schedule estimate (``turnaround_estimate``) gives the same figures as the
-unit test for these jobs within a few cycles.
+The word stream still rounds up at every word, and operands in words of
+their own cost it both sides in turn. A side takes max(1, ceil(p / 16))
+steps for a word of p array values and max(1, ceil(u / 8)) for a word that
+u runs touch. Run lists with 17 runs touching each word, or arrays of 33
+values a word, in words of their own, cost the word stream 730 to 750
+cycles. The converter, even at 32 values a step, pays three cycles for a
+word of 33 values, and 17 runs of three values in each of 120 words cost it
+about 500. The bench's worst-case run carries three such jobs. The
+reference model's schedule estimate (``turnaround_estimate``) gives the
+unit test's figures within five cycles.
 
-Two further changes would remove the rounding, and neither has been built:
-
-* Word stream steps that carry the unused field slots of a word into the
-  next word's step (an accumulator for the partly built word), so that a
-  side takes about one step for every sixteen values or eight runs whatever
-  the word boundaries. Disjoint operands would still cost both sides in
-  turn.
-* A converter whose step stage takes the next word's first marks into the
-  slots that the current word leaves free, so that it packs sixteen values
-  or eight runs a cycle across word boundaries.
-
-By the model, the two together bring the worst rows of the specification's
-table to about 1,050 cycles.
+A third change would address the word stream: steps that carry the unused
+field slots of a word into the next word's step, with an accumulator for
+the partly built word, and the two sides of a word taken apart where only
+one meets it. It has not been built.
 
 Layout of attempt 1
 -------------------
