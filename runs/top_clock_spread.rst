@@ -112,3 +112,39 @@ gate's clock arrival. The falling edge keeps 3.9 ps below the target, and
 it is the collector's data FIFO that spans it (gated entries 5 and 0 at
 429.6 and 525.7 ps), so a tree with less skew among that FIFO's gated
 branches is what would give more.
+
+After the converter change
+--------------------------
+
+The converter change (5062e94) made the lane larger (216.9 x 172.0 um) and
+the die with it, and the clock's insertion rose to about 580 ps. The lane's
+timing view now spans 251 to 306 ps inside the lane, and the band's own
+registers span about 450 to 579 ps, so the lanes' 55 ps fit inside the
+band's window only with their pins between about 225 and 273 ps. We built
+the top with three delays before the lanes' clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay before each lane's clk pin
+     - none
+     - BUFx2
+     - BUFx4
+   * - clk spread, rising and falling (own check)
+     - 96.2 and 106.3 ps
+     - 104.3 and 100.7 ps
+     - 105.9 and 108.3 ps
+   * - set by
+     - lane 5 early, collector late
+     - ingress early, lane 1 late
+     - ingress early, lane 1 late
+   * - flow's final slack, setup and hold
+     - +4.5 and +12.0 ps
+     - +4.8 and +11.9 ps
+     - +8.2 and +12.2 ps
+
+We kept the BUFx2, which gives the smallest spread. The band's own
+registers span about 94 to 100 ps at this insertion, most of it the 5%
+derate on each side, so no lane delay brings the spread under 100 ps. It is
+open in the pending list. A tree with less skew among the collector's and
+the ingress's gated registers, or less insertion, is what would close it.

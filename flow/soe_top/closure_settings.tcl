@@ -6,9 +6,9 @@ set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_skew 30
 set block_clock_pins {u_lane_*/clk}
-# No delay before the lanes' clock pins: with the lane's later registers the
-# lanes would set the clock's latest arrival (see the top clock spread record)
-set lane_clock_delay_cells {}
+# A small delay before the lanes' clock pins puts the lanes' registers
+# inside the band's own window (see the top clock spread record)
+set lane_clock_delay_cells {BUFx2_ASAP7_75t_L}
 
 # Timing repair
 set setup_margin 10
