@@ -642,6 +642,10 @@ stay at 256.
 Lane turnaround, full containers, no stall at the result port. Each row is
 the worst data that we know for its method, and the bound adds about 20
 cycles of pipeline fill to the load, compute, and convert or drain cycles.
+The measured figures are from the lane's unit test and the bench's
+worst-case run on the RTL of this revision. The bench reports the largest
+turnaround so far, so a job that did not raise it reads as at most that
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -651,96 +655,113 @@ cycles of pipeline fill to the load, compute, and convert or drain cycles.
      - Compute
      - Convert and drain
      - Bound
+     - Measured
    * - bitmap OR bitmap, c over 4,096
      - 256
      - 0
      - drain 256
      - about 530
+     - 526 (unit test)
    * - bitmap AND bitmap, 4,096 values in words 0 to 15
      - 256
      - 0
      - 264 (the converter ends after word 15)
      - about 540
+     - 646 (unit test, 4,096 values clustered elsewhere)
    * - bitmap AND bitmap, result of 18 words of 225 values and one of 33
      - 256
      - 0
      - about 510
      - about 795
+     - not measured
    * - array AND array, B equal to A shifted by 8 values (4,088 matches)
      - 256
      - 512
      - drain 256
      - about 1,045
+     - not measured
    * - array ANDNOT array, A even and B odd values (nothing removed)
      - 256
      - 512
      - drain 256
      - about 1,045
+     - at most 1,046 (bench)
    * - array AND bitmap, array ANDNOT bitmap, bitmap AND array, 4,096
        values whose beats each span two bitmap words
      - 256
      - 511
      - drain 256
      - about 1,045
+     - 903 (unit test, random values)
    * - array OR array, A equal to B, 17 values in each of 240 words and 1
        in each of 16
      - 256
      - 496
      - about 265
      - about 1,050
+     - 1,052 (unit test)
    * - run AND run, 2,041 runs touching each of 255 words 9 times, run
        result
      - 256
      - 510
      - about 265
      - about 1,050
+     - 1,051 (unit test)
    * - array OR array, 4,096 values each in 16 words of its own
      - 256
      - 512
      - drain 256
      - about 1,045
+     - 1,046 (bench)
    * - run OR run, 2,048 runs of two values each in words 0 to 127 and
        128 to 255
      - 256
      - 512
      - drain 256
      - about 1,045
+     - at most 1,046 (bench)
    * - array OR array, single values in alternate words, then words of
        225 to 241 values
      - 256
      - about 500
      - about 510
      - about 1,290 (misses)
+     - not measured
    * - bitmap OR array or bitmap ANDNOT array, result of 18 words of 225
        values and one of 33
      - 256
      - about 520
      - about 510
      - about 1,305 (misses)
+     - not measured
    * - bitmap AND run, run list touching each word 9 times, bitmap that
        leaves words of 225 values
      - 256
      - 511
      - about 510
      - about 1,305 (misses)
+     - not measured
    * - array OR array, 33 values in each of 124 words for A and 124 other
        words for B, and 4 more words each
      - 256
      - 752
      - drain 256
      - about 1,285 (misses)
+     - at most 1,291 (bench)
    * - run OR run, 2,048 single-value runs each, 17 a word, A and B in
        words of their own
      - 256
      - about 750
      - about 505
      - about 1,540 (misses)
+     - 1,291 (bench and unit test)
    * - run AND run, 17 runs touching each word of 0 to 127 in A (its last
        run long to 65,535) and of 128 to 255 in B, run result
      - 256
      - 765
      - about 510
      - about 1,560 (misses)
+     - 1,502 (bench)
 
 The converter's cycles are counted as in the Lane section, plus about 8
 cycles of pipeline fill. In the word stream, a side that meets a word takes
