@@ -7,10 +7,13 @@ placement figures from estimated wires and ideal clocks. The ECO runs' hold
 figures include the revision's 10 ps of hold uncertainty. The record of each
 run is in the file that the last column names.
 
-The RTL has been frozen since commit 2145efe, the last change under ``rtl/``
-that a run called for (the collector's handshake pins, for top timing). The
-runs from f17fd10 on are on that RTL, and coverage and the mutation check
-run on every landing since then.
+The RTL was frozen from commit 2145efe (the collector's handshake pins, for
+top timing) until the lane's schedule changed, for the turnaround target:
+f524390 (the drain follows the converter, the word stream skips empty
+words), abdaca3 (a holding register beside each of A and B) and 5062e94 (the
+converter takes 32 values or 16 runs a step). The rows from f524390 on are
+on those changes; their records are in the lane schedule record. Coverage
+and the mutation check run on every landing.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +304,69 @@ run on every landing since then.
      - n/a
      - 441,164 in all
      - eco_revision.rst
+   * - lane schedule, first build
+     - soe_lane
+     - f524390
+     - global route (failed)
+     - n/a
+     - n/a
+     - n/a
+     - 13,318 edges
+     - n/a
+     - 75,038
+     - lane_schedule.rst
+   * - holding register beside each buffer
+     - soe_lane
+     - abdaca3
+     - GDS (flow's final report)
+     - +18.0
+     - 0
+     - +18.9
+     - 1,850 edges
+     - n/a
+     - 75,038
+     - lane_schedule.rst
+   * - top, BUFx4 before lane clock pins
+     - soe_top
+     - abdaca3
+     - GDS (flow's final report)
+     - +15.7
+     - 0
+     - +12.1
+     - n/a
+     - n/a
+     - n/a
+     - top_clock_spread.rst
+   * - top, no lane clock delay
+     - soe_top
+     - 12b6c42
+     - GDS (flow's final report)
+     - +3.5
+     - 0
+     - +11.9
+     - n/a
+     - n/a
+     - n/a
+     - top_clock_spread.rst
+   * - converter at 32 values a step
+     - soe_lane
+     - 5062e94
+     - GDS (flow's final report)
+     - +29.4
+     - 0
+     - +18.9
+     - 3,391 edges
+     - n/a
+     - 85,286
+     - lane_schedule.rst
+   * - top, BUFx2 before lane clock pins
+     - soe_top
+     - ee10985
+     - GDS (flow's final report)
+     - +4.8
+     - 0
+     - +11.9
+     - n/a
+     - n/a
+     - n/a
+     - top_clock_spread.rst
