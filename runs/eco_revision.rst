@@ -220,3 +220,31 @@ Open points
   ``signoff/pending``.
 - The lane's setup margin fell by 35 ps, to the port paths that took slew
   buffers, which are set by the lane's 60% port budgets.
+
+On the lane schedule change
+---------------------------
+
+The same ECO stage ran on the new base layouts of ee10985 (the lane with
+the converter change, the top with a BUFx2 before each lane's clock pin),
+built in a clean clone. The ECO configurations now include the revision's
+own locked limits (10 ps of hold uncertainty, 100 ps transition), in place
+of their own clock entries. The stage's count and its timing of each
+level, against the new base::
+
+   soe_lane base: slow setup +29.4 ps, fast hold +13.9 ps, 431 slew violations
+   soe_lane eco:  469 added, 539 resized, 0 removed (0.84% of 120,064 cells)
+                  slow setup +33.2 ps, fast hold +12.7 ps, 3 slew violations
+   soe_top  base: slow setup +4.8 ps, fast hold +6.9 ps, 58 slew violations
+   soe_top  eco:  432 added, 950 resized, 0 removed (3.44% of 40,123 cells)
+                  slow setup +8.3 ps, fast hold +6.9 ps, 0 slew violations
+
+The three slew violations that the stage's own view leaves in the lane are
+not seen by sign-off. The lane's whole run with ``--record`` ended in
+SIGNOFF OPEN, 28 checks passed, with only the goals open (turnaround and
+outline, as for the base): setup +43.6 ps and hold +8.2 ps at the 10 ps
+uncertainty, the worst data transition 93.2 ps against 100 ps, and the
+frozen check 0 changes in ports, pins, pin order, outline, clock tree and
+logic. The top's whole run was started on the same build and had not ended
+when this record was written, and the ECO's own checks (targets, clocks,
+scan flush, flat timing with the ECO margins) were not run on these
+layouts.

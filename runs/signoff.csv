@@ -1,6 +1,6 @@
 name,figure,value
-soe_lane,bench_clustered_turnaround_cycles,1337
-soe_lane,bench_cycles,70010
+soe_lane,bench_clustered_turnaround_cycles,918
+soe_lane,bench_cycles,69091
 soe_lane,bench_descriptor_latency_cycles,7
 soe_lane,bench_descriptor_latency_lane0_cycles,5
 soe_lane,bench_descriptor_latency_lane1_cycles,6
@@ -8,28 +8,30 @@ soe_lane,bench_descriptor_latency_lane2_cycles,7
 soe_lane,bench_descriptor_latency_lane3_cycles,5
 soe_lane,bench_descriptor_latency_lane4_cycles,6
 soe_lane,bench_descriptor_latency_lane5_cycles,7
-soe_lane,bench_dropped_first_turnaround_cycles,1378
-soe_lane,bench_lane_turnaround_cycles,1057
+soe_lane,bench_dropped_first_turnaround_cycles,1057
+soe_lane,bench_lane_jobs_turnaround_cycles,788
+soe_lane,bench_lane_turnaround_cycles,1001
 soe_lane,bench_pair_interval_cycles,256
 soe_lane,bench_pair_interval_cycles_array_and_array,256
 soe_lane,bench_pair_interval_cycles_array_or_array,256
 soe_lane,bench_pair_interval_cycles_bitmap_or_bitmap,256
 soe_lane,bench_pair_interval_cycles_run_and_run,256
 soe_lane,bench_reg_ack_edges,5
-soe_lane,cell_area_um2,11963
-soe_lane,core_area_um2,32126.3
-soe_lane,die_area_um2,32936.9
+soe_lane,bench_worst_turnaround_cycles,1502
+soe_lane,cell_area_um2,14390.5
+soe_lane,core_area_um2,36426.5
+soe_lane,die_area_um2,37298.4
 soe_lane,excepted_endpoints,0
 soe_lane,exceptions,4
-soe_lane,hold_slack_ns,0.017695
+soe_lane,hold_slack_ns,0.014483
 soe_lane,period_ns,1.176
-soe_lane,power_mw,49.6708
-soe_lane,setup_slack_ns,0.065226
-soe_lane,synth_cells,70857
-soe_lane,timed_endpoints,41754
-soe_lane,wire_length_um,991995
-soe_lane_eco,bench_clustered_turnaround_cycles,1337
-soe_lane_eco,bench_cycles,70010
+soe_lane,power_mw,52.4487
+soe_lane,setup_slack_ns,0.048687
+soe_lane,synth_cells,85280
+soe_lane,timed_endpoints,48822
+soe_lane,wire_length_um,1.21481e+06
+soe_lane_eco,bench_clustered_turnaround_cycles,918
+soe_lane_eco,bench_cycles,69091
 soe_lane_eco,bench_descriptor_latency_cycles,7
 soe_lane_eco,bench_descriptor_latency_lane0_cycles,5
 soe_lane_eco,bench_descriptor_latency_lane1_cycles,6
@@ -37,28 +39,30 @@ soe_lane_eco,bench_descriptor_latency_lane2_cycles,7
 soe_lane_eco,bench_descriptor_latency_lane3_cycles,5
 soe_lane_eco,bench_descriptor_latency_lane4_cycles,6
 soe_lane_eco,bench_descriptor_latency_lane5_cycles,7
-soe_lane_eco,bench_dropped_first_turnaround_cycles,1378
-soe_lane_eco,bench_lane_turnaround_cycles,1057
+soe_lane_eco,bench_dropped_first_turnaround_cycles,1057
+soe_lane_eco,bench_lane_jobs_turnaround_cycles,788
+soe_lane_eco,bench_lane_turnaround_cycles,1001
 soe_lane_eco,bench_pair_interval_cycles,256
 soe_lane_eco,bench_pair_interval_cycles_array_and_array,256
 soe_lane_eco,bench_pair_interval_cycles_array_or_array,256
 soe_lane_eco,bench_pair_interval_cycles_bitmap_or_bitmap,256
 soe_lane_eco,bench_pair_interval_cycles_run_and_run,256
 soe_lane_eco,bench_reg_ack_edges,5
-soe_lane_eco,cell_area_um2,11985.4
-soe_lane_eco,core_area_um2,32126.3
-soe_lane_eco,die_area_um2,32936.9
+soe_lane_eco,bench_worst_turnaround_cycles,1502
+soe_lane_eco,cell_area_um2,14426.1
+soe_lane_eco,core_area_um2,36426.5
+soe_lane_eco,die_area_um2,37298.4
 soe_lane_eco,excepted_endpoints,0
 soe_lane_eco,exceptions,4
-soe_lane_eco,hold_slack_ns,0.012696
+soe_lane_eco,hold_slack_ns,0.008225
 soe_lane_eco,period_ns,1.176
-soe_lane_eco,power_mw,49.6808
-soe_lane_eco,setup_slack_ns,0.03063
-soe_lane_eco,synth_cells,70857
-soe_lane_eco,timed_endpoints,41754
-soe_lane_eco,wire_length_um,992497
-soe_top,bench_clustered_turnaround_cycles,1337
-soe_top,bench_cycles,70010
+soe_lane_eco,power_mw,52.4756
+soe_lane_eco,setup_slack_ns,0.043592
+soe_lane_eco,synth_cells,85280
+soe_lane_eco,timed_endpoints,48822
+soe_lane_eco,wire_length_um,1.21432e+06
+soe_top,bench_clustered_turnaround_cycles,918
+soe_top,bench_cycles,69091
 soe_top,bench_descriptor_latency_cycles,7
 soe_top,bench_descriptor_latency_lane0_cycles,5
 soe_top,bench_descriptor_latency_lane1_cycles,6
@@ -66,27 +70,29 @@ soe_top,bench_descriptor_latency_lane2_cycles,7
 soe_top,bench_descriptor_latency_lane3_cycles,5
 soe_top,bench_descriptor_latency_lane4_cycles,6
 soe_top,bench_descriptor_latency_lane5_cycles,7
-soe_top,bench_dropped_first_turnaround_cycles,1378
-soe_top,bench_lane_turnaround_cycles,1057
+soe_top,bench_dropped_first_turnaround_cycles,1057
+soe_top,bench_lane_jobs_turnaround_cycles,788
+soe_top,bench_lane_turnaround_cycles,1001
 soe_top,bench_pair_interval_cycles,256
 soe_top,bench_pair_interval_cycles_array_and_array,256
 soe_top,bench_pair_interval_cycles_array_or_array,256
 soe_top,bench_pair_interval_cycles_bitmap_or_bitmap,256
 soe_top,bench_pair_interval_cycles_run_and_run,256
 soe_top,bench_reg_ack_edges,5
-soe_top,cell_area_um2,5246.86
-soe_top,core_area_um2,231616
-soe_top,die_area_um2,233718
+soe_top,bench_worst_turnaround_cycles,1502
+soe_top,cell_area_um2,5288.76
+soe_top,core_area_um2,259853
+soe_top,die_area_um2,262079
 soe_top,excepted_endpoints,2254
 soe_top,exceptions,14
-soe_top,hold_slack_ns,0.011494
+soe_top,hold_slack_ns,0.012102
 soe_top,max_delays_ns,11.176
 soe_top,period_ns,1.176
-soe_top,power_mw,310.524
-soe_top,setup_slack_ns,0.025476
-soe_top,synth_cells,20010
+soe_top,power_mw,326.778
+soe_top,setup_slack_ns,0.015699
+soe_top,synth_cells,20051
 soe_top,timed_endpoints,43270
-soe_top,wire_length_um,529002
+soe_top,wire_length_um,532076
 soe_top_eco,bench_clustered_turnaround_cycles,1337
 soe_top_eco,bench_cycles,70010
 soe_top_eco,bench_descriptor_latency_cycles,7
