@@ -370,3 +370,36 @@ and the mutation check run on every landing.
      - n/a
      - n/a
      - top_clock_spread.rst
+   * - whole sign-off, clean clone
+     - soe_lane
+     - ee10985
+     - GDS, whole sign-off (OPEN: goals)
+     - +48.7
+     - 0
+     - +14.5
+     - n/a
+     - 0
+     - 85,280
+     - lane_schedule.rst
+   * - whole sign-off, clean clone
+     - soe_top
+     - ee10985
+     - GDS, whole sign-off (OPEN: levels, goals)
+     - +15.7
+     - 0
+     - +12.1
+     - n/a
+     - 0
+     - 20,051
+     - top_clock_spread.rst
+   * - ECO, whole sign-off, clean clone
+     - soe_lane
+     - ee10985
+     - GDS, whole sign-off (OPEN: goals)
+     - +43.6
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 469 added, 539 resized
+     - eco_revision.rst
