@@ -244,7 +244,8 @@ SIGNOFF OPEN, 28 checks passed, with only the goals open (turnaround and
 outline, as for the base): setup +43.6 ps and hold +8.2 ps at the 10 ps
 uncertainty, the worst data transition 93.2 ps against 100 ps, and the
 frozen check 0 changes in ports, pins, pin order, outline, clock tree and
-logic. The top's whole run was started on the same build and had not ended
-when this record was written, and the ECO's own checks (targets, clocks,
-scan flush, flat timing with the ECO margins) were not run on these
+logic. The top's whole run ended in SIGNOFF OPEN, 28 checks passed, with the
+lane's open level and the goals open: setup +22.8 ps, hold +7.1 ps, worst
+data transition 91.8 ps, frozen 0 changes. The ECO's own checks (targets,
+clocks, scan flush, flat timing with the ECO margins) were not run on these
 layouts.

@@ -403,3 +403,14 @@ and the mutation check run on every landing.
      - 0
      - 469 added, 539 resized
      - eco_revision.rst
+   * - ECO, whole sign-off, clean clone
+     - soe_top
+     - ee10985
+     - GDS, whole sign-off (OPEN: levels, goals)
+     - +22.8
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 432 added, 950 resized
+     - eco_revision.rst

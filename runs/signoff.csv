@@ -93,8 +93,8 @@ soe_top,setup_slack_ns,0.015699
 soe_top,synth_cells,20051
 soe_top,timed_endpoints,43270
 soe_top,wire_length_um,532076
-soe_top_eco,bench_clustered_turnaround_cycles,1337
-soe_top_eco,bench_cycles,70010
+soe_top_eco,bench_clustered_turnaround_cycles,918
+soe_top_eco,bench_cycles,69091
 soe_top_eco,bench_descriptor_latency_cycles,7
 soe_top_eco,bench_descriptor_latency_lane0_cycles,5
 soe_top_eco,bench_descriptor_latency_lane1_cycles,6
@@ -102,24 +102,26 @@ soe_top_eco,bench_descriptor_latency_lane2_cycles,7
 soe_top_eco,bench_descriptor_latency_lane3_cycles,5
 soe_top_eco,bench_descriptor_latency_lane4_cycles,6
 soe_top_eco,bench_descriptor_latency_lane5_cycles,7
-soe_top_eco,bench_dropped_first_turnaround_cycles,1378
-soe_top_eco,bench_lane_turnaround_cycles,1057
+soe_top_eco,bench_dropped_first_turnaround_cycles,1057
+soe_top_eco,bench_lane_jobs_turnaround_cycles,788
+soe_top_eco,bench_lane_turnaround_cycles,1001
 soe_top_eco,bench_pair_interval_cycles,256
 soe_top_eco,bench_pair_interval_cycles_array_and_array,256
 soe_top_eco,bench_pair_interval_cycles_array_or_array,256
 soe_top_eco,bench_pair_interval_cycles_bitmap_or_bitmap,256
 soe_top_eco,bench_pair_interval_cycles_run_and_run,256
 soe_top_eco,bench_reg_ack_edges,5
-soe_top_eco,cell_area_um2,5266.41
-soe_top_eco,core_area_um2,231616
-soe_top_eco,die_area_um2,233718
+soe_top_eco,bench_worst_turnaround_cycles,1502
+soe_top_eco,cell_area_um2,5317.36
+soe_top_eco,core_area_um2,259853
+soe_top_eco,die_area_um2,262079
 soe_top_eco,excepted_endpoints,2254
 soe_top_eco,exceptions,14
-soe_top_eco,hold_slack_ns,0.007475
+soe_top_eco,hold_slack_ns,0.0071
 soe_top_eco,max_delays_ns,11.176
 soe_top_eco,period_ns,1.176
-soe_top_eco,power_mw,310.048
-soe_top_eco,setup_slack_ns,0.039812
-soe_top_eco,synth_cells,20010
+soe_top_eco,power_mw,326.976
+soe_top_eco,setup_slack_ns,0.022754
+soe_top_eco,synth_cells,20051
 soe_top_eco,timed_endpoints,43270
-soe_top_eco,wire_length_um,529453
+soe_top_eco,wire_length_um,532356
