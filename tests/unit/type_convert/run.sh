@@ -1,6 +1,7 @@
 #!/bin/sh
-# Type converter unit test: the cases must all pass, and the bad case must fail.
-# Extra arguments go to both runs.
+# Type converter unit test: the cases, and the cases after an over-counted job,
+# must all pass, and the bad case must fail.
+# Extra arguments go to every run.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/unit/type_convert
@@ -20,6 +21,14 @@ grep -E "passed, [0-9]+ failed$" "$out/run.log"
 grep -qE "^[0-9]+ passed, 0 failed$" "$out/run.log"
 if grep -q "^SKIP" "$out/run.log"; then
   echo "skipped cases"
+  exit 1
+fi
+
+# The same after a job that asked for more than its bitmap holds
+"$out/obj/tb_type_convert" +cases="$cases/over_count.txt" +verilator+rand+reset+2 "$@" > "$out/over_count.log"
+grep -E "passed, [0-9]+ failed$" "$out/over_count.log"
+if ! grep -qE "^[0-9]+ passed, 0 failed$" "$out/over_count.log" || grep -q "^SKIP" "$out/over_count.log"; then
+  grep -E "^(FAIL|SKIP)" "$out/over_count.log"
   exit 1
 fi
 

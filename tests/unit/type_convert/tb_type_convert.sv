@@ -306,11 +306,36 @@ module tb_type_convert;
     repeat (5) @(negedge clk);
   endtask
 
+  // A job asked for more values or runs than the bitmap holds ends at the
+  // last word with some still owed, and the next job must not see them
+  localparam int OVER_COUNT = 5;
+
+  task automatic over_count(input bit run_list, input int count, input int gap, output bit finished);
+    int cycles;
+    @(negedge clk);
+    job_open = 1'b1;
+    start = 1'b1;
+    to_runs = run_list;
+    cardinality = 17'(count + OVER_COUNT);
+    runs = 16'(count + OVER_COUNT);
+    @(negedge clk);
+    start = 1'b0;
+    cycles = 1;
+    while (!done && cycles < 5000) begin
+      @(negedge clk);
+      cycles++;
+    end
+    finished = done;
+    @(negedge clk);
+    job_open = 1'b0;
+    repeat (gap) @(negedge clk);
+  endtask
+
   // One case
   int passed;
   int failed;
 
-  task automatic run_case(string name, string mode, string kind, int p1, int p2, int p3, int seed, int variant);
+  task automatic run_case(string name, string mode, string kind, int p1, int p2, int p3, int seed, int variant, int gap);
     bit run_list = (mode == "runs");
     int count;
     int cycles;
@@ -331,6 +356,14 @@ module tb_type_convert;
     end
     if (variant == 2) begin
       abort_by_reset(run_list, count);
+    end
+    if (variant == 3) begin
+      bit finished;
+      over_count(run_list, count, gap, finished);
+      if (!finished) begin
+        $display("FAIL %s: no done for the job asked for %0d more", name, OVER_COUNT);
+        errors++;
+      end
     end
 
     for (int w = 0; w < 256; w++) begin
@@ -464,7 +497,15 @@ module tb_type_convert;
       if (fields < 7) begin
         $fatal(1, "bad case line (%0d fields): %s", fields, line);
       end
-      run_case(name, mode, kind, p1, p2, p3, seed, variant);
+      // The stale window of the step stage wraps every 64 cycles at most,
+      // so every idle gap up to 63 is tried after an over-counted job
+      if (variant == 3) begin
+        for (int gap = 0; gap < 64; gap++) begin
+          run_case($sformatf("%s_gap%0d", name, gap), mode, kind, p1, p2, p3, seed, variant, gap);
+        end
+      end else begin
+        run_case(name, mode, kind, p1, p2, p3, seed, variant, 0);
+      end
       if (draw() % 4 == 0) begin
         repeat (int'(draw() % 6)) @(negedge clk);
       end
