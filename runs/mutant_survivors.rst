@@ -441,3 +441,208 @@ too. The survivors are lane 5, 8, 27, 97 and 103, and the top's 6, 28 and
 The same CI run measured coverage at 100.0% of lines and 99.6% of branches
 at both levels, and its bench notes gave 81 s (lane) and 77 s (top) of bench
 runs added up.
+
+Third part: survivors after the new lane schedule
+-------------------------------------------------
+
+The lane's schedule changed after the second part (the drain follows the
+converter, the word stream skips empty words, and A and B each have a
+holding register; RTL last changed in abdaca3). We ran the mutation check
+again on 7f9f569 at both levels, with ``--only lock,design,bench,mutants``
+and ``-j 4``. The lock, design and bench checks passed at both levels::
+
+   soe_lane: PASS  mutants  2 of 2 items passed, 629 s
+             all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+             control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   soe_top:  PASS  mutants  2 of 2 items passed, 823 s
+             all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+             control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The lane's draw left the five survivors of the first part (5, 8, 27, 97
+and 103, with 27 now on line 403) and one new one, 106. The top's draw left
+3 and 28. The top's check noted that it did not try its survivors for
+differences that no output uses, because the design is too large.
+
+.. list-table:: Survivors at 7f9f569
+   :header-rows: 1
+
+   * - Level, mutant
+     - Place and change
+     - What it changes at the ports
+     - Outcome
+   * - lane 5
+     - ``soe_convert_pack.sv`` line 75, open-run test stuck at 1 in
+       slot 0
+     - none found (the held start is written more often)
+     - open: no answer from the equivalence check or pdr
+   * - lane 8
+     - ``soe_array_merge.sv`` line 450, ``gallop_more_q`` held at 1 while
+       galloping
+     - none found (reads of the final window after the capped probe)
+     - open: no answer from the equivalence check or pdr
+   * - lane 27
+     - ``soe_type_convert.sv`` line 403, ``pack_valid`` set by reset and
+       start
+     - nothing at the lane's ports; at the converter's, a packer step of
+       the units still owed by the previous job
+     - caught by the converter's unit test (over-count cases)
+   * - lane 97
+     - ``soe_type_convert.sv`` line 200, reset of ``count_addr`` lost
+     - nothing
+     - proved equal (induction step)
+   * - lane 103
+     - ``soe_type_convert.sv`` line 85, ``rd_en`` stuck at 1
+     - nothing at the lane's ports; at the converter's, reads of R while
+       idle
+     - caught by the converter's unit test (idle activity)
+   * - lane 106
+     - ``soe_lane_ctrl.sv`` line 791, ``b_hit`` stuck at 1 in
+       ``b_hit && own_load`` of ``b_write``
+     - nothing (B's write pin rises while B is disabled)
+     - proved equal (pdr, with B's write taken with its enable)
+   * - top 3
+     - ``soe_lane_ctrl.sv`` line 792, bit 7 of
+       ``hold_b_address & {8{hold_write_b}}`` stuck at 0, in ``u_lane_4``
+     - nothing (that bit is 0 whenever the term is selected)
+     - proved equal (equivalence check)
+   * - top 28
+     - ``soe_sram_256x128.sv`` line 11, chip enable of
+       ``u_lane_5.buffer_b.high_half`` stuck at 1
+     - none found (reads of an idle macro that no unit uses)
+     - open: no proof tried
+
+Caught by unit tests
+~~~~~~~~~~~~~~~~~~~~
+
+Neither of these can be seen at the lane's ports, so the mutation check,
+which runs only the bench, still counts both as survivors.
+
+Mutant 103 opens R for the converter in every cycle. The lane control masks
+the converter's read enable outside the conversion, and inside it the early
+read of word 0 carries the right data, so the lane's ports do not change.
+The converter's unit test already fails on it, because its R model counts
+reads, writes and done pulses outside a job. 47 of its 108 cases fail::
+
+   FAIL value_zero: 3 reads, writes or done pulses while idle
+
+Mutant 27 gives the packer a step in the cycle after start, of ``take``
+units, which is ``remaining[4:0]`` when that many values are still owed, or
+else the stale ``pull_count``. In the lane every conversion is asked for the
+values or runs that the bitmap unit counted in the same R words, so nothing
+is owed at the next start and the step has zero units. The converter itself
+does not rely on that: a job asked for more than its bitmap holds ends at
+word 255. The unit test now runs each case of ``over_count.txt`` after such
+a job, asked for 5 more, and after every idle gap from 0 to 63 cycles, since
+the stale step window wraps within 64 cycles. The unmutated converter passes
+all 384 cases. The mutant fails 3, where the gap lets the stale window give
+a ``pull_count`` of 5 or more::
+
+   FAIL over_count_random_gap27: beat 0 slot 0 holds 65288, expected 13
+   FAIL over_count_runs_gap60: beats 136, writes 136, expected 135, address errors 0
+
+Proved equal
+~~~~~~~~~~~~
+
+Each proof compares the mutated module with the unmutated one at its ports,
+using ``bash tools/mutant_equivalence.sh NAME`` (the Tools document, Notes,
+gives the engines). Both sides are written from the RTL by synthesis's reference
+writer, and the mutant is applied to a copy outside the repository. Each
+engine also has a bad entry, a change that the ports do show, which it must
+report as a difference, and each did.
+
+Top mutant 3 drops bit 7 of ``hold_b_address`` from B's address while the
+holding register writes. That register is loaded from ``convert_address``,
+whose bit 7 is 0, in the cycle before every holding write. The equivalence
+check proved the mutated lane control equal, from a reset, in about a
+minute. Its bad entry drops bit 0 instead, and the check found B's address
+bit 0 differing 18 cycles into a run.
+
+Lane mutant 106 raises B's write strobe in every IDLE and LOAD cycle, while
+B's enable, which has its own copy of ``b_hit && own_load``, stays as it
+was. Every other term of the enable that could be high then belongs to the
+merge, the stream, the converter or the drain, none of which owns B in
+those phases. The fakeram model, like the macro, writes only while enabled,
+so the lane control is compared through the wrapper
+``soe_lane_ctrl_b_pins``, which shows the strobe ANDed with the enable. The
+equivalence check gave no answer within 15 minutes (a difference under a
+pairing that names do not give), and ABC's pdr proved it in two minutes,
+from every register at 0 and with every input free in every cycle.
+
+Lane mutant 97 leaves ``count_addr`` unreset. Start writes it before any
+stage reads it, so the two sides differ only in that register and only
+between a reset and the next start, while the converter is idle. The
+equivalence check (15 minutes) and pdr (86 minutes, stopped) gave no
+answer. An induction step proved it in 20 seconds: with every other
+register pair equal, and ``count_addr`` equal or ``busy``, ``head_valid``,
+``spare_valid``, ``count_valid`` and ``step_valid`` of the unmutated side all
+0, one step keeps the outputs, every pair and that condition, which holds at
+the start of zeros. The bad entry, which loads ``8'hfe`` at reset and start,
+fails the step.
+
+We found one fault in our own first proofs. Yosys's miter option that
+passes over the golden's x made the two-valued proof read every 0 as an x,
+so the outputs were never compared, and a first pdr run of 106 passed for
+that reason. The bad entry of 106 did not fail either, which is how it was
+found. The option was dropped, and 106 and its bad entry were run again
+without it. The other proofs never used it.
+
+Open
+~~~~
+
+Mutants 5 and 8 each change a register that the unmutated design does not
+read in the states where the two differ: the held start of a run, which is
+rewritten before the next carried run reads it, and the extra read enables
+of a gallop that has already failed. The merge is compared through
+``soe_array_merge_reads``, which answers a read with a free word, and a
+cycle without a read with another free word. The equivalence check gave no
+answer within 15 minutes for either, and ABC's pdr none in about 90
+minutes each, when we stopped it. The induction step would need a condition
+for each that no register of the unmutated side gives as simply as for 97,
+and we did not write one. Both stay open, with the reasons of the first
+part.
+
+Mutant 28 at the top changes only the reads of an idle macro, the kind of
+mutant that the lane's own draw sets aside by rule. A proof would have to
+take the whole lane, with B's read data free after each idle cycle, since
+the merge, the bitmap unit and the drain all read B. We did not try one, so
+it stays open with the reason of the second part.
+
+Bench and mutation check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No bench file changed, since no survivor shows at the lane's ports. The
+unit test and the proofs sit outside what the mutation check runs. We ran
+the check again at both levels on 5c0802a, with the unit test and the
+proof script in, and it drew and left the same survivors (lane 600 s, top
+759 s for the mutants):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (7f9f569)
+     - After (5c0802a)
+   * - lane, all
+     - 90.0% (27 of 30)
+     - 90.0% (27 of 30)
+   * - lane, control
+     - 85.0% (17 of 20)
+     - 85.0% (17 of 20)
+   * - top, all
+     - 93.3% (28 of 30)
+     - 93.3% (28 of 30)
+   * - top, control
+     - 100.0% (20 of 20)
+     - 100.0% (20 of 20)
+
+Of the eight survivors, two are caught by the converter's unit test, three
+are proved equal, and three stay open (lane 5 and 8, top 28).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The other unit tests, coverage and gatesim were not run, since only the
+converter's unit test changed. The unit test was run on copies with the
+mutant applied by hand, not on the check's mutated netlists. The proofs
+cover each mutant in one module, not in the lane or the top, and take B's
+write pin and the merge's read data as the wrappers describe them.
