@@ -525,6 +525,20 @@ has written (cleared at the first operand write, set by every write of R,
 from the word stream, a bitmap pair or the merge). Every read of R for the
 drain or the converter sees an unwritten word as zero.
 
+An AND needs both sides in a word, and an ANDNOT needs side A, so a needed
+side that does not meet a word makes that result word zero. When a needed
+side that is not a bitmap offers no field in the first step of word w, and
+the next word that its head and next beat give lies above w + 1, the stream
+writes w as zero and goes straight to that word (to the larger of the two
+where both sides qualify, or to word 255 when the side has no word left).
+The other side's fields below the new word are ignored, and it pops each
+beat that lies wholly below the new word, one a step, while the new word's
+first steps are taken. Where a side's next beat has not arrived yet, its
+next word is taken as w + 1, so the stream does not jump. For example, in
+run AND run with A's runs in words 0 to 119 (and a long run from word 128)
+and B's runs in words 128 to 247, the stream writes word 0, goes to word
+128, and takes there the 254 steps in which A pops its other beats below it.
+
 After a bitmap result of the word stream or of a bitmap pair, the lane knows
 the cardinality and the number of runs, and chooses the result type as the
 Results section says. A bitmap result is drained from R. If the type is
@@ -538,8 +552,8 @@ drain reads each beat from A or B behind the converter.
 The drain must never read a beat that the converter has not yet written.
 The converter produces at most one beat a cycle and the drain reads at most
 one, in order, so if the last beat is written in time every earlier one is
-too. The converter reads R from word 0 up to the last word that holds a
-value. A word that holds p values takes max(1, ceil(p / 32)) steps, and in
+too. The converter reads R from the first word that holds a value up to the
+last one. The words below the first are zero, so no run goes on into it. A word that holds p values takes max(1, ceil(p / 32)) steps, and in
 a conversion to runs a word that u runs touch takes max(1, ceil(u / 16)).
 A word's steps take its values lowest first, 32 (or 16 runs) at a time,
 and the last step takes the rest. A step passes its values (runs as start
@@ -552,12 +566,13 @@ the converter reads before it steps the word, and the lane counts that word
 once it has the next one too. The type is decided only after the last
 word, so the lane follows both fills at once (values, and the start and
 length of runs that end) and adds up, for each, the cycles above one of
-every word (steps and free cycles), and notes the last word with a value.
+every word (steps and free cycles), and notes the first and the last word
+with a value.
 For example, words of 17 values take one step each, and a free cycle
 follows one word in sixteen, so 240 such words and 16 of one value take 255
 cycles. Words of 32 values get a free cycle after every word, and words of
-33 values take three cycles, as before the change. The converter's cycles are then
-at most B = last word + 1 + the cycles above one, and its last beat is
+33 values take three cycles. The converter's cycles are then at most
+B = last word - first word + 1 + the cycles above one, and its last beat is
 written at most F = 8 cycles after that (its pipeline, the closing of a run
 that ends the result, and the zero padding of the last beat), or one cycle
 later when that beat waits in a holding register. The credit for
@@ -758,10 +773,10 @@ figure.
    * - run AND run, 17 runs touching each word of 0 to 127 in A (its last
        run long to 65,535) and of 128 to 255 in B, run result
      - 256
-     - 765
-     - about 510
-     - about 1,560 (misses)
-     - 1,502 (bench)
+     - about 615 (A pops its beats below word 128 there)
+     - about 370 (from word 128)
+     - about 1,260 (misses)
+     - MEASURED_0x74 (bench)
 
 The converter's cycles are counted as in the Lane section, plus about 8
 cycles of pipeline fill. In the word stream, a side that meets a word takes
@@ -771,7 +786,8 @@ side that does not meet the word takes none. The word takes the larger of
 the two sides' steps. A word whose values span two beats takes one step if
 they fit in the sixteen field slots. Both sides' words are taken in one
 pass in word order, so operands in words of their own add up (the rows at
-512).
+512). In an AND or ANDNOT the stream jumps over the words that a needed side
+does not meet, and the other side pops its beats there at one a cycle.
 
 Both counts still round up at every word. The word stream pays nearly two
 cycles for every sixteen values of each side when words hold a little over

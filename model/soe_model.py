@@ -317,13 +317,53 @@ def side_steps(ctype, bits):
     return [max(1, -(-count // 8)) if count else 0 for count in word_touches(bits)]
 
 
-def stream_cycles(a_type, a_bits, b_type, b_bits):
+def side_fields(ctype, bits):
+    """Fields of an array or run side that lie wholly in each word (values,
+    or runs by the word they end in), as the beats that a step pops."""
+    fields = [0] * 256
+    if ctype == ARRAY:
+        return word_values(bits)
+    for start, length in runs_from_bits(bits):
+        fields[(start + length) >> 8] += 1
+    return fields
+
+
+def stream_cycles(op, a_type, a_bits, b_type, b_bits):
     a_steps = side_steps(a_type, a_bits)
     b_steps = side_steps(b_type, b_bits) if b_type is not None else [0] * 256
+    sides = [(a_type, a_bits, a_steps)]
+    if b_type is not None:
+        sides.append((b_type, b_bits, b_steps))
+    # The sides whose empty words make the result's words zero
+    needed = sides if op == AND else sides[:1] if op == ANDNOT else []
+    fields = [side_fields(ctype, bits) if ctype != BITMAP else None for ctype, bits, _ in sides]
+    pops = [0] * len(sides)
     cycles = 0
     word = 0
     while word < 256:
-        steps = max(a_steps[word], b_steps[word])
+        # A needed side that meets neither this word nor the next sends the
+        # stream to the next word it meets, and the other side pops there
+        # its beats below that word, one a cycle
+        target = None
+        for ctype, _, steps in needed:
+            if ctype == BITMAP or steps[word]:
+                continue
+            jump = next((later for later in range(word + 1, 256) if steps[later]), 256)
+            if jump > word + 1:
+                target = jump if target is None else max(target, jump)
+        if target is not None:
+            cycles += 1 + max(pops)
+            for index, (ctype, _, steps) in enumerate(sides):
+                if ctype == BITMAP:
+                    pops[index] = 0
+                    continue
+                per_beat = 16 if ctype == ARRAY else 8
+                passed = sum(fields[index][word:min(target, 256)])
+                pops[index] = max(0, -(-passed // per_beat) - int(steps[word] > 0))
+            word = min(target, 255) if word < 255 else 256
+            continue
+        steps = max(own[word] + pops[index] for index, (_, _, own) in enumerate(sides))
+        pops = [0] * len(sides)
         if steps:
             cycles += steps
             word += 1
@@ -338,14 +378,15 @@ def stream_cycles(a_type, a_bits, b_type, b_bits):
 
 def convert_cycles(bits, to_runs):
     """Converter steps of 32 values or 16 runs, and a free cycle after each
-    step that fills two output beats, up to the last word with a value."""
+    step that fills two output beats, from the first word with a value to
+    the last."""
     values = word_values(bits)
     touches = word_touches(bits)
+    first = min((word for word in range(256) if values[word]), default=0)
     last = max((word for word in range(256) if values[word]), default=-1)
-    mask = (1 << 256) - 1
     cycles = 0
     fill = 0
-    for word in range(last + 1):
+    for word in range(first, last + 1):
         if to_runs:
             carried_on = word < 255 and bits >> (256 * word + 255) & 1 and bits >> (256 * word + 256) & 1
             steps = max(1, -(-touches[word] // 16))
@@ -387,7 +428,7 @@ def turnaround_estimate(op, a_type, a_bits, b_type, b_bits):
         phases["compute"] = sum(1 + int(beat[0] >> 8 != beat[-1] >> 8) for beat in
                                 (array[index:index + 16] for index in range(0, len(array), 16)))
     elif method == "stream":
-        phases["compute"] = stream_cycles(a_type, a_bits, b_type, b_bits)
+        phases["compute"] = stream_cycles(op, a_type, a_bits, b_type, b_bits)
     if result and result.ctype != BITMAP and method in ("fold", "stream"):
         phases["convert"] = convert_cycles(a_bits & b_bits if op == AND else a_bits | b_bits if op == OR
                                            else a_bits & ~b_bits, result.ctype == RUN) + CONVERTER_FILL
