@@ -40,6 +40,7 @@ module soe_bitmap_unit
   output logic         done,
   output logic [16:0]  cardinality,
   output logic [15:0]  runs,
+  output logic [7:0]   first_word,
   output logic [7:0]   last_word,
   output logic [11:0]  value_cycles,
   output logic [12:0]  run_cycles
@@ -91,8 +92,10 @@ module soe_bitmap_unit
   logic       issue;
   logic       advance;
 
+  logic       skip;
+
   assign issue = streaming && ready_a && ready_b;
-  assign advance = issue && done_a && done_b;
+  assign advance = issue && ((done_a && done_b) || skip);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,10 +177,36 @@ module soe_bitmap_unit
   logic       step_empty;
   logic [8:0] hint_low;
 
+  // Words that an AND or ANDNOT cannot use
+  // A needed side with no field in the word's first step and a hint above
+  // w + 1 meets nothing below its hint, so the result is zero up to there.
+  // The other side's fields of w are dropped with the word, and it pops its
+  // beats below the hint in the steps there. A hint of w + 1 can stand for
+  // a next beat that has not arrived, so it never jumps.
+  logic [8:0] word_after;
+  logic       a_clear;
+  logic       b_clear;
+  logic [8:0] hint_skip;
+
+  always_comb begin
+    word_after = {1'b0, word} + 9'd1;
+    a_clear = first_step && !a_bitmap && a_field_en == '0 && a_hint > word_after
+              && (job_op == OP_AND || job_op == OP_ANDNOT);
+    b_clear = first_step && !b_bitmap && b_field_en == '0 && b_hint > word_after && job_op == OP_AND;
+    skip = a_clear || b_clear;
+    if (a_clear && (!b_clear || a_hint > b_hint)) begin
+      hint_skip = a_hint;
+    end else begin
+      hint_skip = b_hint;
+    end
+  end
+
   always_comb begin
     step_empty = first_step && !a_bitmap && !b_bitmap && a_field_en == '0 && b_field_en == '0;
     hint_low = a_hint < b_hint ? a_hint : b_hint;
-    if (!step_empty) begin
+    if (skip) begin
+      word_next = hint_skip[8] ? 8'd255 : hint_skip[7:0];
+    end else if (!step_empty) begin
       word_next = word + 8'd1;
     end else if (hint_low[8]) begin
       word_next = 8'd255;
@@ -451,6 +480,7 @@ module soe_bitmap_unit
   logic [3:0] run_fill;
   logic [8:0] held_touches;
   logic       held_valid;
+  logic       first_seen;
 
   assign word_values = word_population[8:0];
   assign word_touches = {1'b0, word_runs} + {8'd0, word_carry};
@@ -482,6 +512,8 @@ module soe_bitmap_unit
 
   always_ff @(posedge clk) begin
     if (!rst_n || load_start || stream_start) begin
+      first_word <= '0;
+      first_seen <= 1'b0;
       last_word <= '0;
       value_cycles <= '0;
       run_cycles <= '0;
@@ -492,6 +524,10 @@ module soe_bitmap_unit
     end else if (total_valid && !run_pass) begin
       if (word_values != '0) begin
         last_word <= word_index;
+      end
+      if (word_values != '0 && !first_seen) begin
+        first_word <= word_index;
+        first_seen <= 1'b1;
       end
       value_cycles <= value_cycles + 12'(value_share(word_values, value_fill));
       value_fill <= value_fill + word_values[3:0];

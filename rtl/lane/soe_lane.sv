@@ -222,6 +222,7 @@ module soe_lane
   logic unit_done;
   logic [16:0] unit_cardinality;
   logic [15:0] unit_runs;
+  logic [7:0] unit_first_word;
   logic [7:0] unit_last_word;
   logic [11:0] unit_value_cycles;
   logic [12:0] unit_run_cycles;
@@ -257,6 +258,7 @@ module soe_lane
     .done(unit_done),
     .cardinality(unit_cardinality),
     .runs(unit_runs),
+    .first_word(unit_first_word),
     .last_word(unit_last_word),
     .value_cycles(unit_value_cycles),
     .run_cycles(unit_run_cycles)
@@ -283,6 +285,7 @@ module soe_lane
     .to_runs(convert_to_runs),
     .cardinality(convert_cardinality),
     .runs(convert_runs),
+    .first_word(unit_first_word),
     .rd_en(convert_rd_en),
     .rd_addr(convert_rd_addr),
     .rd_data(convert_rd_data),
@@ -375,6 +378,7 @@ module soe_lane
     .unit_done(unit_done),
     .unit_cardinality(unit_cardinality),
     .unit_runs(unit_runs),
+    .unit_first_word(unit_first_word),
     .unit_last_word(unit_last_word),
     .unit_value_cycles(unit_value_cycles),
     .unit_run_cycles(unit_run_cycles),

@@ -99,6 +99,7 @@ module soe_lane_ctrl
   input  logic unit_done,
   input  logic [16:0] unit_cardinality,
   input  logic [15:0] unit_runs,
+  input  logic [7:0] unit_first_word,
   input  logic [7:0] unit_last_word,
   input  logic [11:0] unit_value_cycles,
   input  logic [12:0] unit_run_cycles,
@@ -342,10 +343,10 @@ module soe_lane_ctrl
   always_comb begin
     if (convert_runs_choice) begin
       plan_beats = 9'((17'(unit_runs) + 17'd7) >> 3);
-      plan_bound = 14'(unit_last_word) + 14'd1 + 14'(unit_run_cycles);
+      plan_bound = 14'(unit_last_word - unit_first_word) + 14'd1 + 14'(unit_run_cycles);
     end else begin
       plan_beats = 9'((unit_cardinality + 17'd15) >> 4);
-      plan_bound = 14'(unit_last_word) + 14'd1 + 14'(unit_value_cycles);
+      plan_bound = 14'(unit_last_word - unit_first_word) + 14'd1 + 14'(unit_value_cycles);
     end
     plan_wait = plan_bound + 14'(PUBLISH_ALLOWANCE) - 14'(plan_beats);
     if (plan_bound + 14'(PUBLISH_ALLOWANCE) < 14'(plan_beats)) begin

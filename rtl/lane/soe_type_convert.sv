@@ -1,5 +1,5 @@
 // Bitmap to array and bitmap to run list converter. We read the bitmap in R a
-// word a cycle, count each word's marks (set bits, or run starts) by 16-bit
+// word a cycle from its first word with a value, count each word's marks (set bits, or run starts) by 16-bit
 // segment, turn the counts into the rank of each segment's first mark, and
 // hold the word in the step stage for one cycle per 32 values or 16 runs.
 // There four groups of select slots pick out the marks, and a packer builds
@@ -15,6 +15,7 @@ module soe_type_convert
   input  logic         to_runs,
   input  logic [16:0]  cardinality,
   input  logic [15:0]  runs,
+  input  logic [7:0]   first_word,
   output logic         rd_en,
   output logic [7:0]   rd_addr,
   input  logic [255:0] rd_data,
@@ -91,7 +92,7 @@ module soe_type_convert
       data_valid <= 1'b0;
     end else if (start) begin
       rd_en <= 1'b1;
-      rd_addr <= 8'd0;
+      rd_addr <= first_word;
       data_valid <= rd_en;
     end else begin
       rd_en <= issue;
@@ -101,9 +102,12 @@ module soe_type_convert
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n) begin
       read_next <= 9'd1;
       want_addr <= 9'd0;
+    end else if (start) begin
+      read_next <= {1'b0, first_word} + 9'd1;
+      want_addr <= {1'b0, first_word};
     end else begin
       read_next <= read_from + 9'(issue);
       want_addr <= want_addr + 9'(accept);
@@ -199,8 +203,10 @@ module soe_type_convert
 
   // Words pass each stage in address order
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n) begin
       count_addr <= 8'hff;
+    end else if (start) begin
+      count_addr <= first_word - 8'd1;
     end else if (head_take) begin
       count_addr <= count_addr + 8'd1;
     end
@@ -248,8 +254,10 @@ module soe_type_convert
   assign step_issue = step_valid & ~bubble;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n) begin
       step_addr <= 8'hff;
+    end else if (start) begin
+      step_addr <= first_word - 8'd1;
     end else if (step_take) begin
       step_addr <= step_addr + 8'd1;
     end

@@ -41,6 +41,7 @@ module tb_bitmap_unit;
   logic         done;
   logic [16:0]  cardinality;
   logic [15:0]  runs;
+  logic [7:0]   first_word;
   logic [7:0]   last_word;
   logic [11:0]  value_cycles;
   logic [12:0]  run_cycles;

@@ -8,6 +8,7 @@ module tb_type_convert;
   logic to_runs;
   logic [16:0] cardinality;
   logic [15:0] runs;
+  logic [7:0] first_word;
   logic rd_en;
   logic [7:0] rd_addr;
   logic [255:0] rd_data;
@@ -26,6 +27,7 @@ module tb_type_convert;
     .to_runs(to_runs),
     .cardinality(cardinality),
     .runs(runs),
+    .first_word(first_word),
     .rd_en(rd_en),
     .rd_addr(rd_addr),
     .rd_data(rd_data),
@@ -295,6 +297,15 @@ module tb_type_convert;
     return touches;
   endfunction
 
+  function automatic logic [7:0] first_set_word();
+    for (int w = 0; w < 256; w++) begin
+      if (bitmap[w] != '0) begin
+        return 8'(w);
+      end
+    end
+    return 8'd0;
+  endfunction
+
   function automatic int word_ends(int w);
     return word_touches(w) - int'(w < 255 && bitmap[w][255] && bitmap[w + 1][0]);
   endfunction
@@ -304,6 +315,7 @@ module tb_type_convert;
     @(negedge clk);
     job_open = 1'b1;
     start = 1'b1;
+    first_word = first_set_word();
     to_runs = run_list;
     cardinality = 17'(count);
     runs = 16'(count);
@@ -328,6 +340,7 @@ module tb_type_convert;
     @(negedge clk);
     job_open = 1'b1;
     start = 1'b1;
+    first_word = first_set_word();
     to_runs = run_list;
     cardinality = 17'(count + OVER_COUNT);
     runs = 16'(count + OVER_COUNT);
@@ -394,6 +407,7 @@ module tb_type_convert;
     end
     job_open = 1'b1;
     start = 1'b1;
+    first_word = first_set_word();
     to_runs = run_list;
     cardinality = run_list ? 17'(draw()) : 17'(count);
     runs = run_list ? 16'(count) : 16'(draw());
