@@ -21,7 +21,7 @@ LEVEL ?= soe_lane
 LEVEL_DIR := build/$(LEVEL)
 
 .PHONY: all lane top synth floorplan grid place netlist cts global-route route final gds abstract images \
-  check-floorplan model-check ci-function equivalence early clean FORCE
+  check-floorplan model-check ci-function equivalence early handoff clean FORCE
 all: lane top
 
 lane: $(LANE)/6_final.gds $(LANE)/soe_lane.lef
@@ -407,3 +407,6 @@ FORCE:
 
 # Own checks: scan flush, four-state reset, targets, clocks
 include scripts/checks.mk
+
+# Handoff views of both levels and revisions
+include scripts/handoff.mk
