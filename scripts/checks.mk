@@ -117,13 +117,16 @@ flat-timing:
 # lane first, since the top's levels check reads the lane's run), and then
 # the project's own checks run. Each prints one verdict line, and the target
 # fails unless every level says SIGNOFF PASS and every check passes.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from these runs, after a
+# change that moves the main figures.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
 signoff_env = env -u LIBS -u DONT_USE -u PLATFORM_DIR -u THREADS
 
 # $(call signoff_level,LEVEL)
 define signoff_level
-	@$(signoff_env) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || true; \
+	@$(signoff_env) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || true; \
 	  verdict=$$(tail -1 $(SIGNOFF_LOGS)/$(1).log); \
 	  case "$$verdict" in SIGNOFF*) echo "$(1): $$verdict";; *) echo "$(1): SIGNOFF FAIL (no verdict, see $(SIGNOFF_LOGS)/$(1).log)";; esac \
 	  | tee -a $(SIGNOFF_LOGS)/verdicts
