@@ -253,6 +253,161 @@ and probe rows only by their arithmetic.
      - Rows corrected
      - none
 
+Word skip review
+----------------
+
+The word stream was then changed so that, in an AND and for side A in an
+ANDNOT, a needed side that does not meet the next two words sends the stream
+to its next word, and the converter was changed to start at the first word
+with a value. This change was worked from the specification and the change
+alone, before its RTL. We wrote a beat-level script of the word stream with
+the jump as the Lane section states it (head and next beat, pops at one a
+step) and ran it on 1,500 random pairs (run with run, array or bitmap, in
+AND, ANDNOT and OR, with runs that span many words), and again with three
+wrong readings of the rule. It also ran 400 AND and ANDNOT pairs of
+unordered operands, and each of them ended at word 255.
+The worst cases were counted with the reference model's turnaround estimate,
+so they follow its counting rules and not the RTL. The converter's bound and
+the publish margin were worked only by arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix proposed
+     - Covered by
+   * - WS-1
+     - A needed side that meets every word with one value or one run does
+       not qualify, so the old cost of operands in words of their own comes
+       back. Array AND run with 33 values in each of words 0 to 119 and one
+       in each of 128 to 247, against one run over words 0 to 119 and 17
+       runs a word in 128 to 247, counts about 1,495 cycles before and after
+       the change (array result). Run AND array and array ANDNOT run give the
+       same, and run AND run with single-value runs of B in A's words about
+       1,325. The changed row (about 1,260) is not the worst
+     - high
+     - List these rows as misses with their bounds. Reaching 1,100 needs the
+       stream to skip the other side's beats that lie wholly between two
+       fields of the needed side within a word, as the merge gallops, or
+       wider run steps
+     - the lane's unit test (array ANDNOT run job, timed); the pending list
+   * - WS-2
+     - A run of the other side that starts below the new word and reaches
+       into it must stay and be cut at bit 0 of the new word. "Fields below
+       the new word" and "a beat that lies wholly below" do not say whether a
+       run is judged by its start or its end. Popping by the start gave a
+       wrong result in 285 of the 1,500 pairs, and expanding the run from its
+       own start bit in 249
+     - high
+     - State that a run lies below a word only when it ends below it, that a
+       beat lies wholly below when its last field ends below, and that a run
+       entered at a jump is expanded from bit 0 of the new word
+     - bitmap unit test (run AND run and array ANDNOT run with a run across
+       the jump target)
+   * - WS-3
+     - In the new word's first steps the other side may still be popping, so
+       its head and next beat both lie below the word although it has beats
+       left. Read as "no word left", this sends the stream to word 255 and
+       drops later result words (36 of the 1,500 pairs)
+     - high
+     - State that such a side takes w + 1 like one whose next beat has not
+       arrived, and that a side has no word left only when its last beat has
+       been read
+     - bitmap unit test (a jump to a word that the popping side does not
+       meet, with result words after it)
+   * - WS-4
+     - The jump writes w as zero, as the first word of a gap is. A unit that
+       goes on without writing it carries bit 255 of w - 1 into the run
+       count and merges a result run that ends there with one that starts at
+       bit 0 of the new word, so the run count and the beats are short
+     - medium
+     - None in the rule, which already requires the write. The reason is
+       the one given for gaps
+     - bitmap unit test (run result ending at bit 255 below the jump and
+       starting at bit 0 of the target)
+   * - WS-5
+     - Where both sides qualify, "the other side" has no meaning, and for a
+       bitmap as the other side the text has it pop a beat for each word
+       below the new word, up to 254 cycles, while the model counts none
+     - medium
+     - Say that the side with the lower next word pops, and that a bitmap is
+       read at the new word without pops (or count its pops in the model)
+     - bitmap unit test (both sides qualify; bitmap AND run with a jump,
+       limit from the pop count)
+   * - WS-6
+     - The converter bound B = last - first + 1 + the cycles above one is
+       true only for a converter that starts at the lane's first word.
+       Words below the first add no units and no free cycles, so the cycles
+       above one are unchanged, B falls by exactly the first word, and the
+       margin of 5 cycles of the publish rule holds. A converter that still
+       reads from word 0 under the new bound lets the drain overtake by up to
+       the first word's index. The paragraph on result types still says that
+       the converter reads R from word 0
+     - high
+     - Correct that sentence. The converter takes the first word with its
+       start, and the two rules land together
+     - converter unit test (bound from the first word, no read below it,
+       first words up to 255); the lane's assertion on every converted
+       drain read
+   * - WS-7
+     - A needed side that is empty or has ended sends the stream to word
+       255, and the other side then pops all its remaining beats before
+       word 255 is written, up to 255 cycles for a result that is zero from
+       there on
+     - low
+     - Write word 255 as zero at once and end the stream when a needed side
+       has no word left
+     - bitmap unit test (a side ending early; limit from the rule as stated)
+   * - WS-8
+     - The boundary of the rule (next word at w + 1, no jump) cannot be seen
+       in the result, because a jump to w + 1 writes the same words. Only the
+       cycle count tells the two apart
+     - low
+     - None
+     - bitmap unit test (result and limit only)
+   * - WS-9
+     - The changed row's data (17 runs touching each word of 0 to 127 in A
+       and of 128 to 255 in B) differs from the example above it and from
+       the bench's job (words 0 to 119 with a run over the upper half, and
+       128 to 247), and its measured column holds a placeholder instead of a
+       figure or "not measured"
+     - low
+     - Give the bench's data in the row and "not measured" until the RTL
+       lands. The model counts 615 and 368 cycles for that data
+     - the bench's worst-case run
+
+The worst data found after the change are these, by the model's counts.
+OR jobs do not jump, and their worst rows start at word 0, so they do not move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Job
+     - Worst data found
+     - Bound by the model
+   * - array AND run, run AND array, array ANDNOT run
+     - 33 values in each of words 0 to 119 and one in each of 128 to 247,
+       against a run over words 0 to 119 and 17 runs a word in 128 to 247
+       (ANDNOT: 17 runs a word in 128 to 247 only)
+     - about 1,495, array result (unchanged)
+   * - run AND run
+     - 17 runs a word in words 0 to 119 and a run over the upper half,
+       against a single-value run in each of words 0 to 119 and 17 runs a
+       word in 128 to 240
+     - about 1,325, run result (1,466 before)
+   * - run ANDNOT array, run ANDNOT run
+     - 17 single-value runs a word in words 0 to 112 and one in each of 128
+       to 247, against 33 values or 17 runs a word in 128 to 247
+     - about 1,240, array result (unchanged)
+   * - bitmap AND run, run ANDNOT bitmap
+     - the run list touches every word, so nothing jumps and the table's
+       row stands
+     - about 1,305 by the table (unchanged)
+
 Outcomes
 --------
 
