@@ -1,7 +1,7 @@
 #!/bin/bash
 # Builds and runs the bitmap and run unit testbench, then shows that a
 # corrupted expectation is caught.
-set -e
+set -e -o pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/unit/bitmap_unit/sim
 mkdir -p "$build"
@@ -23,7 +23,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wall -Wno-UNUSEDPARAM -Wno-DECLFILE
   || { tail -30 "$build/build.log"; exit 1; }
 
 cases=${1:-$root/tests/cases/bitmap_unit/cases.txt}
-"$build/tb_bitmap_unit" +cases="$cases" | tee "$build/run.log"
+status=0
+"$build/tb_bitmap_unit" +cases="$cases" | tee "$build/run.log" || status=1
 
 # The first case with one expected bit flipped must fail
 if "$build/tb_bitmap_unit" +cases="$cases" +corrupt=1 > "$build/corrupt.log" 2>&1; then
@@ -32,3 +33,4 @@ if "$build/tb_bitmap_unit" +cases="$cases" +corrupt=1 > "$build/corrupt.log" 2>&
 fi
 grep -m 3 -E "ERROR|FAIL" "$build/corrupt.log"
 echo "corrupted expectation caught as intended"
+exit $status

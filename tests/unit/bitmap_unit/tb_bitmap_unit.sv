@@ -41,6 +41,7 @@ module tb_bitmap_unit;
   logic         done;
   logic [16:0]  cardinality;
   logic [15:0]  runs;
+  logic [7:0]   first_word;
   logic [7:0]   last_word;
   logic [11:0]  value_cycles;
   logic [12:0]  run_cycles;
@@ -131,6 +132,80 @@ module tb_bitmap_unit;
     side[index].count++;
   endfunction
 
+  // Pieced operands, joined by '+' in increasing order: block:F:L:D (D fields
+  // in each of words F to L), singles:F:L:P[:S] (one at bit P of every S-th
+  // word from F to L) and span:S:E (one run, or every value, from S to E)
+  function automatic bit pieced(string pattern);
+    for (int i = 0; i < pattern.len(); i++) begin
+      if (pattern.getc(i) == ":") return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void add_field(int index, int start, int last);
+    int previous;
+    if (side[index].count > 0) begin
+      previous = side[index].kind == KIND_ARRAY ? side[index].value[side[index].count - 1]
+                 : side[index].run_start[side[index].count - 1] + side[index].run_length[side[index].count - 1];
+      if (start <= previous) $fatal(1, "pieces out of order at value %0d", start);
+    end
+    if (side[index].count == (side[index].kind == KIND_ARRAY ? 4096 : 2048)) begin
+      $fatal(1, "too many fields in pieced operand");
+    end
+    if (side[index].kind == KIND_ARRAY) begin
+      add_value(index, start);
+    end else begin
+      add_run(index, start, last - start);
+    end
+  endfunction
+
+  function automatic void add_piece(int index, string piece);
+    string name;
+    int first;
+    int last;
+    int param;
+    int spacing;
+    int step;
+    for (int i = 0; i < piece.len(); i++) begin
+      if (piece.getc(i) == ":") piece.putc(i, " ");
+    end
+    // The simulator's $sscanf gives up on a line that ends early, so a piece
+    // that leaves out its last numbers is padded with ones
+    piece = {piece, " 1 1"};
+    if ($sscanf(piece, "%s %d %d %d %d", name, first, last, param, step) < 3) $fatal(1, "bad piece %s", piece);
+    if (name == "block") begin
+      spacing = 256 / param;
+      if (side[index].kind == KIND_RUN && spacing < 2) $fatal(1, "block of %0d runs a word", param);
+      for (int w = first; w <= last; w++) begin
+        for (int i = 0; i < param; i++) begin
+          add_field(index, w * 256 + i * 256 / param,
+                    w * 256 + i * 256 / param + (side[index].kind == KIND_ARRAY ? 0 : (spacing > 3 ? 2 : spacing - 2)));
+        end
+      end
+    end else if (name == "singles") begin
+      for (int w = first; w <= last; w += step) add_field(index, w * 256 + param, w * 256 + param);
+    end else if (name == "span") begin
+      if (side[index].kind == KIND_ARRAY) begin
+        for (int v = first; v <= last; v++) add_field(index, v, v);
+      end else begin
+        add_field(index, first, last);
+      end
+    end else begin
+      $fatal(1, "unknown piece %s", name);
+    end
+  endfunction
+
+  function automatic void build_pieces(int index, string pattern);
+    int from;
+    from = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern.getc(i) == "+") begin
+        add_piece(index, pattern.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   function automatic void build(int index, string kind, string pattern, int count, int param);
     int word;
     int first;
@@ -140,7 +215,9 @@ module tb_bitmap_unit;
     end
     if (kind == "array") begin
       side[index].kind = KIND_ARRAY;
-      if (pattern == "random") begin
+      if (pieced(pattern)) begin
+        build_pieces(index, pattern);
+      end else if (pattern == "random") begin
         pick(count, 0, 65536);
         for (int i = 0; i < count; i++) add_value(index, picked[i]);
       end else if (pattern == "cluster") begin
@@ -194,7 +271,9 @@ module tb_bitmap_unit;
       side[index].count = 0;
     end else if (kind == "run") begin
       side[index].kind = KIND_RUN;
-      if (pattern == "random" || pattern == "adjacent" || pattern == "cut") begin
+      if (pieced(pattern)) begin
+        build_pieces(index, pattern);
+      end else if (pattern == "random" || pattern == "adjacent" || pattern == "cut") begin
         // runs between 2n distinct boundary points
         pick(2 * count, 0, 65537);
         for (int i = 0; i < count; i++) add_run(index, picked[2 * i], picked[2 * i + 1] - 1 - picked[2 * i]);
@@ -363,6 +442,7 @@ module tb_bitmap_unit;
   // One case
   int case_count = 0;
   int failures = 0;
+  int first_at_done = 0;
   int corrupt = 0;
   logic [255:0] r_before [256];
 
@@ -442,6 +522,7 @@ module tb_bitmap_unit;
         @(negedge clk);
         cycles++;
       end
+      first_at_done = int'(first_word);
     end else begin
       // Beats with random gaps; the start comes with the first beat or before
       load_start = 1'b1;
@@ -486,6 +567,7 @@ module tb_bitmap_unit;
         @(negedge clk);
         cycles++;
       end
+      first_at_done = int'(first_word);
     end
     owned = 1'b0;
 
@@ -525,6 +607,7 @@ module tb_bitmap_unit;
       int values;
       int touches;
       int ends;
+      int want_first = -1;
       int want_last = 0;
       int want_value_cycles = 0;
       int want_run_cycles = 0;
@@ -540,6 +623,7 @@ module tb_bitmap_unit;
           touches += int'(expected[w][b] && (b == 0 ? 1'b1 : !expected[w][b - 1]));
         end
         ends = touches - int'(w < 255 && expected[w][255] && expected[w + 1][0]);
+        if (values != 0 && want_first < 0) want_first = w;
         if (values != 0) want_last = w;
         steps = values > 32 ? (values + 31) / 32 : 1;
         left = values;
@@ -560,11 +644,16 @@ module tb_bitmap_unit;
           left -= units / 2;
         end
       end
+      if (want_first < 0) want_first = 0;
       if (int'(last_word) != want_last || int'(value_cycles) != want_value_cycles
           || int'(run_cycles) != want_run_cycles) begin
         errors++;
         $display("ERROR: %s: last word %0d, cycles %0d and %0d, expected %0d, %0d and %0d", name, last_word,
                  value_cycles, run_cycles, want_last, want_value_cycles, want_run_cycles);
+      end
+      if (first_at_done != want_first) begin
+        errors++;
+        $display("ERROR: %s: first word %0d at done, expected %0d", name, first_at_done, want_first);
       end
     end
     if (run_pass) begin
