@@ -8,6 +8,7 @@ module tb_type_convert;
   logic to_runs;
   logic [16:0] cardinality;
   logic [15:0] runs;
+  logic [7:0] first_word;
   logic rd_en;
   logic [7:0] rd_addr;
   logic [255:0] rd_data;
@@ -26,6 +27,7 @@ module tb_type_convert;
     .to_runs(to_runs),
     .cardinality(cardinality),
     .runs(runs),
+    .first_word(first_word),
     .rd_en(rd_en),
     .rd_addr(rd_addr),
     .rd_data(rd_data),
@@ -299,6 +301,21 @@ module tb_type_convert;
     return word_touches(w) - int'(w < 255 && bitmap[w][255] && bitmap[w + 1][0]);
   endfunction
 
+  // First and last words with a value, 0 and -1 for an empty bitmap
+  function automatic int first_with_value();
+    for (int w = 0; w < 256; w++) begin
+      if (bitmap[w] != '0) return w;
+    end
+    return 0;
+  endfunction
+
+  function automatic int last_with_value();
+    for (int w = 255; w >= 0; w--) begin
+      if (bitmap[w] != '0) return w;
+    end
+    return -1;
+  endfunction
+
   // A job cut short by a reset must leave the converter idle
   task automatic abort_by_reset(bit run_list, int count);
     @(negedge clk);
@@ -307,8 +324,10 @@ module tb_type_convert;
     to_runs = run_list;
     cardinality = 17'(count);
     runs = 16'(count);
+    first_word = 8'(first_with_value());
     @(negedge clk);
     start = 1'b0;
+    first_word = 8'(draw());
     repeat (20 + int'(draw() % 200)) @(negedge clk);
     rst_n = 1'b0;
     @(negedge clk);
@@ -331,8 +350,10 @@ module tb_type_convert;
     to_runs = run_list;
     cardinality = 17'(count + OVER_COUNT);
     runs = 16'(count + OVER_COUNT);
+    first_word = 8'(first_with_value());
     @(negedge clk);
     start = 1'b0;
+    first_word = 8'(draw());
     cycles = 1;
     while (!done && cycles < 5000) begin
       @(negedge clk);
@@ -354,12 +375,16 @@ module tb_type_convert;
     int cycles;
     int errors = 0;
     int beats_expected;
+    int first;
+    int last;
 
     state = 64'(seed) * 64'h9e3779b97f4a7c15 + 64'd1;
     build(kind, p1, p2, p3);
     reference(run_list);
     count_marks(run_list);
     count = run_list ? expected.size() / 2 : expected.size();
+    first = first_with_value();
+    last = last_with_value();
     if (count == 0 || count > (run_list ? 2048 : 4096)) begin
       $display("SKIP %s: %0d %s out of range", name, count, run_list ? "runs" : "values");
       return;
@@ -397,11 +422,13 @@ module tb_type_convert;
     to_runs = run_list;
     cardinality = run_list ? 17'(draw()) : 17'(count);
     runs = run_list ? 16'(count) : 16'(draw());
+    first_word = 8'(first);
     @(negedge clk);
     start = 1'b0;
     to_runs = 1'(draw());
     cardinality = 17'(draw());
     runs = 16'(draw());
+    first_word = 8'(draw());
     cycles = 1;
     while (!done && cycles < 5000) begin
       @(negedge clk);
@@ -440,25 +467,33 @@ module tb_type_convert;
       errors++;
     end
 
+    // Reads start at the first word
+    for (int w = 0; w < first; w++) begin
+      if (words_read[w]) begin
+        $display("FAIL %s: word %0d read, below the first word %0d", name, w, first);
+        errors++;
+        break;
+      end
+    end
+
     // Cycle bound
-    // Each word's steps, and a free cycle after every step that fills two
-    // beats, followed from the packer's fill as the design does
+    // Each word's steps from the first word to the last, and a free cycle
+    // after every step that fills two beats, followed from the packer's fill
+    // as the design does
     bound = 12;
     begin
       int fill = 0;
-      for (int w = 0; w < 256; w++) begin
-        if (words_read[w]) begin
-          int steps = word_steps(w, run_list);
-          int left = run_list ? word_ends(w) : word_marks[w];
-          bound += steps;
-          for (int k = 0; k < steps; k++) begin
-            int units = run_list ? 2 * (left > 16 ? 16 : left) : (left > 32 ? 32 : left);
-            left -= run_list ? units / 2 : units;
-            if (fill + units >= 32) begin
-              bound++;
-            end
-            fill = (fill + units) % 16;
+      for (int w = first; w <= last; w++) begin
+        int steps = word_steps(w, run_list);
+        int left = run_list ? word_ends(w) : word_marks[w];
+        bound += steps;
+        for (int k = 0; k < steps; k++) begin
+          int units = run_list ? 2 * (left > 16 ? 16 : left) : (left > 32 ? 32 : left);
+          left -= run_list ? units / 2 : units;
+          if (fill + units >= 32) begin
+            bound++;
           end
+          fill = (fill + units) % 16;
         end
       end
     end
@@ -496,6 +531,7 @@ module tb_type_convert;
     to_runs = 1'b0;
     cardinality = '0;
     runs = '0;
+    first_word = '0;
     passed = 0;
     failed = 0;
     job_open = 1'b0;
