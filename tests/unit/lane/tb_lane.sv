@@ -159,6 +159,8 @@ module tb_lane;
     end
     if (pattern == "same") begin
       values = other;
+    end else if (skip_pattern(pattern)) begin
+      values = skip_values(pattern);
     end else if (pattern == "near16") begin
       // 17 values in each of words 0 to 239 and one in each of the rest
       for (int word = 0; word < 256; word++) begin

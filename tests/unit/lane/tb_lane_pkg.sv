@@ -111,6 +111,52 @@ package tb_lane_pkg;
     return beats;
   endfunction
 
+  // Operands in words of their own, for the word skip
+  function automatic bit skip_pattern(string pattern);
+    return pattern == "threes_low" || pattern == "threes_high" || pattern == "sixteen_high" || pattern == "sparse_low"
+           || pattern == "dense_low" || pattern == "cover_high";
+  endfunction
+
+  function automatic set_t skip_values(string pattern);
+    set_t values = '0;
+    if (pattern == "threes_low" || pattern == "threes_high") begin
+      // Runs of three values, 17 in each of 120 words; the low set also
+      // has a run over the whole upper half
+      int base = pattern == "threes_high" ? 32768 : 0;
+      for (int word = 0; word < 120; word++) begin
+        for (int index = 0; index < 17; index++) begin
+          for (int value = 0; value < 3; value++) values[base + 256 * word + 15 * index + value] = 1'b1;
+        end
+      end
+      if (pattern == "threes_low") values[65535:32768] = '1;
+    end else if (pattern == "sixteen_high") begin
+      // 16 values in each of words 128 to 255
+      for (int word = 128; word < 256; word++) begin
+        for (int index = 0; index < 16; index++) values[256 * word + 16 * index + 5] = 1'b1;
+      end
+    end else if (pattern == "dense_low") begin
+      // 33 values in each of words 0 to 119 and one in each of 128 to 247,
+      // so that the array meets every word that the runs below meet
+      for (int word = 0; word < 120; word++) begin
+        for (int index = 0; index < 33; index++) values[256 * word + 7 * index] = 1'b1;
+      end
+      for (int word = 128; word < 248; word++) values[256 * word + 1] = 1'b1;
+    end else if (pattern == "cover_high") begin
+      // One run over words 0 to 119, and runs of three values, 17 in each of
+      // words 128 to 247
+      values[120 * 256 - 1:0] = '1;
+      for (int word = 128; word < 248; word++) begin
+        for (int index = 0; index < 17; index++) values[256 * word + 15 * index +: 3] = 3'b111;
+      end
+    end else begin
+      // A run of two values in each of words 0 to 126, and one from the
+      // middle of word 127 to the middle of word 130
+      for (int word = 0; word < 127; word++) values[256 * word + 40 +: 2] = 2'b11;
+      values[256 * 130 + 100:256 * 127 + 128] = '1;
+    end
+    return values;
+  endfunction
+
   function automatic int cardinality(set_t values);
     return $countones(values);
   endfunction
