@@ -267,8 +267,10 @@ AND, ANDNOT and OR, with runs that span many words), and again with three
 wrong readings of the rule. It also ran 400 AND and ANDNOT pairs of
 unordered operands, and each of them ended at word 255.
 The worst cases were counted with the reference model's turnaround estimate,
-so they follow its counting rules and not the RTL. The converter's bound and
-the publish margin were worked only by arithmetic.
+so they follow its counting rules and not the RTL. The lane's unit test ran
+the worst array AND run data on the RTL before the change, which takes the
+same cycles with or without the jump. The converter's bound and the publish
+margin were worked only by arithmetic.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +295,8 @@ the publish margin were worked only by arithmetic.
        stream to skip the other side's beats that lie wholly between two
        fields of the needed side within a word, as the merge gallops, or
        wider run steps
-     - the lane's unit test (array ANDNOT run job, timed); the pending list
+     - the lane's unit test (array_and_run_no_skip, timed, 1,496 cycles
+       on the RTL before the change); the pending list
    * - WS-2
      - A run of the other side that starts below the new word and reaches
        into it must stay and be cut at bit 0 of the new word. "Fields below
@@ -305,8 +308,8 @@ the publish margin were worked only by arithmetic.
      - State that a run lies below a word only when it ends below it, that a
        beat lies wholly below when its last field ends below, and that a run
        entered at a jump is expanded from bit 0 of the new word
-     - bitmap unit test (run AND run and array ANDNOT run with a run across
-       the jump target)
+     - bitmap unit test (skip_run_spans_target, skip_array_andnot_run_span);
+       the lane's unit test (array_andnot_run_skip, array_and_run_skip)
    * - WS-3
      - In the new word's first steps the other side may still be popping, so
        its head and next beat both lie below the word although it has beats
@@ -316,8 +319,7 @@ the publish margin were worked only by arithmetic.
      - State that such a side takes w + 1 like one whose next beat has not
        arrived, and that a side has no word left only when its last beat has
        been read
-     - bitmap unit test (a jump to a word that the popping side does not
-       meet, with result words after it)
+     - bitmap unit test (skip_popping_side)
    * - WS-4
      - The jump writes w as zero, as the first word of a gap is. A unit that
        goes on without writing it carries bit 255 of w - 1 into the run
@@ -326,8 +328,7 @@ the publish margin were worked only by arithmetic.
      - medium
      - None in the rule, which already requires the write. The reason is
        the one given for gaps
-     - bitmap unit test (run result ending at bit 255 below the jump and
-       starting at bit 0 of the target)
+     - bitmap unit test (skip_run_edges)
    * - WS-5
      - Where both sides qualify, "the other side" has no meaning, and for a
        bitmap as the other side the text has it pop a beat for each word
@@ -335,8 +336,8 @@ the publish margin were worked only by arithmetic.
      - medium
      - Say that the side with the lower next word pops, and that a bitmap is
        read at the new word without pops (or count its pops in the model)
-     - bitmap unit test (both sides qualify; bitmap AND run with a jump,
-       limit from the pop count)
+     - bitmap unit test (skip_both_qualify; skip_bitmap_and_run, whose
+       limit allows either reading)
    * - WS-6
      - The converter bound B = last - first + 1 + the cycles above one is
        true only for a converter that starts at the lane's first word.
@@ -350,8 +351,7 @@ the publish margin were worked only by arithmetic.
      - Correct that sentence. The converter takes the first word with its
        start, and the two rules land together
      - converter unit test (bound from the first word, no read below it,
-       first words up to 255); the lane's assertion on every converted
-       drain read
+       top_word cases); the lane's assertion on every converted drain read
    * - WS-7
      - A needed side that is empty or has ended sends the stream to word
        255, and the other side then pops all its remaining beats before
@@ -360,14 +360,15 @@ the publish margin were worked only by arithmetic.
      - low
      - Write word 255 as zero at once and end the stream when a needed side
        has no word left
-     - bitmap unit test (a side ending early; limit from the rule as stated)
+     - bitmap unit test (skip_run_and_array_ends_early,
+       skip_empty_run_and_array; limits from the rule as stated)
    * - WS-8
      - The boundary of the rule (next word at w + 1, no jump) cannot be seen
        in the result, because a jump to w + 1 writes the same words. Only the
        cycle count tells the two apart
      - low
      - None
-     - bitmap unit test (result and limit only)
+     - bitmap unit test (no_skip_next_word, result and limit only)
    * - WS-9
      - The changed row's data (17 runs touching each word of 0 to 127 in A
        and of 128 to 255 in B) differs from the example above it and from
@@ -377,7 +378,8 @@ the publish margin were worked only by arithmetic.
      - low
      - Give the bench's data in the row and "not measured" until the RTL
        lands. The model counts 615 and 368 cycles for that data
-     - the bench's worst-case run
+     - the bench's worst-case run; the lane's unit test (run_and_run_skip,
+       1,502 cycles on the RTL before the change)
 
 The worst data found after the change are these, by the model's counts.
 OR jobs do not jump, and their worst rows start at word 0, so they do not move.
@@ -407,6 +409,14 @@ OR jobs do not jump, and their worst rows start at word 0, so they do not move.
      - the run list touches every word, so nothing jumps and the table's
        row stands
      - about 1,305 by the table (unchanged)
+
+The new unit cases were run on the RTL before the change. The bitmap unit
+gave the right words, counts and runs in every jump case, and failed each
+limit that a stream without the jump must fail, and the check of its first
+word, which it does not have yet. The converter's testbench does not build
+there, because that RTL has no first word input. With that connection left
+out, every case whose values start above word 0 failed on the read below the
+first word, and most of them also on the bound.
 
 Outcomes
 --------
