@@ -531,10 +531,16 @@ side that is not a bitmap offers no field in the first step of word w, and
 the next word that its head and next beat give lies above w + 1, the stream
 writes w as zero and goes straight to that word (to the larger of the two
 where both sides qualify, or to word 255 when the side has no word left).
-The other side's fields below the new word are ignored, and it pops each
-beat that lies wholly below the new word, one a step, while the new word's
-first steps are taken. Where a side's next beat has not arrived yet, its
-next word is taken as w + 1, so the stream does not jump. For example, in
+A value or run lies below the new word when it ends below it. The other
+side ignores its fields below the new word, and pops each beat whose last
+field lies below it, one a step, while the new word's first steps are taken
+(where both sides qualify, each pops its own). A run that starts below the
+new word and reaches into it stays, and is cut at bit 0 of the new word. A
+bitmap side has no beats to pop and is read at the new word. A side whose
+next beat has not arrived yet, or whose head and next beat both lie below w
+while it pops, gives w + 1 as its next word, so the stream does not jump. A
+side has no word left only when its last beat is its head and lies below w.
+For example, in
 run AND run with A's runs in words 0 to 119 (and a long run from word 128)
 and B's runs in words 128 to 247, the stream writes word 0, goes to word
 128, and takes there the 254 steps in which A pops its other beats below it.
@@ -542,7 +548,8 @@ and B's runs in words 128 to 247, the stream writes word 0, goes to word
 After a bitmap result of the word stream or of a bitmap pair, the lane knows
 the cardinality and the number of runs, and chooses the result type as the
 Results section says. A bitmap result is drained from R. If the type is
-array or run, the type converter reads R from word 0 and writes result beat
+array or run, the type converter reads R from the first word with a value
+and writes result beat
 k into A when k is even and into B when k is odd, at address k / 2. Both
 operands are spent by then. The lane knows the result's beats before the
 conversion starts (ceil(c / 16) for an array, ceil(r / 8) for r runs), so
@@ -770,13 +777,30 @@ figure.
      - about 505
      - about 1,540 (misses)
      - 1,291 (bench and unit test)
-   * - run AND run, 17 runs touching each word of 0 to 127 in A (its last
-       run long to 65,535) and of 128 to 255 in B, run result
+   * - run AND run, runs of three values, 17 in each of words 0 to 119 and
+       a run over the upper half in A, 17 in each of 128 to 247 in B, run
+       result
      - 256
      - about 615 (A pops its beats below word 128 there)
      - about 370 (from word 128)
      - about 1,260 (misses)
-     - MEASURED_0x74 (bench)
+     - 1,260 (unit test); at most 1,291 (bench)
+   * - run AND run, as above but B with a single-value run in each of
+       words 0 to 119 too
+     - 256
+     - about 700
+     - about 370
+     - about 1,325 (misses)
+     - not measured
+   * - array AND run, array ANDNOT run, run AND array, 33 values in each of
+       words 0 to 119 and one in each of 128 to 247, against one run over
+       words 0 to 119 and 17 runs of three values a word in 128 to 247,
+       array result
+     - 256
+     - 733
+     - about 250
+     - about 1,495 (misses)
+     - 1,496 (unit test and bench)
 
 The converter's cycles are counted as in the Lane section, plus about 8
 cycles of pipeline fill. In the word stream, a side that meets a word takes

@@ -832,6 +832,13 @@ def case_worst(rng):
     b = [m.run_container(1, [(start + 32768, length) for start, length in triple_runs])]
     streams.query(m.AND, 0x74, a, b)
 
+    # AND with no word to skip: the array meets every word that the runs
+    # meet, with 33 values a word under one long run, then one value a word
+    # against 17 runs a word
+    dense_low = spread_word_values(range(120), 33) + [256 * word + 1 for word in range(128, 248)]
+    cover_high = [(0, 120 * 256 - 1)] + [(256 * word + 15 * i, 2) for word in range(128, 248) for i in range(17)]
+    streams.query(m.AND, 0x75, [m.array_container(1, dense_low)], [m.run_container(1, cover_high)])
+
     # Each pair must give the result it was built for
     outcome = m.run(streams.a, streams.b)
     got = {(result.tag, result.key): (m.TYPE_NAMES[result.ctype], result.cardinality) for result in outcome.results}
@@ -842,6 +849,7 @@ def case_worst(rng):
         (0x71, 6): ("run", 8000), (0x71, 7): ("array", 4096), (0x71, 8): ("array", 4096),
         (0x72, 1): ("array", 4096), (0x72, 3): ("array", 4096),
         (0x73, 1): ("array", 4096), (0x73, 2): ("bitmap", 8192), (0x74, 1): ("run", 6120),
+        (0x75, 1): ("array", 4080),
     }
     for key, want in intended.items():
         if got.get(key) != want:
@@ -870,6 +878,8 @@ def case_worst(rng):
         "arrays of 33 values in each of words 0-123 and one in each of words 124-127 (A) and the same in the",
         "upper half (B), bitmap of 8,192. AND (tag 0x74): runs of three values, 17 in each of words 0-119, and a",
         "run over the upper half (A), against the same 2,040 runs in words 128-247 (B), 2,040 result runs.",
+        "AND (tag 0x75): an array of 33 values in each of words 0-119 and one in each of words 128-247, against",
+        "one run over words 0-119 and runs of three values, 17 in each of words 128-247 (array of 4,080).",
     ]
 
 

@@ -127,6 +127,64 @@ field slots of a word into the next word's step, with an accumulator for
 the partly built word, and the two sides of a word taken apart where only
 one meets it. It has not been built.
 
+Attempt 3: words that an AND cannot use, and the converter's first word
+--------------------------------------------------------------------------
+
+The worst job of attempt 2 was run AND run with each side in words of its
+own (1,502 cycles in the bench): the stream stepped A's 120 words of 17 runs
+three times each although B met none of them, and the converter then
+stepped 128 zero words before the first result word. Two changes went in
+(906ae79), after the specification and the model (fc6c7d0):
+
+* In an AND, and for side A in an ANDNOT, a needed side that offers no field
+  in a word's first step and whose hint lies above the next word makes the
+  result zero up to that hint. The stream writes the word as zero and goes
+  there, and the other side pops its beats below it at one a cycle. A hint
+  of w + 1 can stand for a beat that has not arrived, so it never jumps.
+* The bitmap unit notes the first word with a value, the converter starts
+  reading R there, and the publish bound counts from it.
+
+.. list-table:: Turnaround in cycles
+   :header-rows: 1
+
+   * - Job
+     - Attempt 2 (5062e94)
+     - Attempt 3 (906ae79)
+   * - run AND run, sides in words of their own (bench tag 0x74, unit
+       test run_and_run_skip)
+     - 1,502
+     - 1,260
+   * - bitmap AND bitmap, 4,096 values clustered (unit test)
+     - 646
+     - 536
+   * - run OR run, 17 single-value runs a word, sides in words of their own
+     - 1,291 (unit test and bench)
+     - 1,291 (unit test and bench)
+   * - every other job of the lane's unit test
+     - as before
+     - as before
+
+The change was worked through from the specification before its RTL (the
+word skip review in the design review). That review also found data that
+no jump helps and that the bench did not carry: array AND run with 33
+values in each of words 0 to 119 and one in each of 128 to 247, against one
+run over words 0 to 119 and 17 runs a word in 128 to 247. Both sides meet
+every word, so each takes three steps a word in one half, and the array
+result then costs the converter about 250 cycles. It takes 1,496 cycles
+before and after the change, and the bench's worst-case run now carries it
+(tag 0x75), so the bench's largest turnaround went from 1,502 to 1,496
+cycles. Run OR run with 17 runs a word and the sides in words of their own
+(tag 0x73) stays at 1,291.
+
+Both are the word stream's own rounding: a side takes max(1, ceil(p / 16))
+steps for p array values and max(1, ceil(u / 8)) for u runs in a word, and
+an OR takes the sides' words one after the other. What would close them is
+a step that carries unused field slots into the next word, with a partly
+built word held aside, for which the combine stage needs a second expansion
+of each side, or a gallop over the other side's beats inside a word. Neither
+was built, so the goal stays in the pending list at 1,496 cycles, after
+three attempts.
+
 Layout of attempt 1
 -------------------
 
