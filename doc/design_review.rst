@@ -418,6 +418,14 @@ there, because that RTL has no first word input. With that connection left
 out, every case whose values start above word 0 failed on the read below the
 first word, and most of them also on the bound.
 
+On the RTL of the change (906ae79) every case passes: the bitmap unit's 354
+cases, the converter's 120 and 384, and the lane's 51 and 120 jobs. The
+lane's timed jobs read 1,260 cycles for run_and_run_skip (1,502 before), 427
+and 304 for the two jobs with a run across the jump target, and 1,496 for
+array_and_run_no_skip. The specification now states the rules that WS-2,
+WS-3, WS-5 and WS-6 ask for, and its table carries the rows of WS-1 and
+WS-9. WS-7 was not taken up.
+
 Outcomes
 --------
 
