@@ -2,8 +2,11 @@
 
 # Clock tree
 set clock_wire_layer M5
-set clock_root_cell BUFx16f_ASAP7_75t_L
-set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# A BUFx24 root and no BUFx4 bring the six lanes' clock pins within 2 ps of
+# one another. With BUFx4 the trunk took one at 54 ps of slew and the lanes
+# came 8 ps apart, which the clock spread could not spare (Top clock spread).
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_cells {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_skew 30
 set block_clock_pins {u_lane_*/clk}
 # A small delay before the lanes' clock pins puts the lanes' registers
