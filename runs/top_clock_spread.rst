@@ -148,3 +148,148 @@ registers span about 94 to 100 ps at this insertion, most of it the 5%
 derate on each side, so no lane delay brings the spread under 100 ps. It is
 open in the pending list. A tree with less skew among the collector's and
 the ingress's gated registers, or less insertion, is what would close it.
+
+A BUFx24 root and no BUFx4
+--------------------------
+
+We read the arrivals of every clock sink of the routed top by module and
+by the clock gate behind it (build of e7a49a7, slow corner, the flow's
+extracted parasitics). Most of the spread grows with the insertion delay.
+The early and late arrivals of one register differ by about 15% of its
+latency, the 5% derate on each side and the lower pin capacitances of the
+early analysis together. One register of the ingress reads 449.9 ps early
+and 523.5 ps late, so at the band's 490 ps or so that share alone is about
+74 ps. The skew between the band's registers, gated or not, is only about
+15 ps of the rest.
+
+The band's latency follows the lanes. The tree brings each lane's clk pin
+to the band's arrival less the view's longest clock path (about 297 ps
+rising), and the pins of the top row of lanes lie about 450 um up the
+channel from the clk port, which the trunk covers in about 200 ps. The
+band's own registers are therefore padded to about 490 ps, and the tree
+climbs 190 to 260 um up the channel before it turns down to the band. That
+detour is padding the band needs anyway, so it is no fault in itself.
+
+What the build of e7a49a7 did get wrong was the trunk. A BUFx4 on it
+(54 ps of slew, 45 to 51 ps of delay) fed the lanes of the lower two rows,
+and the six clk pins came about 8 ps apart. With the BUFx2 before each pin,
+lane 1's latest register then lay 15 ps past the band's latest register on
+the rising edge::
+
+   rise  u_ingress_a.gen_entry[1].entry_data[33]     449.9 early
+         u_lane_1/clk 257.2 + internal 297.0        554.2 late    104.3 ps
+   fall  u_ingress_a.gen_entry[1].entry_data[108]    477.1 early
+         u_lane_1/clk 271.4 + internal 306.3        577.8 late    100.7 ps
+
+The tree is now built from BUFx8, BUFx12, BUFx16f and BUFx24, with a
+BUFx24 at the root (``clock_root_cell`` and ``clock_cells``). The six clk
+pins now arrive within 1.3 ps of one another (209.9 to 211.2 ps early,
+242.6 to 244.5 ps late). On the falling edge the lanes' registers lie
+inside the band's own window, and on the rising edge they pass it by
+4.1 ps::
+
+   rise  u_collector.record_fifo.storage[1][41]      449.5 early
+         u_lane_0/clk 244.5 + internal 297.0        541.5 late     92.0 ps
+   fall  u_ingress_b.gen_entry[1].entry_data[39]     485.7 early
+         u_distribution.gen_column[0].b_head[95]    576.0 late     90.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed top, slow corner)
+     - e7a49a7
+     - 1a2b78c
+   * - clk spread, rising and falling (own check)
+     - 104.3 and 100.7 ps (FAIL)
+     - 92.0 and 90.3 ps
+   * - the band's registers alone, rising and falling
+     - 89.2 and 92.6 ps
+     - 87.9 and 90.3 ps
+   * - clk insertion (own check)
+     - 577.8 ps
+     - 576.0 ps
+   * - lane clk pins, late
+     - 248.6 to 257.2 ps
+     - 242.6 to 244.5 ps
+   * - flow's final slack, slow setup and fast hold
+     - +4.8 and +11.9 ps
+     - +9.1 and +12.6 ps
+   * - hold buffers, share of cell area (own check)
+     - 3,654, 5.68%
+     - 2,917, 4.89%
+   * - cells, fill and taps aside
+     - 33,842
+     - 33,234
+   * - sign-off slack, setup and hold (``--only slack,electrical,clocks``)
+     - not run
+     - +13.5 and +12.2 ps, all three checks pass
+   * - clk spread on sign-off's extraction (own check)
+     - not run
+     - 90.2 and 91.4 ps, insertion 584.0 ps
+
+Both columns are builds of the top from synthesis to the routed database,
+on the lane of the current design. The build of e7a49a7 gave exactly the
+figures of the BUFx2 column above, and the figures after the change come
+from the build of 1a2b78c.
+
+Other settings were tried on the same placed database, one at a time.
+The first five rows change the tree of e7a49a7, and "new cells" stands for
+the cells and root of 1a2b78c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - spread, rising and falling
+     - insertion
+   * - skew target of 15 ps for the tree builder
+     - 104.3 and 100.7 ps (the same tree)
+     - 577.8 ps
+   * - non-default rule on every level of the tree
+     - 104.3 and 100.7 ps (the same tree)
+     - 577.8 ps
+   * - no delay before the lanes' pins
+     - 96.2 and 106.3 ps
+     - 578.8 ps
+   * - BUFx24 root, BUFx4 kept in the list
+     - 100.4 and 101.2 ps
+     - 610.9 ps
+   * - BUFx8 to BUFx24 in the list, BUFx16f root
+     - 102.1 and 97.8 ps
+     - 563.6 ps
+   * - new cells, no delay before the lanes' pins
+     - 91.7 and 106.7 ps
+     - 572.3 ps
+   * - new cells, clock nets on M6 and M7, wires estimated on M7
+     - 93.6 and 101.3 ps
+     - 633.9 ps (FAIL)
+   * - new cells, sink clusters of 24
+     - 104.8 and 100.9 ps
+     - 632.6 ps (FAIL)
+   * - new cells, slew aim of 30 ps at the registers
+     - 92.2 and 97.7 ps
+     - 594.7 ps
+   * - new cells, at most 80 um between tree cells
+     - 99.3 and 106.7 ps
+     - 644.8 ps (FAIL)
+
+The flow already estimates clock wires on M5 while the tree is built, so
+the platform's wire values play no part here. The layout tool's own
+repair of a standing tree made one round on the database after the tree and
+took it back, since setup and hold came out worse.
+
+Note that neither half of the change closes the spread alone, and that the
+lanes' place in the band's window moved by up to 10 ps between neighbouring
+settings. The spread read right after the tree foretold the routed one only
+to within 11 ps. The 8 ps of margin therefore belong to this tree, and a change
+of the top's netlist or floorplan can take part of them. The falling edge's
+spread is now the band's own. Less insertion is what would give more, and
+that takes a faster trunk to the top row of lanes, since every 10 ps taken
+off the lanes' pins lets the band come 10 ps earlier and saves about
+1.5 ps of spread.
+
+Not checked: the whole sign-off run, flat timing, the scan flush, the ECO
+revision of the top (still built on the earlier tree), the spread at the
+fast corner, and the build of e7a49a7 under sign-off. Where the clock gates
+sit and which cell delays the lanes' pins were left as they were in every
+run above.
