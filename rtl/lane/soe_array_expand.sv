@@ -19,11 +19,13 @@ module soe_array_expand (
   end
 
   // Segment and bit select
+  // Taken a 16-bit segment at a time. A loop over the 256 bits gives the same
+  // logic, but took more than half of the instructions of the bench's runs.
   always_comb begin
-    for (int bit_index = 0; bit_index < 256; bit_index++) begin
-      mask[bit_index] = 1'b0;
-      for (int slot = 0; slot < 16; slot++) begin
-        mask[bit_index] = mask[bit_index] | (high_hit[slot][bit_index / 16] & low_hit[slot][bit_index % 16]);
+    mask = '0;
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int segment = 0; segment < 16; segment++) begin
+        mask[16 * segment +: 16] = mask[16 * segment +: 16] | ({16{high_hit[slot][segment]}} & low_hit[slot]);
       end
     end
   end
