@@ -45,70 +45,84 @@ Running the runs one at a time does not help either. The check sums
 processor time, not wall time, and the eight runs took 83.4 s one after
 another against 88 s six at a time.
 
-Fix
----
+Fixes
+-----
 
-The array expander's select is now taken a 16-bit segment at a time
-(cf89b31). The function is unchanged, and a SAT miter of the old and new
-module in Yosys found no input on which they differ::
+Both fixes rewrite a loop over single bits so that it works on whole rows.
+The logic is unchanged, and a SAT check of each old module against the new
+one in Yosys found no input on which they differ::
 
    SAT proof finished - no model found: SUCCESS!
 
-A cycle now costs about 0.63 million instructions, 2.4 times fewer, but the
-seconds fell by only 23%. The rest is spread over the lanes' 19 MB of
-compiled code, with no function above 1% of the profile. By module, the word
-sources take 23% of the instructions, the sum trees 11%, the converter's
-even and odd marks 12% together, and the two bitmap expanders 10%.
+* The array expander's select is taken a 16-bit segment at a time
+  (cf89b31). A cycle then cost about 0.63 million instructions.
+* Each level of the prefix adder's carry tree merges whole rows (1480acb),
+  proved at every width that the lane uses (7, 8, 9, 16 and 17 bits). The
+  sum trees and the word sources use it. A cycle then cost about 0.46
+  million instructions.
 
-.. list-table:: Processor seconds of each run, old and new bench built from the same options and run side by side, three each, on cores of their own (load average 5 to 6.5)
+Instructions fell 3.3 times, but the seconds only 1.5 times. The rest of
+the cost is spread over the lanes' 19 MB of compiled code, with no function
+above 1% of the profile and no module above about 10% (the converter's even
+marks, then each bitmap expander), so we stopped there.
+
+.. list-table:: Processor seconds of each run. The three builds use the bench check's options and ran at once, two runs at a time each on two cores of their own (load average about 5)
    :header-rows: 1
 
    * - Run
      - Cycles
      - e7a49a7
      - cf89b31
+     - 1480acb
    * - basic
      - 31,251
-     - 12.4
-     - 9.9
+     - 12.2
+     - 10.0
+     - 8.6
    * - edge
      - 12,722
-     - 5.2
-     - 4.1
+     - 6.0
+     - 3.9
+     - 3.4
    * - bad
      - 17,454
-     - 7.6
-     - 5.4
+     - 6.6
+     - 5.3
+     - 4.6
    * - workload
      - 69,091
-     - 28.0
-     - 22.0
+     - 26.4
+     - 19.9
+     - 18.7
    * - turnaround
      - 26,472
-     - 10.5
-     - 8.4
+     - 10.2
+     - 7.7
+     - 7.7
    * - registers
      - 19,074
-     - 7.9
+     - 8.5
      - 5.8
+     - 4.8
    * - resets
      - 11,038
-     - 4.1
-     - 3.2
+     - 4.0
+     - 2.9
+     - 2.7
    * - reset_phases
      - 15,090
      - 6.0
-     - 4.3
+     - 4.5
+     - 4.0
    * - all
      - 202,192
-     - 81.6
-     - 63.0
+     - 80.0
+     - 60.0
+     - 54.4
 
-The cf89b31 column was built before the commit's comment was reworded. The
-cycle counts and every FIGURE line are the same on both commits. The bench
-check itself gave the figures below. The top's ``--only bench`` run on
-cf89b31 took 65 s (load average 4 to 7), against 95 s in the whole sign-off
-run on ee10985 on a loaded machine.
+The cycle counts and every FIGURE line are the same on all three commits.
+The cf89b31 build was made before its comment was reworded. The bench check
+itself gave:
 
 .. list-table:: The lane's ``--only bench`` runs, six jobs
    :header-rows: 1
@@ -122,20 +136,28 @@ run on ee10985 on a loaded machine.
    * - cf89b31
      - 6.5 to 9.6
      - 62 s
+   * - 1480acb
+     - 4.5 to 6, with a unit test building beside it
+     - 56 s
+
+The top's ``--only bench`` run on 1480acb, four jobs at a load average of 3
+to 5, took 60 s, against 95 s in the whole sign-off run on ee10985 on a
+loaded machine.
 
 What is still open
 ------------------
 
-The bench is still over 40 s, by about 23 s in the side-by-side measurement
-above and 22 s in the bench check. At about 0.31 ms a cycle, 40 s allows
-some 130,000 cycles, and the workload's stretches alone need 61,440.
+The bench is still over 40 s, by about 14 s in the side-by-side measurement
+above and 16 s in the bench check. At about 0.27 ms a cycle, 40 s allows
+some 150,000 cycles, and the workload's stretches alone need 61,440.
 Further gains must come from the cost of a cycle in the lanes' RTL, since
 the cases, the run settings and the simulator's options are not the bench's
-to change.
+to change, and each remaining module holds only a small share.
 
 Not checked: a whole sign-off run. The mutation check draws from each
-expression's text, so the expander's part of the draw may have moved, and
-it was not rerun, nor were coverage and gatesim. The rtl check was not run
-against the existing final netlist, and the module proof stands in for it.
-On cf89b31 the bitmap unit test (342 cases), the design check and both
-four-state reset checks (``make xreset``) pass.
+expression's text, so its draw may have moved in the two modules, and it
+was not rerun, nor were coverage and gatesim. The rtl check was not run
+against the existing final netlists, and the module proofs stand in for it.
+On 1480acb the bitmap unit test (342 cases), the lane unit test (47 and 120
+jobs), the design check and both four-state reset checks (``make xreset``)
+pass.
