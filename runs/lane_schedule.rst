@@ -196,3 +196,11 @@ With a register beside each buffer (abdaca3) global routing left 1,850 and
 the lane routed, with +18.0 ps setup and +18.9 ps hold in the flow's final
 report and 0.40% of its cells changed by the ECO revision. The top's clock
 spread is in the top clock spread record.
+
+Layout of attempt 3
+-------------------
+
+The lane of 906ae79 with the bench time RTL (cb60c57) synthesized to
+85,180 cells (85,280 before) and kept its outline. In make signoff from a
+clean checkout it closed with +62.3 ps setup and +17.4 ps hold at sign-off,
+and its ECO revision changed 0.70% of its cells (``runs/make_signoff.rst``).

@@ -293,3 +293,16 @@ revision of the top (still built on the earlier tree), the spread at the
 fast corner, and the build of e7a49a7 under sign-off. Where the clock gates
 sit and which cell delays the lanes' pins were left as they were in every
 run above.
+
+In make signoff
+---------------
+
+The same tree settings on the lane of 906ae79 and cb60c57, in one make
+signoff from a clean checkout (``runs/make_signoff.rst``), gave a clk
+spread of 93.7 ps and an insertion of 536.3 ps at the top, and 62.2 ps and
+298.1 ps inside the lane, all within their targets. The pending row is
+removed. An earlier build of 906ae79 in our own build folder, before the
+new tree settings and the bench time RTL, read 106.7 ps and 626.7 ps at the
+top, on a lane whose routed tree ran to 368.3 ps (its holding registers'
+leaf nets came out longer after routing than the tree builder estimated),
+so the margin depends on the lane's routed tree as well.

@@ -1,0 +1,93 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran on a
+clean clone of cb60c57. It built both levels and their ECO revision to GDS
+(17 minutes), ran the sign-off command on each level in turn and then the
+project's own checks, and wrote ``runs/signoff.csv`` from the four runs.
+No level is signed off. The verdict lines:
+
+.. code-block:: text
+
+   soe_lane: SIGNOFF OPEN soe_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   soe_top: SIGNOFF FAIL soe_top (not signed off): 26 passed; failed: mutants; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   soe_lane_eco: SIGNOFF OPEN soe_lane_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   soe_top_eco: SIGNOFF FAIL soe_top_eco (not signed off): 27 passed; failed: mutants; open: levels, goals; not applicable: antenna, rebuilt, faults, record
+   flat timing: FAIL, see build/signoff_logs/flat timing.log
+   soe_lane floorplan: PASS
+   soe_lane targets: PASS
+   soe_lane clocks: PASS
+   soe_lane scan flush: PASS
+   soe_top floorplan: PASS
+   soe_top targets: PASS
+   soe_top clocks: PASS
+   soe_top scan flush: PASS
+   reset from unknown: PASS
+   ECO flat timing: FAIL, see build/signoff_logs/ECO flat timing.log
+   soe_lane ECO targets: PASS
+   soe_lane ECO clocks: PASS
+   soe_lane ECO scan flush: PASS
+   soe_top ECO targets: PASS
+   soe_top ECO clocks: PASS
+   soe_top ECO scan flush: PASS
+
+The lane and its ECO revision are open only on the goals in the pending
+list (the bench's largest turnaround, 1,496 cycles, and the outline). The
+top and its revision fail on the mutation check: 25 of 30 drawn mutants
+caught (83.3% against 85%), with survivors 3, 12, 14, 18 and 28 without a
+test. Their levels check is open because the lane's run is. The mutants
+were drawn afresh, since the RTL of the lane schedule and the bench time
+work changed the lines they are drawn from. The row is in the pending list,
+and the tests are not written.
+
+The own flat timing check fails in all four of its sessions, on both
+revisions, because six drivers with loads have no parasitics in the lane's
+extraction (``u_lane_N/_123604_/CON``, the carry output of a full adder).
+Every slack it reports is positive: func setup +2.2 ps and hold +11.9 ps
+(ECO revision +12.5 and +6.6 ps). The cause was not found in this run.
+Every other own check passed, among them the clock trees (lane 298.1 ps
+and 62.2 ps, top clk 536.3 ps and 93.7 ps, reg_clk 78.3 ps and 14.1 ps)
+and the ECO revision's targets, clocks and scan flush.
+
+.. list-table:: Main figures (whole runs of make signoff, cb60c57)
+   :header-rows: 1
+
+   * - Figure
+     - soe_lane
+     - soe_top
+     - soe_lane_eco
+     - soe_top_eco
+   * - setup and hold slack, ps
+     - +62.3, +17.4
+     - +13.1, +11.9
+     - +52.1, +10.6
+     - +27.7, +7.8
+   * - synthesized cells
+     - 85,180
+     - 20,009
+     - 85,180
+     - 20,009
+   * - power, mW
+     - 52.2
+     - 325.3
+     - 52.2
+     - 325.4
+   * - static IR drop
+     - 0.24%
+     - 1.73%
+     - 0.24%
+     - 1.73%
+   * - mutants caught, all and control
+     - 90.0%, 90.0%
+     - 83.3% (fails), 90.0%
+     - 90.0%, 90.0%
+     - 83.3% (fails), 90.0%
+   * - bench's largest turnaround, cycles
+     - 1,496
+     - 1,496
+     - 1,496
+     - 1,496
+
+The ECO stage changed 385 added and 450 resized cells of the lane's
+118,514 (0.70%) and 278 added and 424 resized of the top's 39,631 (1.77%).
+``make handoff`` was run on the same build afterwards (see the README).
