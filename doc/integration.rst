@@ -8,8 +8,13 @@ reset synchronizers and scan chains, and six copies of the lane partition
 comes in two revisions with the same outline, pins and power grid, the base
 revision and the ECO revision with tighter hold and transition margins.
 
-Measured figures are from the build of commit ee10985, whose RTL, flow and
-constraints are those of this revision. Each figure names its run: the
+Measured figures are from the build of commit ee10985 unless they name
+cb60c57. The lane's word skip (906ae79), the bench time RTL and the top's
+new clock tree came after ee10985, with the same outline, pins and grid, so
+the figures that they move (slack, power, cells, the clock trees) are given
+again from the make signoff on a clean checkout of cb60c57 in the sign-off
+record in ``runs/`` and the README's table, and in the clock table below.
+Each figure names its run: the
 whole sign-off run of a level, one of the project's own checks (clock,
 target or flat-timing check), or the layout itself (the final DEF, the
 lane's abstract and the logs of the flow's stages). No level is signed off
@@ -239,13 +244,13 @@ Clocks
      - 10 ns
      -
    * - Insertion at the registers, slow corner
-     - 449.9 to 577.8 ps (target 600 ps)
-     - 60.8 to 76.3 ps (target 350 ps)
-     - own clock check
-   * - Spread, rising and falling edge
-     - 104.3 and 100.7 ps (target 100 ps, open)
-     - 14.3 and 13.8 ps (target 100 ps)
-     - own clock check
+     - 536.3 ps at most (target 600 ps)
+     - 78.3 ps at most (target 350 ps)
+     - own clock check in make signoff (cb60c57)
+   * - Spread
+     - 93.7 ps (target 100 ps)
+     - 14.1 ps (target 100 ps)
+     - own clock check in make signoff (cb60c57)
    * - Mean arrival at the registers (the budgets' reference), slow,
        typical, fast
      - 499.4, 373.3, 301.3 ps
