@@ -45,6 +45,13 @@ revisions, because six drivers with loads have no parasitics in the lane's
 extraction (``u_lane_N/_123604_/CON``, the carry output of a full adder).
 Every slack it reports is positive: func setup +2.2 ps and hold +11.9 ps
 (ECO revision +12.5 and +6.6 ps). The cause was not found in this run.
+It lies in the check itself: the netlist leaves ``CON`` of that adder
+unconnected, so the pin has no net, and the check counted a pin without a
+net as a driver with loads. After the fix, which counts such a pin as
+loadless, ``make flat-timing`` on the same sign-off layouts of cb60c57 passes
+in all four sessions (0 drivers with loads unannotated, 718 without; the
+slacks are unchanged). With one loaded net's parasitics removed it still
+fails (see the record of the own checks on bad inputs).
 Every other own check passed, among them the clock trees (lane 298.1 ps
 and 62.2 ps, top clk 536.3 ps and 93.7 ps, reg_clk 78.3 ps and 14.1 ps)
 and the ECO revision's targets, clocks and scan flush.

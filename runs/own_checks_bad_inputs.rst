@@ -21,6 +21,12 @@ with the check as it stands today.
    * - flat timing
      - the lane's parasitics missing
      - FAIL in all four sessions (cannot read the lane's SPEF)
+   * - flat timing, after unconnected pins count as loadless
+     - the lane's slow parasitics with the section of one loaded net
+       (``_049241_``, the sum output of ``_123604_``) removed
+     - FAIL in func and shift setup: six drivers with loads have no
+       parasitics (``u_lane_N/_123604_/SN``); run on the sign-off layouts of
+       cb60c57
    * - clock targets (``make clocks``)
      - the routed lane with its 330 clock buffers swapped for BUFx2
      - FAIL: insertion 896.9 ps against 350, spread 312.8 ps against 100

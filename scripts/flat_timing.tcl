@@ -70,7 +70,13 @@ foreach line [split $annotation \n] {
     if {[llength $port] == 1} { incr unannotated; continue }
     fail "cannot read the annotation report line '$line'"
   }
+  # A pin left unconnected in the netlist (a full adder's unused CON)
+  # has no net at all, and so no load.
   set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    incr loadless
+    continue
+  }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set out_ports [get_ports -quiet -of_objects $net -filter "direction == output"]
   if {[llength $net] == 1 && [llength $loads] == 0 && [llength $out_ports] == 0} {
