@@ -249,3 +249,43 @@ lane's open level and the goals open: setup +22.8 ps, hold +7.1 ps, worst
 data transition 91.8 ps, frozen 0 changes. The ECO's own checks (targets,
 clocks, scan flush, flat timing with the ECO margins) were not run on these
 layouts.
+
+On the build of cb60c57
+-----------------------
+
+The same stage ran in ``make signoff`` on a clean clone of cb60c57, on the
+base layouts of the word skip and the top's new clock tree. The stage's
+count and its own timing, against the new base::
+
+   soe_lane base: slow setup +50.1 ps, fast hold +14.1 ps, 316 slew violations
+   soe_lane eco:  385 added, 450 resized, 0 removed (0.70% of 118,514 cells)
+                  slow setup +30.9 ps, fast hold +10.8 ps, 0 slew violations
+   soe_top  base: slow setup +12.3 ps, fast hold +6.7 ps, 65 slew violations
+   soe_top  eco:  278 added, 424 resized, 0 removed (1.77% of 39,631 cells)
+                  slow setup +23.9 ps, fast hold +8.0 ps, 0 slew violations
+
+Sign-off's whole runs of the same ``make signoff`` read the revision against
+its base as follows (worst of the three corners, func mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells changed
+     - Setup, base / ECO
+     - Hold, base / ECO (5 / 10 ps uncertainty)
+     - ECO verdict
+   * - soe_lane
+     - 835 (0.70%)
+     - +62.3 / +52.1 ps
+     - +17.4 / +10.6 ps
+     - SIGNOFF OPEN, goals only
+   * - soe_top
+     - 702 (1.77%)
+     - +13.1 / +27.7 ps
+     - +11.9 / +7.8 ps
+     - SIGNOFF FAIL on mutants (a bench miss, not a layout one)
+
+The lane gives up 10 ps of setup and the top gains 15 ps. The paths behind
+either change were not read in this run. The frozen check passed at both
+levels (6 of 6 items each).
