@@ -8,22 +8,17 @@ reset synchronizers and scan chains, and six copies of the lane partition
 comes in two revisions with the same outline, pins and power grid, the base
 revision and the ECO revision with tighter hold and transition margins.
 
-Measured figures are from the build of commit ee10985 unless they name
-cb60c57. The lane's word skip (906ae79), the bench time RTL and the top's
-new clock tree came after ee10985, with the same outline, pins and grid, so
-the figures that they move (slack, power, cells, the clock trees) are given
-again from the make signoff on a clean checkout of cb60c57 in the sign-off
-record in ``runs/`` and the README's table, and in the clock table below.
-Each figure names its run: the
-whole sign-off run of a level, one of the project's own checks (clock,
-target or flat-timing check), or the layout itself (the final DEF, the
-lane's abstract and the logs of the flow's stages). No level is signed off
-(see Open items).
+Measured figures come from make signoff on a clean checkout of commit
+cb60c57, the RTL, flow and constraints that the next release is built from.
+Each figure names its run: the whole sign-off run of a level, one of the
+project's own checks (clock, target, scan flush or flat-timing check), or
+the layout itself (the final DEF, the lane's abstract and the logs of the
+flow's stages). No level is signed off (see Open items).
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline, final DEF of the build of ee10985
+.. list-table:: Outline, final DEF of make signoff on cb60c57
    :header-rows: 1
 
    * - Level
@@ -49,8 +44,8 @@ band.
    :width: 240
    :alt: soe_top after routing, six lanes over the band of top logic
 
-.. list-table:: Signal pins, final DEF of the build of ee10985 (centres from
-   the south-west corner, R0)
+.. list-table:: Signal pins, final DEF of make signoff on cb60c57 (centres
+   from the south-west corner, R0)
    :header-rows: 1
 
    * - Ports
@@ -140,13 +135,13 @@ Layers and power
      - supply mesh over the die, M9 straps as the VDD and VSS pins
 
 The lanes route to M6 and take their supply through their own M6 pins. In
-the whole sign-off run on the build of ee10985 the routing check found no
-signal net above M7 and no supply above M9, and the top's wire by layer
-was 122.0 mm on M2, 82.5 on M3, 139.8 on M4, 70.1 on M5, 94.4 on M6, 23.3
+the whole sign-off run of make signoff on cb60c57 the routing check found
+no signal net above M7 and no supply above M9, and the top's wire by layer
+was 123.4 mm on M2, 83.5 on M3, 141.2 on M4, 70.8 on M5, 92.2 on M6, 22.8
 on M7 and none on M8 or M9. The chip must route no signal over the block,
 since M2 to M7 are the block's and its mesh covers M8 and M9.
 
-.. list-table:: Supply mesh, final DEF of the build of ee10985 (R0, from
+.. list-table:: Supply mesh, final DEF of make signoff on cb60c57 (R0, from
    the south-west corner)
    :header-rows: 1
 
@@ -184,8 +179,8 @@ the centres become x = 442.85 - 21.6k (VSS) and 440.25 - 21.6k (VDD). The
 chip's M8 straps end at the block's edge, and the block's M8 rows carry
 the mesh inside.
 
-.. list-table:: Static IR drop, whole sign-off runs on the build of ee10985
-   (VDD 0.7 V)
+.. list-table:: Static IR drop, whole sign-off runs of make signoff on
+   cb60c57 (VDD 0.7 V)
    :header-rows: 1
 
    * - Level
@@ -196,16 +191,16 @@ the mesh inside.
    * - soe_top
      - 2.0% (14 mV)
      - 1.73% (12.1 mV, at lane 2)
-     - 1.43% (10.0 mV, at lane 4)
+     - 1.44% (10.1 mV, at lane 4)
      - the 21 + 21 M9 straps
    * - soe_lane
      - 1.0% (7 mV)
-     - 0.28% (1.96 mV)
-     - 0.23% (1.64 mV)
+     - 0.24% (1.66 mV)
+     - 0.22% (1.52 mV)
      - the lane's M6 pins
    * - both, added
      - 3.0% (21 mV)
-     - 2.00% (14.0 mV)
+     - 1.97% (13.8 mV)
      - 1.66% (11.6 mV)
      -
 
@@ -215,9 +210,9 @@ down to those pins is outside this share, and the chip's budget must leave
 the block the whole 21 mV. Both analyses are static. Dynamic drop and
 electromigration were not analysed.
 
-In the same runs an engine drew 326.8 mW on the bench's workload at the
-typical corner (about 0.47 A at 0.7 V), of which 314.7 mW is the six lanes
-at 52.45 mW each. The activity comes from a run without cell delays, so
+In the same runs an engine drew 325.3 mW on the bench's workload at the
+typical corner (about 0.46 A at 0.7 V), of which 313.3 mW is the six lanes
+at 52.22 mW each. The activity comes from a run without cell delays, so
 glitch power is left out. Power and IR drop are estimates (see Estimates
 from the SRAM model).
 
@@ -230,7 +225,7 @@ Clocks
    * - Figure
      - clk
      - reg_clk
-     - Run on the build of ee10985
+     - Run (make signoff on cb60c57)
    * - Pin
      - south, M5, x = 223.932 um
      - west, M4, y = 14.124 um
@@ -246,22 +241,22 @@ Clocks
    * - Insertion at the registers, slow corner
      - 536.3 ps at most (target 600 ps)
      - 78.3 ps at most (target 350 ps)
-     - own clock check in make signoff (cb60c57)
+     - own clock check
    * - Spread
      - 93.7 ps (target 100 ps)
      - 14.1 ps (target 100 ps)
-     - own clock check in make signoff (cb60c57)
+     - own clock check
    * - Mean arrival at the registers (the budgets' reference), slow,
        typical, fast
-     - 499.4, 373.3, 301.3 ps
-     - 67.4, 48.9, 38.8 ps
+     - 459.8, 352.6, 291.2 ps
+     - 67.7, 49.8, 39.8 ps
      - whole sign-off run
    * - Port registers away from that mean, at most
-     - 4.6, 10.1, 13.0 ps (limit 58.8 ps)
+     - 9.7, 6.9, 6.7 ps (limit 58.8 ps)
      - under 1 ps (limit 250 ps)
      - whole sign-off run
    * - Transition at the register clock pins, typical corner
-     - 39.8 ps over both clocks (limit 60 ps)
+     - 34.4 ps over both clocks (limit 60 ps)
      -
      - whole sign-off run
    * - Transition at the slow corner, and at the clock pins
@@ -272,7 +267,7 @@ Clocks
 The own clock check reports insertion and spread only, so the transition
 comes from sign-off's clock check, which reads the typical corner alone.
 The clk figures include the lanes' registers through the lane's timing
-view (the lane's own tree spans 246.8 to 330.4 ps with a spread of 75.0
+view (the lane's own tree spans 228.5 to 298.1 ps with a spread of 62.2
 ps, own clock check). The constraints limit clock nets to 80 ps of
 transition and take a BUFx2_ASAP7_75t_R as the driver of each clock pin.
 
@@ -280,11 +275,11 @@ The port budgets below count from the clock's arrival at the block's
 registers, not at its pins. Each mode's constraints take as reference a
 register near the mean clock arrival. The chip must therefore reach each
 engine's clk pin earlier than its own registers at the engine's ports by
-that insertion, which is about 500 ps at the slow corner, 373 ps at the
-typical and 301 ps at the fast one. Its tree builder can take
+that insertion, which is about 460 ps at the slow corner, 353 ps at the
+typical and 291 ps at the fast one. Its tree builder can take
 the engine's clk pin as a sink with that much delay behind it. Whatever
 skew remains between the chip's registers and the engine's reference comes
-out of the port budgets. reg_clk is balanced the same way against its 67
+out of the port budgets. reg_clk is balanced the same way against its 68
 ps, with far more room in its budgets. The block contains the whole tree of
 both clocks, and the chip adds nothing inside it. In shift both clocks
 come from the tester at 10 ns through the same trees.
@@ -306,7 +301,7 @@ of their output registers (the interface, section Top ports). The budgets
 are those of the top's sign-off limits.
 
 .. list-table:: Functional mode, with the worst slack by interface from the
-   whole sign-off run on the build of ee10985
+   whole sign-off run of make signoff on cb60c57
    :header-rows: 1
 
    * - Interface
@@ -322,77 +317,80 @@ are those of the top's sign-off limits.
      - clk
      - 765 ps
      - 411 ps
-     - +15.7 ps
-     - +31.7 ps
+     - +13.1 ps
+     - +29.3 ps
    * - operand A outputs (opa_desc_ready, opa_ready)
      - south
      - clk
      - 765 ps
      - 411 ps
-     - +169.6 ps
-     - +92.3 ps
+     - +171.2 ps
+     - +80.9 ps
    * - operand B inputs
      - south
      - clk
      - 765 ps
      - 411 ps
-     - +44.0 ps
-     - +17.6 ps
+     - +32.6 ps
+     - +22.7 ps
    * - operand B outputs
      - south
      - clk
      - 765 ps
      - 411 ps
-     - +169.9 ps
-     - +62.7 ps
+     - +148.6 ps
+     - +60.5 ps
    * - result inputs (res_desc_ready, res_ready)
      - south
      - clk
      - 765 ps
      - 411 ps
-     - +21.2 ps
-     - +21.4 ps
+     - +21.5 ps
+     - +29.8 ps
    * - result outputs (res_desc_valid, res_desc, res_valid, res_data,
        res_last)
      - south
      - clk
      - 765 ps
      - 411 ps
-     - +145.4 ps
-     - +51.0 ps
+     - +133.8 ps
+     - +52.3 ps
    * - completion input (cmp_ready)
      - west
      - clk
      - 530 ps
      - 646 ps
-     - +50.4 ps
-     - +59.3 ps
+     - +58.7 ps
+     - +57.9 ps
    * - completion outputs (cmp_valid, cmp_record)
      - west
      - clk
      - 530 ps
      - 646 ps
-     - +409.8 ps
-     - +68.1 ps
+     - +415.4 ps
+     - +61.1 ps
    * - register inputs (reg_req, reg_write, reg_addr, reg_wdata)
      - west
      - reg_clk
      - 2,250 ps
      - 2,750 ps
-     - +2,597.1 ps
-     - +12.1 ps
+     - +2,586.9 ps
+     - +11.9 ps
    * - register outputs (reg_ack, reg_rdata)
      - west
      - reg_clk
      - 2,250 ps
      - 2,750 ps
-     - +2,532.6 ps
-     - +58.1 ps
+     - +2,538.7 ps
+     - +57.4 ps
 
 The input margins are small, so the chip must keep within the 765 ps.
-Timed flat across both levels (own flat-timing check on the build of
-ee10985), the worst setup path of the block is the same operand A input,
-opa_data[44] to its pin register, at +7.3 ps. The scan ports and the
+Timed flat across both levels (own flat-timing check on the layouts of make
+signoff on cb60c57), the worst setup path of the block is the same operand
+A input, opa_desc[4] to its pin register, at +2.2 ps. In make signoff that
+check failed, because it counted an adder output that the netlist leaves
+unconnected as a loaded net without parasitics. Once the check was fixed it
+passed on the same layouts with the same slacks. The scan ports and the
 resets are timed as their sections give. In shift every port has 4.0 ns
 (40% of the shift period) outside each way, against clk, or against reg_clk
 for the register port, reg_rst_n and scan chain 31.
@@ -433,12 +431,12 @@ must withdraw what they offered before it and restart at a query's open
 marker (the specification, section Restart after a core reset).
 
 In function the release from each pin is bounded to one core period
-(1,176 ps) and hold is not checked, and the whole sign-off run on the build
-of ee10985 read +892.6 ps of recovery slack at the core synchronizer (slow
-corner). In test mode the synchronizers pass their reset input straight
-through, so the tester drives both resets against the clocks with the shift
-budget of 4.0 ns. The same run read +14.0 ps of removal slack at reg_rst_n
-in shift (fast corner).
+(1,176 ps) and hold is not checked, and the whole sign-off run of make
+signoff on cb60c57 read +932.8 ps of recovery slack at the core
+synchronizer (slow corner). In test mode the synchronizers pass their reset
+input straight through, so the tester drives both resets against the clocks
+with the shift budget of 4.0 ns. The same run read +14.9 ps of removal
+slack at reg_rst_n in shift (fast corner).
 
 Scan
 ----
@@ -447,7 +445,7 @@ Scan is full and muxed, with 32 chains. Each chain stays in one clock
 domain, and each hop goes from a flip-flop's QN to the next SI, so the data
 inverts at every flip-flop of a chain.
 
-.. list-table:: Chains, stitching logs of the build of ee10985
+.. list-table:: Chains, stitching logs of make signoff on cb60c57
    :header-rows: 1
 
    * - Chains
@@ -457,7 +455,7 @@ inverts at every flip-flop of a chain.
    * - 0 to 23 (chain 4n + j is chain j of lane n)
      - scan_in[23:0], scan_out[23:0]
      - clk
-     - 2,829
+     - 2,831 or 2,832
    * - 24 to 30
      - scan_in[30:24], scan_out[30:24]
      - clk
@@ -467,7 +465,7 @@ inverts at every flip-flop of a chain.
      - reg_clk
      - 80
 
-The chains hold 75,982 flip-flops, so a load takes 2,829 shift cycles (28.3
+The chains hold 76,036 flip-flops, so a load takes 2,832 shift cycles (28.3
 us at 10 ns). The four flip-flops of the two reset synchronizers are on no
 chain, because ASAP7 has no scan flip-flop with an asynchronous reset.
 Clock gates take scan_en as their test enable.
@@ -495,8 +493,8 @@ Clock gates take scan_en as their test enable.
 Both modes hold scan_en and test_mode constant, so their switching is not
 timed, and no capture mode with test_mode at 1 and scan_en at 0 was timed.
 Sign-off's equivalence checks compare the netlists with scan off and leave
-scan_out out. The project's own scan flush did not run on the build of
-ee10985.
+scan_out out. In make signoff on cb60c57 the project's own scan flush
+passed at both levels and in both revisions.
 
 ECO revision
 ------------
@@ -507,7 +505,7 @@ in both modes (the specification, section ECO revision). It repairs the
 routed layout of each level and leaves the outline, pins and power grid
 unchanged, so the chip can place either revision in the same place.
 
-.. list-table:: Base and ECO revision, build of ee10985
+.. list-table:: Base and ECO revision, make signoff on cb60c57
    :header-rows: 1
 
    * - Figure
@@ -524,43 +522,46 @@ unchanged, so the chip can place either revision in the same place.
      - comparison of the files
    * - Cells added and resized, top
      -
-     - 432 and 950 (3.44% of 40,123)
+     - 278 and 424 (1.77% of 39,631)
      - ECO stage's count
    * - Cells added and resized, lane
      -
-     - 469 and 539 (0.84% of 120,064)
+     - 385 and 450 (0.70% of 118,514)
      - ECO stage's count
    * - Setup, hold slack, top
-     - +15.7, +12.1 ps
-     - +22.8, +7.1 ps
+     - +13.1, +11.9 ps
+     - +27.7, +7.8 ps
      - whole sign-off run
    * - Setup, hold slack, lane
-     - +48.7, +14.5 ps
-     - +43.6, +8.2 ps
+     - +62.3, +17.4 ps
+     - +52.1, +10.6 ps
      - whole sign-off run
    * - Worst port slack, top
-     - +15.7 ps setup (opa_data[44]), +12.1 ps hold (reg_wdata[23])
-     - +22.8 ps setup (opa_data[211]), +7.1 ps hold (reg_wdata[23])
+     - +13.1 ps setup (opa_desc[4]), +11.9 ps hold (reg_addr[1])
+     - +27.7 ps setup (res_ready), +7.8 ps hold (reg_addr[5])
      - whole sign-off run
    * - Worst data transition, slow, top and lane
-     - 116.7 and 134.6 ps (limit 150 ps)
-     - 91.8 and 93.2 ps (limit 100 ps)
+     - 124.8 and 128.7 ps (limit 150 ps)
+     - 93.0 and 93.5 ps (limit 100 ps)
      - whole sign-off run
    * - Mean clk arrival at the registers, slow
-     - 499.4 ps
-     - 499.4 ps
+     - 459.8 ps
+     - 459.7 ps
      - whole sign-off run
    * - Power, top
-     - 326.8 mW
-     - 327.0 mW
+     - 325.3 mW
+     - 325.4 mW
      - whole sign-off run
    * - IR drop, top and lane
-     - 1.73% and 0.28%
-     - 1.73% and 0.28%
+     - 1.73% and 0.24%
+     - 1.73% and 0.24%
      - whole sign-off run
 
-The project's own checks (targets, clocks, scan flush and flat timing) were
-not run on the ECO layouts of ee10985.
+In the same make signoff the project's own targets, clocks and scan flush
+passed on the ECO layouts. Their flat timing read a setup slack of +12.5 ps
+and a hold slack of +6.6 ps in function, and failed on the same unconnected
+adder output as the base (see Port budgets). The fixed check was run on the
+base layouts only.
 
 Estimates from the SRAM model
 -----------------------------
@@ -573,7 +574,7 @@ layout, so these figures are estimates:
   minimum period. The slow and fast corners use the typical view with a
   derate of 10% each way. The block's port timing passes no SRAM, because
   the ports of both levels meet flip-flops at the pins.
-- The power of a lane (52.45 mW) and of an engine (326.8 mW), in which each
+- The power of a lane (52.22 mW) and of an engine (325.3 mW), in which each
   SRAM counts with its view's power plus 3 mW assigned by the sign-off
   limits.
 - The static IR drop of both levels, which rests on that power.
@@ -591,35 +592,34 @@ The sign-off pending list carries the goals that the block misses:
 
    * - Item
      - Figure
-     - Run on the build of ee10985
+     - Run (make signoff on cb60c57)
    * - Lane turnaround on the bench's worst data
-     - 1,502 cycles against 1,100
+     - 1,496 cycles against 1,100
      - bench runs of the whole sign-off runs
    * - Lane outline and die
      - 37,298 um2 against 33,300, and 262,079 um2 against 236,000
      - whole sign-off runs
-   * - Spread of clk at the top
-     - 104.3 ps against 100 ps
-     - own clock check
    * - Bench time
-     - 90 s against 40 s
+     - 55 s against 40 s
      - lane's whole sign-off run
    * - Mutation survivors without a test
-     - four in the lane and four at the top are named, and the shares
-       caught pass
+     - seven at the top, five of them in the full draw, where 83.3% caught
+       (25 of 30) fails against 85%, and five in the lane, where both draws
+       pass at 90.0%
      - whole sign-off runs
 
-The whole sign-off runs of both levels in both revisions end in SIGNOFF
-OPEN. Only the outline and turnaround goals are open, and at the top also
-the lane's level. Beyond the pending list, these limits of the checks
-matter to the chip:
+The lane's whole sign-off runs end in SIGNOFF OPEN in both revisions, with
+only the outline and turnaround goals open. The top's end in SIGNOFF FAIL
+on the mutation check, with the same goals and the lane's level open.
+Beyond the pending list, these limits of the checks matter to the chip:
 
 - The DRC deck ran on 531 of the top's 2,655 windows and on 80 of the
   lane's 396. The kit has no antenna rules, and LVS traced the metal to the
   cells' pins with no device extracted.
-- The own scan flush, the reset-from-unknown check and the top's floorplan
-  check did not run on the build of ee10985, and no own check ran on its
-  ECO layouts.
+- The own flat-timing check failed in make signoff in both revisions on a
+  fault of the check itself (see Port budgets). The fixed check passes on
+  the base layouts and was not run again on the ECO layouts. Every other
+  own check passed.
 - No capture mode was timed, and equivalence was checked with scan off
   only.
 
@@ -632,4 +632,4 @@ timing model for each corner, the netlists, the extracted parasitics (SPEF)
 and the SDC of each mode. The chip takes soe_top's views, and soe_lane's
 where its tools need the level below, since the top's netlist holds six
 lane instances. The figures in these notes come from the build and the
-sign-off runs of ee10985, not from the views.
+sign-off runs of make signoff on cb60c57, not from the views.
