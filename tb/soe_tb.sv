@@ -2198,6 +2198,37 @@ module soe_tb;
     $display("FIGURE lane_turnaround_cycles %0d", single_job_worst);
   endtask
 
+  // Lane survivors
+  // Directed single jobs in lane 0, checked on their results
+  localparam int SURVIVOR_LANE = 0;
+
+  function automatic void add_run(ref value_set_t values, input int start, input int length);
+    for (int value = start; value < start + length; value++)
+      values[value] = 1'b1;
+  endfunction
+
+  task automatic lane_survivor_jobs();
+    value_set_t full;
+    value_set_t joined;
+    int turnaround;
+
+    full = '1;
+
+    // B puts 8 runs in each word from word 1 on, the previous beat's last
+    // and the next beat's first 7. Every step then ends B's head and joins
+    // the next beat, which at one beat a step is taken straight from the
+    // arrival register, where the run ends have an adder of their own.
+    joined = '0;
+    for (int word = 0; word < 64; word++)
+      for (int run = 0; run < 8; run++)
+        if (word != 0 || run < 7)
+          add_run(joined, 256 * word + 32 * run + 2, 2);
+    single_pair_query(2'd0, 8'h72, 16'h0301, 1, full, 2, joined);
+    single_job(SURVIVOR_LANE, "B with 8 runs a word across beats", turnaround);
+
+    reg_set(REG_LANE_ENABLE, 32'h3F);
+  endtask
+
   // The turnaround run: paced full pairs of the clustered, dropped_first and
   // worst cases, then the single jobs of the lane_jobs part
   task automatic test_turnaround(string name);
@@ -2229,7 +2260,11 @@ module soe_tb;
 
     power_on();
     case (test)
-      "basic", "edge", "bad": test_case(test);
+      "basic", "bad": test_case(test);
+      "edge": begin
+        test_case(test);
+        lane_survivor_jobs();
+      end
       "clustered", "dropped_first", "worst", "turnaround": test_turnaround(test);
       "workload": test_workload();
       "registers": test_registers();
