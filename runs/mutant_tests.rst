@@ -1,0 +1,208 @@
+Mutant tests
+============
+
+Lane survivors
+--------------
+
+The lane's mutation check of the last whole sign-off drew its mutants in
+lane 0 and left five survivors. We read the RTL around each one, worked out
+what it changes at the lane's ports, and tried the bench on the check's own
+mutated netlist, rebuilt with our bench and run with ``+signoff_mutant``.
+One survivor is now caught by the edge run. For the other four we found no
+input that shows them at the ports, and the reasons are given below. The RTL
+was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - What it changes at the lane's ports
+     - Outcome
+   * - 7
+     - ``soe_array_merge.sv`` line 450, ``gallop_more_q`` held at 1 while
+       galloping
+     - nothing (repeated reads of the final window)
+     - survives
+   * - 20
+     - ``soe_prefix_adder.sv`` line 26, carry-in term of bit 0 in the end
+       code adder of run 6 in ``source_b``
+     - B's run ends taken from the arrival register
+     - caught by the edge run
+   * - 27
+     - ``soe_type_convert.sv`` line 447, ``pack_valid`` set by reset and
+       start
+     - nothing (a packer step of zero units)
+     - survives
+   * - 103
+     - ``soe_type_convert.sv`` line 88, ``rd_en`` stuck at 1
+     - nothing (a conversion may end a cycle sooner)
+     - survives
+   * - 106
+     - ``soe_convert_pack.sv`` line 38, trailing-run test stuck at 1 in
+       slot 7
+     - nothing (the held start of a run is written more often)
+     - survives
+
+Caught
+~~~~~~
+
+Mutant 20 changes the carry out of bit 0 in ``code_adder`` of run 6 in B's
+word source, which adds a run's start and length for the code of its end
+(end + 1). The code is wrong unless both low bits are 1. This adder is used
+only when the source joins the next beat to the head in a step and takes
+that beat straight from the arrival register, and only for the run in slot
+6 of that beat. As the mutant passed every run, no case drove this path
+in lane 0.
+
+The edge run now ends with a single job in lane 0: the full bitmap AND a run
+list of 511 runs of two values, 8 in each of words 1 to 63 and 7 in word 0.
+Each beat's first 7 runs share a word with the previous beat's last, so
+every step ends B's head and joins the next beat, and at one beat a step
+that beat comes straight from the arrival register. The result is an array
+of 1,022 values. The unmutated lane returns it after a TURNAROUND of 415
+cycles, and the mutant returns 2,702 values. From the mutation check's own
+run of mutant 20::
+
+   BENCH FAIL cycle 12628: result 46 descriptor 7200a900a8e00301 (key 0301 type 0 card 2702 beats 169 tag 72), expected 720040003fe00301 (key 0301 type 0 card 1022 beats 64 tag 72)
+   BENCH FAIL cycle 12632: result 46 beat 4 data
+
+Not caught, with the reason
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 106 sits in the slot 7 copy of the loop that finds the trailing run
+of a packer step, the run that starts in the step's word and ends in a
+later one. The mutated netlist forces only the trailing flag, and the
+position still comes from the real trailing run, or is 0 when there is
+none. So the held start is also written in run steps without a trailing
+run. It is read only in the step that ends a carried run. The step that
+opened that run wrote the same value in both designs, and every packer step
+in between belongs to a word that the run fills, where the write guard
+(carried run with no end in slot 0) blocks the write in both. We first
+tried a run AND run job in lane 0 with runs carried over word edges behind
+zero to two other runs of their word. It passed on the mutant and was
+dropped from the bench. On a copy of the converter outside the repository,
+with the same change made by hand, the converter's unit test passed all 120
+cases. With the position of slot 7 forced as well, 41 cases failed, which
+shows that the copy ran the changed logic::
+
+   FAIL one_run_mid: beat 0 slot 0 holds 783, expected 1000
+
+Mutant 7 keeps ``gallop_more_q`` at 1 after the capped probe, so the merge
+goes on reading the gallop side's final window until the gallop fails. The
+capped probe itself reads that window, so the extra reads return the same
+word. The unmutated merge leaves the port idle in those cycles, where the
+SRAM model gives an unknown word, so no unit uses the read data there. The
+restart read wins in the cycle of the failure, and the load that follows
+counts its own reads. Only the buffer's enable pins change.
+
+Mutant 27 gives the packer one step in the cycle after reset and after each
+start. Its size is ``take``, which is ``remaining[5:0]`` once the target is
+reached, and ``remaining`` is 0 then, because a conversion ends when it has
+taken the values or runs it was asked for. In the lane it is always asked
+for the cardinality or run count that the bitmap unit took from the same R
+words, so nothing is owed at the next start. A step of zero units writes no
+beat, and the held start that it may load is written again by the step that
+opens the next carried run. With the change made by hand on the copy, the
+converter's unit test passed its 120 cases and its 384 over-count cases,
+which start each case after a job that asked for more values than its
+bitmap holds.
+
+Mutant 103 keeps the converter's read enable high. The lane control masks
+it outside the convert phase, and inside it R only reads the converter's
+own address. In the cycle after start the converter then sees the word of
+its previous read address as arriving, which is its first word when the two
+are equal, with the right data. The conversion can end a cycle sooner. The
+lane publishes a converted result after a count worked out from the unit's
+word figures (PUBLISH_ALLOWANCE plus the bound less the beats), not after
+the converter's done, and the drain reads each beat after it is written in
+either case. So no output moves. On the hand-made copy the converter's
+unit test fails on it (51 of 120 cases), because its R model checks the
+address of every read::
+
+   FAIL one_value: word 1 read, below the first word 4
+
+Bench time
+~~~~~~~~~~
+
+Each run was timed in turn on one core from the repository's root, before
+with the kept bench of the last sign-off and after with the bench rebuilt
+on the check's netlist with no mutant chosen. The after build still held
+the carried-run job that was later dropped, about 70 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (s)
+     - After (s)
+   * - test=basic, stall, seed=2
+     - 3.88
+     - 3.95
+   * - test=edge, stall, seed=3
+     - 1.37
+     - 1.45
+   * - test=bad, stall, seed=4
+     - 1.93
+     - 2.03
+   * - test=workload
+     - 7.86
+     - 7.91
+   * - test=turnaround
+     - 3.00
+     - 3.08
+   * - test=registers, stall, seed=5
+     - 2.22
+     - 2.10
+   * - test=resets, stall, seed=6
+     - 1.19
+     - 1.21
+   * - test=reset_phases
+     - 2.66
+     - 1.71
+   * - all runs
+     - 24.1
+     - 23.4
+
+The edge run grew by about 0.08 s. The other differences are noise of a
+shared machine. The sign-off bench check, which runs three at a time on a
+loaded machine, noted 68 s for the runs added up, against 55 s in the last
+whole sign-off. Both are over the bench's 40 s.
+
+Mutation check
+~~~~~~~~~~~~~~
+
+The check was run on this branch with ``--only design,bench,mutants`` and
+``-j 4``. Design, bench and mutants passed, and every run passed with no
+mutant chosen. Mutant 20 is caught by the edge run, which lifts the draw
+over all modules from 27 to 28 of 30. The control draw is unchanged. The
+check's log, with the two draws' lines from its report::
+
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        11 of 11 items passed, 314 s
+   PASS  mutants      2 of 2 items passed, 727 s
+   all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+   SIGNOFF PARTIAL soe_lane (not signed off): 3 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Last whole sign-off
+     - This branch
+   * - all
+     - 90.0% (27 of 30)
+     - 93.3% (28 of 30)
+   * - control
+     - 90.0% (18 of 20)
+     - 90.0% (18 of 20)
+
+The survivors left are 7 and 27 (all) and 103 and 106 (control).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The top's bench, gatesim and coverage were not run. The reasons for
+mutants 7, 27, 103 and 106 rest on reading the RTL and on the runs above,
+not on a proof.
