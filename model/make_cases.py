@@ -883,6 +883,52 @@ def case_worst(rng):
     ]
 
 
+def case_lane_copies(rng):
+    streams = Streams()
+    full = [(0, 65535)]
+
+    # Beats that each end in the word where the next one starts. Beat k holds
+    # six runs in word k, above the two runs that beat k - 1 put there, and
+    # two runs at the foot of word k + 1. Every start and length field is
+    # even, and so is each end's carry-in to its low byte.
+    straddling = []
+    for beat in range(12):
+        straddling += [(256 * beat + 64 + 32 * slot, 2) for slot in range(6)]
+        straddling += [(256 * (beat + 1) + 32 * slot, 2) for slot in range(2)]
+
+    # Runs of 100 values from bit 200 of a word into the next one, so that
+    # the converter carries a run into every second word it reads
+    crossing = [(256 * word + 200, 99) for word in range(0, 22, 2)]
+
+    # One run a word, of 17 to 31 values, so that every step of the
+    # conversion to an array brings 17 or more values, and the packer's
+    # fill decides which steps fill two beats
+    dense = [(256 * word + 3, 16 + (7 * word) % 15) for word in range(40)]
+    sparse = [(256 * word + 100, 0) for word in range(0, 40, 9)]
+
+    a = [
+        m.run_container(1, straddling),
+        m.run_container(2, crossing),
+        m.run_container(3, dense),
+        m.run_container(4, dense[:23]),
+    ]
+    b = [
+        m.run_container(1, full),
+        m.run_container(2, full),
+        m.run_container(3, sparse),
+        m.run_container(4, sparse),
+    ]
+    streams.query(m.AND, 0x30, a[:2], b[:2])
+    streams.query(m.OR, 0x31, a[2:], b[2:])
+    return streams, [
+        "Four jobs for every lane in turn, each lane alone. AND (tag 0x30): 96 runs of three values in 12",
+        "beats, each beat ending with two runs in the word where the next beat starts, AND the full range (run",
+        "result); 11 runs of 100 values that cross from bit 200 of every second word into the next, AND the full",
+        "range (run result). OR (tag 0x31): one run of 17 to 31 values in each of words 0-39 and in words 0-22,",
+        "OR a single value in every ninth word (array results).",
+    ]
+
+
 CASES = (
     ("basic", case_basic, 101),
     ("edge", case_edge, 102),
@@ -893,6 +939,7 @@ CASES = (
     ("lanes", case_lanes, 107),
     ("queued", case_queued, 108),
     ("worst", case_worst, 109),
+    ("lane_copies", case_lane_copies, 110),
 )
 
 

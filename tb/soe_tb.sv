@@ -2217,6 +2217,25 @@ module soe_tb;
     $display("FIGURE lane_turnaround_cycles %0d", paced_worst);
   endtask
 
+  // Lane copies
+  // Every lane is the same partition, so the lane copies case must give the
+  // same results in each. It runs once in each lane alone, chosen through
+  // LANE_ENABLE, so that a fault in one lane's copy of a unit shows even when
+  // the round-robin choice would never send it the job that needs it.
+  task automatic lane_copies_part();
+    if (!load_case("lane_copies"))
+      return;
+    set_pressure(stall);
+    for (int lane = 0; lane < 6; lane++) begin
+      reg_set(REG_LANE_ENABLE, 32'(1) << lane);
+      start_traffic();
+      wait_idle($sformatf("lane copies in lane %0d", lane));
+    end
+    reg_set(REG_LANE_ENABLE, 32'h3F);
+    check_counters("lane copies");
+    check_status_idle("lane copies");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2229,7 +2248,11 @@ module soe_tb;
 
     power_on();
     case (test)
-      "basic", "edge", "bad": test_case(test);
+      "basic", "bad": test_case(test);
+      "edge": begin
+        test_case(test);
+        lane_copies_part();
+      end
       "clustered", "dropped_first", "worst", "turnaround": test_turnaround(test);
       "workload": test_workload();
       "registers": test_registers();
