@@ -603,14 +603,14 @@ The sign-off pending list carries the goals that the block misses:
      - 55 s against 40 s
      - lane's whole sign-off run
    * - Mutation survivors without a test
-     - seven at the top, five of them in the full draw, where 83.3% caught
-       (25 of 30) fails against 85%, and five in the lane, where both draws
-       pass at 90.0%
-     - whole sign-off runs
+     - four in the lane and five at the top, every share passing (lane
+       93.3% and 90.0%, top 90.0% and 90.0%)
+     - mutation check alone, after the new bench cases (fee620d, a52c561)
 
-The lane's whole sign-off runs end in SIGNOFF OPEN in both revisions, with
-only the outline and turnaround goals open. The top's end in SIGNOFF FAIL
-on the mutation check, with the same goals and the lane's level open.
+The lane's whole sign-off runs of cb60c57 end in SIGNOFF OPEN in both
+revisions, with only the outline and turnaround goals open. The top's ended
+in SIGNOFF FAIL on the mutation check (83.3%), before the bench cases that
+now catch two more of its mutants.
 Beyond the pending list, these limits of the checks matter to the chip:
 
 - The DRC deck ran on 531 of the top's 2,655 windows and on 80 of the
