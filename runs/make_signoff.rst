@@ -1,6 +1,113 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.0 (b4db76a)
+---------------------
+
+``make signoff THREADS=12 CPUS=0-14 ROUTE_THREADS=12 ROUTE_CPUS=0-14
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran on a clean clone of b4db76a,
+with an empty build folder. It built both levels and their ECO revision to
+GDS, ran the sign-off command on each level in turn and then the project's
+own checks, and wrote ``runs/signoff.csv`` from the four runs. The final DEF
+of every level is byte for byte the one that make signoff built from
+cb60c57, since no layout input changed between the two commits. No level
+is signed off. The verdict lines:
+
+.. code-block:: text
+
+   soe_lane: SIGNOFF OPEN soe_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   soe_top: SIGNOFF OPEN soe_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   soe_lane_eco: SIGNOFF OPEN soe_lane_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   soe_top_eco: SIGNOFF OPEN soe_top_eco (not signed off): 28 passed; open: levels, goals; not applicable: antenna, rebuilt, faults, record
+   flat timing: PASS
+   soe_lane floorplan: PASS
+   soe_lane targets: PASS
+   soe_lane clocks: PASS
+   soe_lane scan flush: PASS
+   soe_top floorplan: PASS
+   soe_top targets: PASS
+   soe_top clocks: PASS
+   soe_top scan flush: PASS
+   reset from unknown: PASS
+   ECO flat timing: PASS
+   soe_lane ECO targets: PASS
+   soe_lane ECO clocks: PASS
+   soe_lane ECO scan flush: PASS
+   soe_top ECO targets: PASS
+   soe_top ECO clocks: PASS
+   soe_top ECO scan flush: PASS
+
+The target itself ends with an error, since it asks for SIGNOFF PASS at
+every level.
+
+All four levels end in SIGNOFF OPEN. The lane and its revision are open
+only on the goals in the pending list (the bench's largest turnaround,
+1,496 cycles against 1,100, and the outline, 37,298 um2 against 33,300).
+The top and its revision are open on the same goals (the die at 262,080
+um2 against 236,000) and on their levels check, which follows the lane's
+verdict. Every other check passed, the mutation check among them: the
+bench's new cases raise the top's share over all modules from 83.3% to
+90.0% (27 of 30) and the lane's from 90.0% to 93.3% (28 of 30), with the
+survivors listed in the mutant tests record. The bench's runs took 58 to
+63 s in the four runs, over the 40 s that the bench check asks.
+
+Every own check passed, flat timing included: after its fix it finds no
+driver with loads and no parasitics, and reads func setup +2.2 ps and hold
++11.9 ps across both levels, as before (ECO revision +12.5 ps and +6.6 ps).
+
+.. list-table:: Main figures (whole runs of make signoff, b4db76a)
+   :header-rows: 1
+
+   * - Figure
+     - soe_lane
+     - soe_top
+     - soe_lane_eco
+     - soe_top_eco
+   * - setup and hold slack, ps
+     - +62.3, +17.4
+     - +13.1, +11.9
+     - +52.1, +10.6
+     - +27.7, +7.8
+   * - synthesized cells
+     - 85,180
+     - 20,009
+     - 85,180
+     - 20,009
+   * - power, mW
+     - 52.2
+     - 325.3
+     - 52.2
+     - 325.4
+   * - static IR drop
+     - 0.24%
+     - 1.73%
+     - 0.24%
+     - 1.73%
+   * - mutants caught, all and control
+     - 93.3%, 90.0%
+     - 90.0%, 90.0%
+     - 93.3%, 90.0%
+     - 90.0%, 90.0%
+   * - bench's largest turnaround, cycles
+     - 1,496
+     - 1,496
+     - 1,496
+     - 1,496
+   * - bench run time, s
+     - 60
+     - 61
+     - 58
+     - 63
+
+A first attempt passed ``--record --release`` together, which the sign-off
+command refuses ("CI and releases compare figures with the record; write it
+in a run of your own"), so each level's run was repeated with ``--record``
+alone on the same build. The release's ``signoff run --release`` on each
+configuration compares with this record and is a run of its own.
+
+Earlier run (cb60c57)
+---------------------
+
 ``make signoff THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran on a
 clean clone of cb60c57. It built both levels and their ECO revision to GDS
 (17 minutes), ran the sign-off command on each level in turn and then the

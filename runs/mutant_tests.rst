@@ -359,3 +359,17 @@ same verdicts::
 
 The control survivors (108 and 109 in lane 3) and the ECO variant of the
 top, which has the same RTL and bench, were not looked at here.
+
+Both levels on the merged bench
+-------------------------------
+
+The two sets of cases were merged into one edge run, and make signoff on a
+clean checkout of b4db76a judged them in all four whole runs. The draws and
+verdicts match the runs above: the lane catches 93.3% of the full draw (28
+of 30) and 90.0% of the control draw, the top 90.0% and 90.0%. The
+survivors left are the lane's 7, 27, 103 and 106 and the top's 3, 18, 28,
+108 and 109. The sign-off command did not try the top's survivors for
+differences that no output uses ("the design is too large"), so the
+arguments above for 3, 18 and 28 rest on reading the RTL and on the runs
+named, not on a proof. The top's control survivors 108 and 109 were not
+studied.

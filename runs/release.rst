@@ -1,0 +1,46 @@
+Release 1.0
+===========
+
+Release 1.0 is commit b4db76a. Its layouts, netlists and constraints are
+those that make signoff built and judged from a clean checkout of that
+commit (see the record of sign-off from a clean checkout). The release is
+then judged by ``signoff run CONFIG --release`` on each configuration, in
+the same clone and on the same build, each run in a folder of its own. A
+release run applies the release bars: an item that the pending list leaves
+open fails, and the figures are compared with ``runs/signoff.csv``, which
+make signoff's ``--record`` wrote and which is the committed one.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   soe_lane: SIGNOFF FAIL soe_lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lane's release run fails only on its two goals, both open in the
+pending list::
+
+   FAIL  goals        0 of 2 items passed, 0 s
+           fail die_area_um2: 37298 (at most 33300) [open: ...]
+           fail bench_max_lane_turnaround_cycles: 1496 (at most 1100) [open: ...]
+   PASS  record       33 of 33 items passed, 0 s
+
+Every other check passed, with the same figures as make signoff's run
+(setup +62.3 ps, hold +17.4 ps, mutants 93.3% and 90.0%).
+
+The release runs of soe_top, soe_lane_eco and soe_top_eco were not made
+with this record. Under the release bars each of them must fail at least on
+the goals that stand open in the pending list (the turnaround, and the die
+that follows the lane's outline), and the top's levels check fails with the
+lane's open verdict. Their make signoff runs ended in SIGNOFF OPEN with
+only those items open.
+
+Hand-off views
+--------------
+
+``make handoff`` ran on the same build after make signoff and ended in
+``handoff: PASS``. It wrote ten files for each revision and level under
+``build/handoff/`` (GDS, LEF, Liberty at the slow, typical and fast corners,
+the netlist with and without physical cells, the SPEF and the SDC of the
+func and shift modes), and read each revision's top LEF and Liberty back
+into the timer.
