@@ -176,7 +176,7 @@ whole sign-off. Both are over the bench's 40 s.
 Mutation check
 ~~~~~~~~~~~~~~
 
-The check was run on this branch with ``--only design,bench,mutants`` and
+The check was run on commit 713bc1b with ``--only design,bench,mutants`` and
 ``-j 4``. Design, bench and mutants passed, and every run passed with no
 mutant chosen. Mutant 20 is caught by the edge run, which lifts the draw
 over all modules from 27 to 28 of 30. The control draw is unchanged. The
@@ -194,7 +194,7 @@ check's log, with the two draws' lines from its report::
 
    * - Draw
      - Last whole sign-off
-     - This branch
+     - 713bc1b
    * - all
      - 90.0% (27 of 30)
      - 93.3% (28 of 30)
