@@ -16,6 +16,7 @@ Verdicts
 .. code-block:: text
 
    soe_lane: SIGNOFF FAIL soe_lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   soe_top: SIGNOFF FAIL soe_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
 
 The lane's release run fails only on its two goals, both open in the
 pending list::
@@ -28,12 +29,21 @@ pending list::
 Every other check passed, with the same figures as make signoff's run
 (setup +62.3 ps, hold +17.4 ps, mutants 93.3% and 90.0%).
 
-The release runs of soe_top, soe_lane_eco and soe_top_eco were not made
-with this record. Under the release bars each of them must fail at least on
-the goals that stand open in the pending list (the turnaround, and the die
-that follows the lane's outline), and the top's levels check fails with the
-lane's open verdict. Their make signoff runs ended in SIGNOFF OPEN with
-only those items open.
+The top's release run fails on its two open goals (the die, 262,080 um2
+against 236,000, and the turnaround) and on its levels check, which reads
+the lane's release run and finds it failed::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail soe_lane: .../soe_lane/report.json says FAIL
+   FAIL  goals        2 of 4 items passed, 0 s
+   PASS  record       34 of 34 items passed, 0 s
+
+Every other check passed (mutants 90.0% and 90.0%, setup +13.1 ps, hold
++11.9 ps).
+
+The release runs of soe_lane_eco and soe_top_eco were not made with this
+record. Their make signoff runs ended in SIGNOFF OPEN with only the goals
+(and the top's levels check) open.
 
 Hand-off views
 --------------

@@ -502,3 +502,25 @@ and the mutation check run on every landing.
      - 0
      - 278 added, 424 resized
      - make_signoff.rst
+   * - release run, make signoff's build
+     - soe_lane
+     - b4db76a
+     - GDS, release run (FAIL: goals)
+     - +62.3
+     - 0
+     - +17.4
+     - n/a
+     - 0
+     - 85,180
+     - release.rst
+   * - release run, make signoff's build
+     - soe_top
+     - b4db76a
+     - GDS, release run (FAIL: levels, goals)
+     - +13.1
+     - 0
+     - +11.9
+     - n/a
+     - 0
+     - 20,009
+     - release.rst
