@@ -26,11 +26,16 @@ cases=${1:-$root/tests/cases/bitmap_unit/cases.txt}
 status=0
 "$build/tb_bitmap_unit" +cases="$cases" | tee "$build/run.log" || status=1
 
-# The first case with one expected bit flipped must fail
+# The first case, with one expected bit and one word of the stream's
+# written words flipped, must fail on both
 if "$build/tb_bitmap_unit" +cases="$cases" +corrupt=1 > "$build/corrupt.log" 2>&1; then
   echo "corrupted expectation was not caught"
   exit 1
 fi
 grep -m 3 -E "ERROR|FAIL" "$build/corrupt.log"
+if ! grep -q "against the stream's rules" "$build/corrupt.log"; then
+  echo "corrupted written words were not caught"
+  exit 1
+fi
 echo "corrupted expectation caught as intended"
 exit $status

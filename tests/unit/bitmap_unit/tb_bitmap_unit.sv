@@ -389,6 +389,116 @@ module tb_bitmap_unit;
     end
   endfunction
 
+  // Words that the stream writes
+  // We follow the word stream's rules from word 0. A word that a side meets
+  // steps on to the next one, and an empty word goes to the lowest word
+  // that either side meets. Before both, a needed side that meets neither w
+  // nor w + 1 sends the stream to the next word it meets, or to the larger
+  // of the two words where both sides qualify. After such a jump a side
+  // pops its beats below the new word there, and while its head and next
+  // beat both lie below, it gives w + 1.
+  // Every next beat is taken as read in time. A late one may also give
+  // w + 1, which the rules allow, so a change in the sides' read timing can
+  // fail this check on a correct unit.
+  bit stream_writes [256];
+
+  function automatic int beat_total(int index);
+    return side[index].kind == KIND_ARRAY ? (side[index].count + 15) / 16 : (side[index].count + 7) / 8;
+  endfunction
+
+  function automatic int beat_word(int index, int beat, bit last);
+    int field;
+    int value;
+    if (side[index].kind == KIND_ARRAY) begin
+      field = last ? beat * 16 + 15 : beat * 16;
+      if (field >= side[index].count) field = side[index].count - 1;
+      return side[index].value[field] / 256;
+    end
+    field = last ? beat * 8 + 7 : beat * 8;
+    if (field >= side[index].count) field = side[index].count - 1;
+    value = side[index].run_start[field] + (last ? side[index].run_length[field] : 0);
+    return (value > 65535 ? 65535 : value) / 256;
+  endfunction
+
+  function automatic int next_met(int index, int word);
+    for (int w = word + 1; w < 256; w++) begin
+      if (side[index].words[w] != '0) return w;
+    end
+    return 256;
+  endfunction
+
+  function automatic void stream_reference(int operation);
+    int word;
+    int target;
+    int head [2];
+    int below;
+    bit meets [2];
+    int next [2];
+    bit skipped;
+    int visits;
+    for (int w = 0; w < 256; w++) begin
+      stream_writes[w] = 1'b0;
+    end
+    head = '{0, 0};
+    word = 0;
+    visits = 0;
+    while (1) begin
+      stream_writes[word] = 1'b1;
+      visits++;
+      if (word == 255) break;
+      if (visits > 256) $fatal(1, "stream reference does not reach word 255");
+
+      // What each side offers in the word's first step
+      for (int index = 0; index < 2; index++) begin
+        if (index == 1 && operation == 3) begin
+          meets[index] = 1'b0;
+          next[index] = 256;
+        end else if (side[index].kind == KIND_BITMAP) begin
+          meets[index] = 1'b1;
+          next[index] = word + 1;
+        end else begin
+          below = 0;
+          for (int beat = head[index]; beat < beat_total(index); beat++) begin
+            below += int'(beat_word(index, beat, 1'b1) < word);
+          end
+          if (below >= 2) begin
+            meets[index] = 1'b0;
+            next[index] = word + 1;
+          end else if (below == 1) begin
+            next[index] = head[index] + 1 < beat_total(index) ? beat_word(index, head[index] + 1, 1'b0) : 256;
+            meets[index] = next[index] == word;
+          end else begin
+            meets[index] = side[index].words[word] != '0;
+            next[index] = next_met(index, word);
+          end
+        end
+      end
+
+      // Jumps
+      target = -1;
+      if ((operation == 0 || operation == 2) && side[0].kind != KIND_BITMAP && !meets[0] && next[0] > word + 1) begin
+        target = next[0];
+      end
+      if (operation == 0 && side[1].kind != KIND_BITMAP && !meets[1] && next[1] > word + 1 && next[1] > target) begin
+        target = next[1];
+      end
+      skipped = target >= 0;
+      if (!skipped && !meets[0] && !meets[1]) begin
+        target = next[0] < next[1] ? next[0] : next[1];
+      end
+
+      // Beats that end in the word are popped there, except in the step that jumps
+      for (int index = 0; index < 2; index++) begin
+        if (side[index].kind != KIND_BITMAP) begin
+          while (!skipped && head[index] < beat_total(index) && beat_word(index, head[index], 1'b1) <= word) begin
+            head[index]++;
+          end
+        end
+      end
+      word = target < 0 ? word + 1 : (target > 255 ? 255 : target);
+    end
+  endfunction
+
   // Port discipline
   // Between done and the next start the unit must leave its ports alone,
   // and it must never read past an array's or run list's last beat.
@@ -597,6 +707,29 @@ module tb_bitmap_unit;
           $display("ERROR: %s: R word %0d is %h, expected %h", name, w, buffer_r[w], expected[w]);
         end
         errors++;
+      end
+    end
+
+    // Written words against the stream's rules
+    if (mode == "stream") begin
+      int wrong = 0;
+      stream_reference(operation_code);
+      if (corrupt != 0 && case_count == 0) begin
+        stream_writes[0] = ~stream_writes[0];
+      end
+      for (int w = 0; w < 256; w++) begin
+        if (written[w] != stream_writes[w]) begin
+          if (wrong < 3 && written[w]) begin
+            $display("ERROR: %s: R word %0d written, though the stream passes over it", name, w);
+          end else if (wrong < 3) begin
+            $display("ERROR: %s: R word %0d not written, though the stream steps on it", name, w);
+          end
+          wrong++;
+        end
+      end
+      if (wrong != 0) begin
+        errors++;
+        $display("ERROR: %s: %0d R words written against the stream's rules", name, wrong);
       end
     end
 
