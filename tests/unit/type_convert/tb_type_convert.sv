@@ -188,6 +188,15 @@ module tb_type_convert;
           set_bit((p1 * k) % 65536, 1'b1);
         end
       end
+      "trailing": begin
+        for (int k = 0; k < p3; k++) begin
+          int base = (p1 + 2 * k) * 256;
+          for (int r = 0; r < p2 - 1; r++) begin
+            set_range(base + 10 * r, base + 10 * r + 1);
+          end
+          set_range(base + 250, base + 259);
+        end
+      end
       "mixed": begin
         int total = 0;
         for (int w = 0; w < 256; w++) begin
