@@ -373,3 +373,120 @@ differences that no output uses ("the design is too large"), so the
 arguments above for 3, 18 and 28 rest on reading the RTL and on the runs
 named, not on a proof. The top's control survivors 108 and 109 were not
 studied.
+
+Unit tests for the top's control survivors
+------------------------------------------
+
+The top's control draw in make signoff on b4db76a left mutants 108 and 109,
+both in lane 3, and the lane's control draw left 103 among others. We took
+each one to the unit test of its module and ran that test on the RTL and on
+a copy of the RTL outside the repository, with the mutant made by hand as
+the check's mutated netlist wires it. The RTL was not changed.
+
+Mutant 108 forces ``!b_clear || a_hint > b_hint`` to 1 where
+``soe_bitmap_unit.sv`` chooses ``hint_skip`` (line 197). Where both sides of
+an AND qualify for a skip, the stream then goes to A's next word even when
+B's is higher. B still qualifies there, so the stream writes that word as
+zero and jumps again to B's word. The result words do not change, only the
+steps and the set of R words written, and the unit test checked neither. It
+now follows the word stream's rules of the specification (Lane section)
+from word 0 for every stream case, with the pops of each side after a jump,
+and compares the R words that the rules give with the words written. The
+rules are taken with every next beat read in time. A late next beat may
+also hold the stream at w + 1, so a change in the sides' read timing can
+fail the check on a correct unit. The specification does not say whether a
+side pops a beat in the step that jumps. The reference pops none there and
+the unit pops one, and both readings give the same words in all 356 cases.
+
+Two AND cases are built for this mutant, one of two arrays and one of two
+run lists. A meets every fourth word and B every eighth, so in each word
+8k + 1 both sides qualify, A for word 8k + 4 and B for word 8k + 8. The RTL
+writes 65 words in 65 steps (74 cycles), and the mutant writes 97 in 97
+steps (106 cycles). The existing case skip_run_spans_target fails on it as
+well, with one word too many. From the run on the copy::
+
+   ERROR: skip_run_spans_target: R word 10 written, though the stream passes over it
+   ERROR: skip_both_qualify_a_lower: R word 4 written, though the stream passes over it
+   ERROR: skip_both_qualify_a_lower: 32 R words written against the stream's rules
+   ERROR: skip_both_qualify_runs: 32 R words written against the stream's rules
+   356 cases, 3 failed
+
+The first case, run again with one expected bit flipped, now also has one
+word of the reference flipped, and the unit test fails unless the new check
+reports it::
+
+   ERROR: bitmap_and_bitmap: R word 0 written, though the stream passes over it
+
+Mutant 109 forces ``odd_valid[7]`` to 1 in the packer's trailing-run test
+(``soe_convert_pack.sv`` line 38), so a run that opens in slot 7 of a step
+and goes on into the next word is never taken as trailing. Its start is not
+held, and the carried run of the next word is written with the start that
+the register held before. This shows at the converter's write port. The
+converter's unit test already failed on it in 5 of its 120 cases
+(runs_short, runs_dense_words and sweep_runs_1, 7 and 10), where random runs
+happen to put a trailing run in slot 7. Two cases now do it on purpose.
+trailing_slot_7 has 8 runs in every other word, the last one from bit 250
+into the next word, and trailing_slot_7_late has 24, so that the trailing
+run is the eighth of the word's second step. Both fail on the copy from
+their first carried run::
+
+   FAIL trailing_slot_7: beat 0 slot 14 holds 62208, expected 250
+   FAIL trailing_slot_7_late: beat 2 slot 14 holds 62208, expected 506
+   115 passed, 7 failed
+
+Mutant 103 keeps the converter's read enable at 1. On the copy the
+register's output is ORed with 1 for every reader, as in the mutated
+netlist, and the converter's unit test fails 47 of its 122 cases, because
+its R model checks the address of every read and counts reads outside a
+job. The 120 cases of the earlier record give 46 failures here, not 51. The
+unit test stops after its main case file, so the over-count and bad cases
+were not run on the copy::
+
+   FAIL one_value: word 1 read, below the first word 4
+   FAIL sweep_runs_1: 2 reads, writes or done pulses while idle
+   75 passed, 47 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit test
+     - Failing cases on the copy
+     - Seen failing
+   * - 108 (top)
+     - bitmap and run unit
+     - skip_both_qualify_a_lower, skip_both_qualify_runs,
+       skip_run_spans_target
+     - yes
+   * - 109 (top)
+     - type converter
+     - trailing_slot_7, trailing_slot_7_late and 5 earlier cases
+     - yes
+   * - 103 (lane)
+     - type converter
+     - 47 of 122
+     - yes
+
+Both unit tests pass on the RTL. Their wall times, build included, were
+taken on two cores of a machine that another long job was using:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit test
+     - Before (s)
+     - After (s)
+   * - bitmap and run unit (354, then 356 cases)
+     - 35.7
+     - 34.9
+   * - type converter (120, then 122 cases)
+     - 38.6
+     - 41.7
+
+The sign-off's mutation check runs the benches of the top and the lane,
+not the unit tests, so all three mutants still survive there and the draws'
+figures do not change. Mutant 108 changes no result, only the steps of a
+stream job. A converted run list with a trailing run in slot 7 should show
+mutant 109 in the top's bench if it goes to lane 3, but no such job was
+added or tried. The mutants were made by hand on copies of the RTL and not
+run from the mutated netlist.
