@@ -17,6 +17,8 @@ Verdicts
 
    soe_lane: SIGNOFF FAIL soe_lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
    soe_top: SIGNOFF FAIL soe_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+   soe_lane_eco: SIGNOFF FAIL soe_lane_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+   soe_top_eco: SIGNOFF FAIL soe_top_eco (not signed off): 29 passed; failed: levels, goals; not applicable: antenna, rebuilt, faults
 
 The lane's release run fails only on its two goals, both open in the
 pending list::
@@ -41,9 +43,33 @@ the lane's release run and finds it failed::
 Every other check passed (mutants 90.0% and 90.0%, setup +13.1 ps, hold
 +11.9 ps).
 
-The release runs of soe_lane_eco and soe_top_eco were not made with this
-record. Their make signoff runs ended in SIGNOFF OPEN with only the goals
-(and the top's levels check) open.
+The release runs of the ECO revision ran later, in the same clone of
+b4db76a and on the same build, the lane's first. The lane's fails only on
+its two goals, as the base lane's does::
+
+   FAIL  goals        0 of 2 items passed, 0 s
+           fail die_area_um2: 37298 (at most 33300) [open: ...]
+           fail bench_max_lane_turnaround_cycles: 1496 (at most 1100) [open: ...]
+   PASS  record       33 of 33 items passed, 0 s
+
+Its other 29 checks passed with make signoff's figures (setup +52.1 ps,
+hold +10.6 ps with the revision's 10 ps of hold uncertainty, mutants 93.3%
+and 90.0%). The top's fails on its two open goals and on its levels check.
+That check read make signoff's run of the revised lane, not the lane's
+release run, and took its SIGNOFF OPEN as a failure::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail soe_lane: build/signoff/soe_lane_eco/report.json says OPEN [open: listed at the block's level]
+   FAIL  goals        2 of 4 items passed, 0 s
+   PASS  record       34 of 34 items passed, 0 s
+
+Its other 29 checks passed (setup +27.7 ps, hold +7.8 ps, mutants 90.0% and
+90.0%). The bench check noted 63 s (lane) and 62 s (top) of bench runs,
+over the 40 s of the bench_time row, as in make signoff.
+
+So every release run fails only on items that the pending list names: the
+two goals at each level, and at the top the lane's verdict, which is open on
+the same goals.
 
 Hand-off views
 --------------

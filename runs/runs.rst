@@ -524,3 +524,25 @@ and the mutation check run on every landing.
      - 0
      - 20,009
      - release.rst
+   * - release run, make signoff's build, ECO
+     - soe_lane
+     - b4db76a
+     - GDS, release run (FAIL: goals)
+     - +52.1
+     - 0
+     - +10.6
+     - n/a
+     - 0
+     - 385 added, 450 resized
+     - release.rst
+   * - release run, make signoff's build, ECO
+     - soe_top
+     - b4db76a
+     - GDS, release run (FAIL: levels, goals)
+     - +27.7
+     - 0
+     - +7.8
+     - n/a
+     - 0
+     - 278 added, 424 resized
+     - release.rst
