@@ -21,7 +21,7 @@ LEVEL ?= soe_lane
 LEVEL_DIR := build/$(LEVEL)
 
 .PHONY: all lane top synth floorplan grid place netlist cts global-route route final gds abstract images \
-  check-floorplan model-check ci-function equivalence early handoff clean FORCE
+  check-floorplan model-check unit ci-function equivalence early handoff clean FORCE
 all: lane top
 
 lane: $(LANE)/6_final.gds $(LANE)/soe_lane.lef
@@ -379,6 +379,21 @@ run_signoff = mkdir -p build/signoff; \
 
 model-check:
 	taskset -c $(CPUS) python3 -B model/test_model.py
+
+# Unit tests of the lane's units, the lane and the top, one after another,
+# each with its log under build/unit. They run without the flow's LIBS,
+# which the simulator's build would take for its link libraries.
+UNIT_TESTS := array_merge bitmap_unit type_convert lane top
+
+unit:
+	@mkdir -p build/unit
+	@failed=; for test in $(UNIT_TESTS); do \
+	  if env -u LIBS taskset -c $(CPUS) tests/unit/$$test/run.sh > build/unit/$$test.log 2>&1; then \
+	    echo "unit $$test: pass"; \
+	  else \
+	    echo "unit $$test: FAIL, see build/unit/$$test.log"; failed="$$failed $$test"; \
+	  fi; \
+	done; test -z "$$failed"
 
 # Mutants and coverage on request: make ci-function LEVEL=soe_top MUTANTS=1
 function_checks := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)$(if $(filter 1,$(COVERAGE)),$(comma)coverage)
