@@ -906,6 +906,16 @@ def case_lane_copies(rng):
     dense = [(256 * word + 3, 16 + (7 * word) % 15) for word in range(40)]
     sparse = [(256 * word + 100, 0) for word in range(0, 40, 9)]
 
+    # Every second word ends with a run from bit 250 into the next word, the
+    # eighth run of its packer step. It is the eighth run of the word in
+    # words 0 to 4 and the 24th in words 6 to 10, which puts it in slot 7 of
+    # the word's second step. The converter must hold its start from slot 7
+    # for the carried run that follows.
+    trailing = []
+    for word, count in ((0, 8), (2, 8), (4, 8), (6, 24), (8, 24), (10, 24)):
+        trailing += [(256 * word + 10 * slot, 1) for slot in range(count - 1)]
+        trailing.append((256 * word + 250, 9))
+
     a = [
         m.run_container(1, straddling),
         m.run_container(2, crossing),
@@ -920,12 +930,15 @@ def case_lane_copies(rng):
     ]
     streams.query(m.AND, 0x30, a[:2], b[:2])
     streams.query(m.OR, 0x31, a[2:], b[2:])
+    streams.query(m.AND, 0x32, [m.run_container(5, trailing)], [m.run_container(5, full)])
     return streams, [
-        "Four jobs for every lane in turn, each lane alone. AND (tag 0x30): 96 runs of three values in 12",
+        "Five jobs for every lane in turn, each lane alone. AND (tag 0x30): 96 runs of three values in 12",
         "beats, each beat ending with two runs in the word where the next beat starts, AND the full range (run",
         "result); 11 runs of 100 values that cross from bit 200 of every second word into the next, AND the full",
         "range (run result). OR (tag 0x31): one run of 17 to 31 values in each of words 0-39 and in words 0-22,",
-        "OR a single value in every ninth word (array results).",
+        "OR a single value in every ninth word (array results). AND (tag 0x32): runs of two values every 10 bits",
+        "and a last run from bit 250 into the next word in words 0, 2 and 4 (8 runs each) and 6, 8 and 10 (24",
+        "runs each), so that the last run is the eighth of its converter step, AND the full range (run result).",
     ]
 
 
