@@ -373,3 +373,97 @@ differences that no output uses ("the design is too large"), so the
 arguments above for 3, 18 and 28 rest on reading the RTL and on the runs
 named, not on a proof. The top's control survivors 108 and 109 were not
 studied.
+
+Lane copies: a trailing run in slot 7
+-------------------------------------
+
+Control mutant 109 of the top holds ``odd_valid[7]`` at 1 in the test for
+the trailing run of lane 3's converter packer (``soe_convert_pack.sv`` line
+38). A run that opens in slot 7 of a packer step and goes on into the next
+word is then not taken as trailing, its start is not held, and the carried
+run in the next word is written with the start held from an earlier run.
+Lane 3 never got a run list result with such a run in the top's bench.
+
+The lane copies case now has a fifth job (key 5, tag 0x32), which every
+lane runs in turn after the other four. It is the full range AND a run list
+of 96 runs of two values, 10 bits apart. Words 0, 2 and 4 hold 8 runs and
+words 6, 8 and 10 hold 24, and in each of them the last run goes from bit
+250 to bit 3 of the next word. That run is the eighth of the word's first
+step in the 8-run words and the eighth of the second step in the 24-run
+words, so it sits in slot 7 in both. The result is the same run list (96
+runs in 12 beats, 240 values). The job is placed after keys 3 and 4, so the
+fill left by the run list conversions before them, which mutant 14 depends
+on, does not change. The case is written again by the case generator from
+the reference model.
+
+With mutant 109 on, lane 3's copy of key 5 fails in the six beats that end
+with a carried run. The carried run takes the start 0x14c8 (5,320), which
+is the start of key 2's last run in the same lane::
+
+   BENCH FAIL cycle 15489: result 66 beat 0 data
+     got      ec3b14c80001003c00010032000100280001001e000100140001000a00010000
+     expected 000900fa0001003c00010032000100280001001e000100140001000a00010000
+   BENCH FAIL cycle 15490: result 66 beat 1 data
+   BENCH FAIL cycle 15491: result 66 beat 2 data
+   BENCH FAIL cycle 15498: result 66 beat 5 data
+   BENCH FAIL cycle 15502: result 66 beat 8 data
+   BENCH FAIL cycle 15506: result 66 beat 11 data
+   BENCH FAIL test edge: 6 failed checks
+
+Result 66 is the 20th of the lane copies (47 results come before them),
+which is key 5 in lane 3. Every bench run printed BENCH PASS on the RTL, and
+the edge run passed on the mutated netlist with no mutant chosen.
+
+Only the edge run changed. The wall times below are the median of three
+runs on one core of a shared machine, before and after the case change.
+
+.. list-table:: Edge run
+   :header-rows: 1
+
+   * - Measure
+     - Before
+     - After
+   * - cycles (FIGURE cycles)
+     - 16,629
+     - 17,233
+   * - simulated time at the finish
+     - 20 us
+     - 20 us
+   * - RTL
+     - 4.61 s
+     - 4.79 s
+   * - mutated netlist, no mutant chosen
+     - 2.64 s
+     - 2.73 s
+
+The job adds 604 cycles, about 100 a lane and 0.7 us at the 1.176 ns
+clock. The finish time is printed rounded to the microsecond, so it does
+not show the change. The sign-off bench check noted 59 s for all runs
+added up, against 61 s in the last whole sign-off, which is within the
+noise of the machine.
+
+The top's mutation check (lock, design, bench and mutants, ``-j 4``) drew
+the same 30 and 20 mutants as the last whole sign-off. Only mutant 109
+changed its verdict, and it is caught by the edge run::
+
+   PASS  bench        12 of 12 items passed, 226 s
+   PASS  mutants      2 of 2 items passed, 925 s
+   all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Last whole sign-off
+     - After
+   * - top, all
+     - 90.0% (27 of 30)
+     - 90.0% (27 of 30)
+   * - top, control
+     - 90.0% (18 of 20)
+     - 95.0% (19 of 20)
+
+The survivors left are 3, 18 and 28 (all) and 108 (control). The lane's
+mutation check, the ECO variant of the top, gatesim and coverage were not
+run for this change.
