@@ -8,8 +8,10 @@ budget=${EQUIV_BUDGET_S:-1800}
 cpus=${CPUS:-0-3}
 
 # Mutants: the module compared, the engine, the file and the edit, and for
-# the step engine the registers apart and those that must be quiet. The
-# bad_ entries change what the ports show and must come out as differences.
+# the step engine the registers apart, those that must be quiet and the bits
+# that stay at 0. The bad_ entries change what the ports show and must come
+# out as differences. A mutant inside the converter can be compared at its
+# own module or, under the name ending in _convert, at the whole converter.
 case $name in
   top3)
     top=soe_lane_ctrl; engine=eqcheck; file=rtl/lane/soe_lane_ctrl.sv
@@ -29,31 +31,65 @@ case $name in
     new="assign b_enable = (1'b1 && own_load)" ;;
   lane97)
     top=soe_type_convert; engine=step; file=rtl/lane/soe_type_convert.sv
-    old=$'    if (!rst_n || start) begin\n      count_addr <= 8\'hff;'
-    new=$'    if (start) begin\n      count_addr <= 8\'hff;'
+    old=$'    if (!rst_n) begin\n      count_addr <= 8\'hff;\n    end else if (start) begin'
+    new=$'    if (start) begin'
     apart="count_addr"; quiet="busy head_valid spare_valid count_valid step_valid" ;;
   bad_lane97)
     top=soe_type_convert; engine=step; file=rtl/lane/soe_type_convert.sv
-    old=$'    if (!rst_n || start) begin\n      count_addr <= 8\'hff;'
-    new=$'    if (!rst_n || start) begin\n      count_addr <= 8\'hfe;'
+    old="      count_addr <= first_word - 8'd1;"
+    new="      count_addr <= first_word - 8'd2;"
     apart="count_addr"; quiet="busy head_valid spare_valid count_valid step_valid" ;;
   lane5)
     top=soe_type_convert; engine=pdr; file=rtl/lane/soe_convert_pack.sv
-    old='if (even_valid[i] && !odd_valid[i]) begin'
-    new='if (i == 0 || (even_valid[i] && !odd_valid[i])) begin' ;;
-  lane8)
+    old='if (even_valid[r] && !odd_valid[r]) begin'
+    new='if (r == 0 || (even_valid[r] && !odd_valid[r])) begin' ;;
+  lane7|lane8)
     top=soe_array_merge_reads; engine=pdr; file=rtl/lane/soe_array_merge.sv
     old='gallop_more_q <= gallop_more_q & (gallop_next_index < last_index_q[gallop_side_q]);'
     new="gallop_more_q <= 1'b1;" ;;
+  bad_lane7)
+    top=soe_array_merge_reads; engine=pdr; file=rtl/lane/soe_array_merge.sv
+    old='other_index[s] = (gallop_next_index < last_index_q[s]) ? gallop_next_index : last_index_q[s];'
+    new='other_index[s] = gallop_next_index;' ;;
+  lane27)
+    top=soe_type_convert_writes; engine=eqcheck; file=rtl/lane/soe_type_convert.sv
+    old=$'    if (!rst_n || start) begin\n      pack_valid <= 1\'b0;'
+    new=$'    if (!rst_n || start) begin\n      pack_valid <= 1\'b1;' ;;
+  bad_lane27)
+    top=soe_type_convert_writes; engine=eqcheck; file=rtl/lane/soe_type_convert.sv
+    old='    pack_take <= take;'
+    new="    pack_take <= take + 6'd1;" ;;
+  lane106_pack|lane106_convert)
+    top=soe_convert_pack_writes; engine=pdr; file=rtl/lane/soe_convert_pack.sv
+    old=$'      if (even_valid[r] && !odd_valid[r]) begin\n        trailing = 1\'b1;'
+    new=$'      if (r == 7) begin\n        trailing = 1\'b1;\n      end\n      if (even_valid[r] && !odd_valid[r]) begin\n        trailing = 1\'b1;' ;;
+  bad_lane106_pack|bad_lane106_convert)
+    top=soe_convert_pack_writes; engine=pdr; file=rtl/lane/soe_convert_pack.sv
+    old='if (even_valid[r] && !odd_valid[r]) begin'
+    new='if (r == 7 || (even_valid[r] && !odd_valid[r])) begin' ;;
+  top18_window|top18_convert)
+    top=soe_convert_window; engine=pdr; file=rtl/lane/soe_convert_window.sv
+    old='assign reached[s][8 * k + m] = below | earlier | (at[k] & covers[m]);'
+    new="assign reached[s][8 * k + m] = ((s == 0 && k == 0 && m == 3) ? 1'b1 : below) | earlier | (at[k] & covers[m]);"
+    zero="convert.step_bound[8:1]" ;;
+  bad_top18_window|bad_top18_convert)
+    top=soe_convert_window; engine=pdr; file=rtl/lane/soe_convert_window.sv
+    old='assign reached[s][8 * k + m] = below | earlier | (at[k] & covers[m]);'
+    new="assign reached[s][8 * k + m] = ((s == 1 && k == 0 && m == 3) ? 1'b1 : below) | earlier | (at[k] & covers[m]);"
+    zero="convert.step_bound[8:1]" ;;
   *)
     echo "mutant_equivalence: no mutant $name"; exit 4 ;;
+esac
+case $name in
+  *_convert) top=soe_type_convert_writes; engine=eqcheck ;;
 esac
 engine=${ENGINE:-$engine}
 
 # eqcheck refuses a path through a symbolic link, so the work folder is
-# taken by its real path
+# taken by its real path. Each engine has its own, so that two engines can
+# run on one mutant side by side.
 mkdir -p build/mutant_equivalence
-work=$(realpath build/mutant_equivalence)/$name
+work=$(realpath build/mutant_equivalence)/$name.$engine
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -135,6 +171,7 @@ clock: ['clk']
 threads: 4
 budget_wall_s: $budget
 report_json: 'report.json'
+trace_vcd: 'difference.vcd'
 log_file: 'eqcheck.log'
 EOF
   cd "$work"
@@ -146,9 +183,11 @@ elif [ "$engine" = step ]; then
   # differs until it is next written, where eqcheck and ABC's pdr gave no
   # answer. The registers of the miter pair by name. Every pair outside
   # $apart is taken as equal, and each pair in it must be equal or find the
-  # golden's registers in $quiet all at 0. Under that, one step must keep
-  # the outputs, the next states of the pairs and the condition itself. The
-  # condition holds at the start of zeros, so it holds in every cycle.
+  # golden's registers in $quiet all at 0. The golden's register bits in
+  # $zero, each given as NAME[HIGH:LOW], must be 0 as well. Under that, one
+  # step must keep the outputs, the next states of the pairs and the
+  # condition itself. The condition holds at the start of zeros, so it holds
+  # in every cycle.
   cd "$work"
   cp golden/ref.json golden.json
   cp candidate/ref.json candidate.json
@@ -166,15 +205,16 @@ dffunmap
 write_json miter.json
 EOF
   taskset -c "$cpus" yosys -q miter.ys
-  python3 - miter.json step.json $apart -- $quiet <<'EOF'
+  python3 - miter.json step.json $apart -- $quiet -- $zero <<'EOF'
 import json
 import re
 import sys
 
 arguments = sys.argv[1:]
 source, target = arguments[:2]
-cut = arguments.index("--")
-apart, quiet = arguments[2:cut], arguments[cut + 1:]
+first = arguments.index("--")
+second = arguments.index("--", first + 1)
+apart, quiet, zero = arguments[2:first], arguments[first + 1:second], arguments[second + 1:]
 design = json.load(open(source))
 module = design["modules"]["miter"]
 nets = module["netnames"]
@@ -202,7 +242,7 @@ for cell in cells.values():
 pairs = sorted(register["gold."])
 if pairs != sorted(register["gate."]):
     sys.exit("step: the registers do not pair one to one by name")
-print(f"step: {len(pairs)} register bits paired, apart: {' '.join(apart) or 'none'}")
+print(f"step: {len(pairs)} register bits paired, apart: {' '.join(apart) or 'none'}, zero: {' '.join(zero) or 'none'}")
 
 # The candidate reads the golden's registers, but for those apart
 shared = {register["gate."][p]: register["gold."][p] for p in pairs if p[0] not in apart}
@@ -260,7 +300,13 @@ for net, members in sorted(by_net.items()):
 def state(side, names, next_state):
     bits = []
     for name in names:
-        for bit in nets[side + name]["bits"]:
+        field = re.fullmatch(r"(.+)\[(\d+):(\d+)\]", name)
+        if field:
+            name, high, low = field.group(1), int(field.group(2)), int(field.group(3))
+            chosen = nets[side + name]["bits"][low:high + 1]
+        else:
+            chosen = nets[side + name]["bits"]
+        for bit in chosen:
             bits.append(following[bit] if next_state else shared.get(bit, bit))
     return bits
 
@@ -270,6 +316,9 @@ for next_state, kind in ((False, "$assume"), (True, "$assert")):
     for name in apart:
         equal = operator("$eq", state("gold.", [name], next_state), state("gate.", [name], next_state))
         check(kind, f"apart_{'next' if next_state else 'now'}.{name}", operator("$logic_or", equal, idle))
+    for name in zero:
+        check(kind, f"zero_{'next' if next_state else 'now'}.{name}",
+              operator("$logic_not", state("gold.", [name], next_state)))
 
 # The registers go, so that their outputs are free in the step
 module["cells"] = {name: cell for name, cell in cells.items() if cell["type"] != "$dff"}
@@ -287,7 +336,7 @@ EOF
     status=0
   elif grep -q "model found: FAIL" step.log; then
     status=1
-    grep -E '^ +\\(next_equal|apart_next|trigger)' step.log | awk '$2 != ($1 == "\\trigger" ? 0 : 1) {print "step: fails at " $1}'
+    { grep -E '^ +\\(next_equal|apart_next|zero_next|trigger)' step.log || true; } | awk '$2 != ($1 == "\\trigger" ? 0 : 1) {print "step: fails at " $1}'
   else
     status=2
   fi
@@ -325,7 +374,7 @@ EOF
   cd "$work"
   status=0
   taskset -c "${cpus%%[-,]*}" timeout "$budget" sby -f prove.sby > sby.log 2>&1 || status=$?
-  grep -h "summary\|DONE" sby.log | tail -6
+  { grep -h "summary\|DONE" sby.log || true; } | tail -6
   case $status in
     0) ;;
     2) status=1 ;;
