@@ -373,3 +373,417 @@ differences that no output uses ("the design is too large"), so the
 arguments above for 3, 18 and 28 rest on reading the RTL and on the runs
 named, not on a proof. The top's control survivors 108 and 109 were not
 studied.
+
+Proofs on the release's RTL
+---------------------------
+
+The last whole sign-off (make signoff on b4db76a) left five survivors: lane
+7, 27 and 106 and top 3 and 18. We tried a sequential equivalence proof of
+each, with ``bash tools/mutant_equivalence.sh NAME`` comparing the mutated
+module with the unmutated one at its ports. Each mutant was applied as the
+check's mutated netlist wires it, and each attempt had 20 minutes
+(``EQUIV_BUDGET_S=1200``) on cores 11 to 14. The engines are the
+equivalence check from a reset, ABC's pdr from every register at 0 with
+every input free in every cycle, and the induction step over the register
+pairs. Every entry has a bad twin that changes a port, and each engine has
+to report it as a difference.
+
+Reading the mutants
+~~~~~~~~~~~~~~~~~~~
+
+The mutated netlist shows where each switch enters the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Switch in the mutated netlist
+     - Edit made for the proof
+   * - lane 7
+     - ORed into ``gallop_more_q & (gallop_next_index < ...)``, the next
+       state of ``gallop_more_q`` in GALLOP
+     - ``gallop_more_q <= 1'b1`` in GALLOP (the old lane8 entry)
+   * - lane 27
+     - the value that reset and start load into ``pack_valid``
+       (``pack_final`` is not touched)
+     - ``pack_valid <= 1'b1`` under ``!rst_n || start``
+   * - lane 106
+     - ORed into the slot 7 term of the chain that builds ``trailing``,
+       while the select of ``trailing_position`` keeps the unmutated term
+     - ``trailing`` set at ``r == 7``, the position left as it is
+   * - top 3
+     - ANDed, inverted, with bit 7 of ``hold_b_address & {8{hold_write_b}}``
+     - bit 7 of that term set to 0 (the old top3 entry)
+   * - top 18
+     - ORed into ``below`` of bound 0 in the term with no ``earlier``
+       and with ``covers[3]`` (k = 0, m = 3), and every reader of
+       ``reached[0][3]`` takes the mutated wire
+     - ``reached[0][3]`` of bound 0 held at 1
+
+Lane 106 is thus weaker than a stuck condition in RTL, which would also
+move the position to slot 7. That stronger change is the bad twin.
+
+The converter's write data reach A or B only with ``convert_wr_en``, in the
+lane control's writes and in its holding registers. The converter and its
+packer are therefore compared through ``soe_type_convert_writes`` and
+``soe_convert_pack_writes`` in ``tests/equivalence``, which show
+``wr_data`` ANDed with ``wr_en`` and every other port as it is. Lane 27
+needs this, because its packer step during reset clears the beat under
+construction, which the unmutated packer keeps from power-up and which
+``wr_data`` shows while nothing is written.
+
+Top mutant 3
+~~~~~~~~~~~~
+
+The lane control (``soe_lane_ctrl``) was compared by the equivalence check
+from a reset, as on the earlier RTL, and it is proved equal in one minute.
+The bad twin drops bit 0 of the term instead, and the check found
+``b_address[0]`` differing 18 cycles after the reset::
+
+   mutant_equivalence: top3 changes no output of soe_lane_ctrl
+   mutant_equivalence: bad_top3 differs from soe_lane_ctrl at its ports
+
+Lane mutant 7
+~~~~~~~~~~~~~
+
+The merge was compared through ``soe_array_merge_reads``, which answers a
+read with a free word and an idle cycle with another free word. Neither
+engine gave an answer in 20 minutes. The equivalence check ran out of time
+while ``gallop_more_q`` still differed under a register pairing that the
+names do not give, and pdr had no answer when it was stopped.
+
+We found no simple condition for the step. After the capped probe the
+unmutated merge is still galloping, with ``gallop_more_q`` at 0, while the
+mutant reads the final window twice more. Until the capped probe is
+checked, the two sides differ in ``gallop_more_q``, the read enables, the
+wrapper's read flags and the gallop's arrival and check registers, and the
+last three keep their values after the gallop until the next one starts.
+The step's condition (pairs apart equal, or named registers of the
+unmutated side at 0) cannot say this, because the unmutated merge is in the
+middle of its gallop then. The mutant stays undecided.
+
+The bad twin drops the cap on the gallop's probe index, so that a probe
+past the last window puts its own address on ``rd0_addr`` or ``rd1_addr``.
+The equivalence check found it in 16 seconds and pdr in 66 seconds.
+
+Lane mutant 27
+~~~~~~~~~~~~~~
+
+The converter differs from its mutant at its own ports. The equivalence
+check found a difference on the written data in 41 seconds, 22 cycles after
+its reset. Its waves were hard to follow, because the two sides start from
+different power-up values, so we ran a bounded check (ABC's bmc3, to 30
+cycles) on the pdr engine's miter for a trace. It failed at cycle 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Inputs
+     - Both sides
+     - Mutant only
+   * - 0
+     - start, cardinality 1
+     -
+     -
+   * - 1
+     -
+     -
+     - packer step of zero units
+   * - 4
+     - reset and start together
+     - a word moves into the step stage, where it counts 32 values
+     -
+   * - 5
+     - start, cardinality 32
+     -
+     - packer step of zero units
+   * - 6
+     - start again, cardinality 0
+     - ``remaining`` is 32 and ``pull_count`` 32, so ``take`` is 32
+     - packer step of zero units
+   * - 7
+     -
+     -
+     - packer step of 32 stale values
+   * - 8
+     -
+     -
+     - a beat written (``wr_en`` high)
+
+A start that finds values still owed gives the mutant a packer step of
+``take`` units, 32 here. The over-count cases of the converter's unit test
+(Mutant survivors, Third part) fail for the same reason.
+
+The lane does not drive these inputs, as far as its RTL shows.
+``convert_start`` is ``convert_start_pulse``, a one-cycle pulse on the move
+from DECIDE to CONVERT, so there is one start a job. A job ends only after
+the converter's done (the lane control's assertion ``converter_ends_first``,
+which the bench checks), so every start finds the converter idle. It is
+then either fresh from reset, with ``remaining`` at 0, or past a job that
+reached its target, whose final step took the rest of ``remaining``. The
+target is reached because the lane asks for ``unit_cardinality`` or
+``unit_runs``, which the bitmap unit counted in the same R words, and the
+converter starts at ``unit_first_word`` and reads unwritten words as zero.
+With ``remaining`` at 0, ``reach_target`` holds and ``take`` is 0, so the
+extra step has zero units and writes nothing. A held start that it loads
+in run mode is written again by the step that opens the next carried run.
+
+The converter's reset is the lane's ``rst_n`` through one register, low for
+at least 34 cycles (40 ns, Specification, Minimum reset lengths). The stale
+``take`` of the first reset cycle is 0 from the second on, and the packer
+does not write during reset. None of this is proved.
+
+The bad twin packs one unit more in every step (``take + 1``), and the
+equivalence check found it in 34 seconds.
+
+Lane mutant 106
+~~~~~~~~~~~~~~~
+
+At the packer, through ``soe_convert_pack_writes``, pdr found a difference
+in 20 seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Packer step
+     - Held start, unmutated
+     - Held start, mutant
+   * - 0
+     - run step whose run in slot 2 leaves the step
+     - written, 1
+     - written, 1
+   * - 1
+     - run step with one whole run in slot 9, nothing carried
+     - 1
+     - written, 0
+   * - 2
+     - value step
+     - 1
+     - 0
+   * - 3
+     - run step with a carried run in slot 0
+     - 1 read
+     - 0 read
+   * - 4
+     - the beat is written
+     - start 1
+     - start 0
+
+In the converter the step that opens a carried run is the last step of its
+word, since the run reaches the word's end, and the next step is the first
+of the following word, which carries that run. Steps in between belong to
+words that the run fills, and the write guard blocks them on both sides.
+The mode is fixed for a job, and the first word of a job carries nothing
+because start clears ``head_previous``. So the converter never gives a step
+that reads the held start after a step that the mutant writes and the
+unmutated packer does not. In the trace the step after the opening step
+carries nothing, and a value step falls between run steps, and the
+converter does neither.
+
+At the whole converter (``lane106_convert``) neither engine gave an answer.
+The equivalence check ran out of time with ``held_start`` differing under
+a guessed pairing, and pdr had no answer when it was stopped. A condition
+for the step would have to say that the next run step past the guard opens
+a run, which depends on the words in the pipeline and not on a few control
+registers, so we did not write one. The mutant stays undecided at the
+converter.
+
+The bad twin forces the whole slot 7 test, position included. pdr found it
+at the packer in 20 seconds, and the equivalence check at the converter in
+75 seconds (56 cycles after reset). pdr gave no answer on the bad twin at
+the converter in 20 minutes. On lane 27, whose difference the bounded check
+reaches at cycle 8, it had found nothing after 10 minutes, when we stopped
+it. Its silence at the converter therefore says nothing about 106.
+
+Top mutant 18
+~~~~~~~~~~~~~
+
+The window thermometer (``soe_convert_window``) has no registers, and pdr
+found the difference at once. With bound 0 at 256 (block 32) and window 8,
+``reached[0][3]`` is 0 in the unmutated thermometer and 1 in the mutant.
+In the converter bound 0 is the carry alone, since its sum tree in
+``soe_convert_prefix`` has no terms. Its block is then 0 and its offset 0
+or 1, and ``reached[0][3]``, which is ``(window > 0) | (window == 0 &
+offset <= 3)``, is 1 in every window.
+
+At the converter pdr gave no answer in 20 minutes, and the equivalence
+check ran out of time with a select stage register (``held_bits``)
+differing under a guessed pairing. The induction step proved it in 207
+seconds, with every register pair equal and bits 1 to 8 of
+``step_bound[0]`` of the unmutated side at 0. That condition holds at the start of zeros, and the step keeps
+it because ``step_bound`` loads only ``count_bound``, whose bound 0 is the
+carry::
+
+   step: 3607 register bits paired, apart: none, zero: convert.step_bound[8:1]
+   Solving problem with 395962 variables and 1051135 clauses..
+   SAT proof finished - no model found: SUCCESS!
+   mutant_equivalence: top18_convert changes no output of soe_type_convert_writes
+
+The bad twin holds the same term of bound 1 at 1, which can exceed 3 in
+window 0. The step fails on it in 15 seconds (at the select stage's
+``held_bits``, ``held_nibbles`` and ``held_rank``), and the equivalence
+check finds the difference in 37 seconds, 20 cycles after reset. pdr gave
+no answer on it in 20 minutes.
+
+Like pdr, the step starts from every register at 0. ``step_bound`` has no
+reset, so the proof does not cover a power-up in which bound 0 holds more
+than 1, which lasts until a word first enters the step stage.
+
+Earlier entries
+~~~~~~~~~~~~~~~
+
+The edits of lane 97 and lane 5 no longer matched the RTL. Lane 97 now
+removes the reset of ``count_addr``, and its bad twin loads
+``first_word - 8'd2`` at start. Lane 5 uses the loop index ``r``. The
+wrapper ``soe_lane_ctrl_b_pins`` needed the lane control's newer port
+``unit_first_word``. Lane 97 is
+proved equal again by the step in 42 seconds, and its bad twin fails the
+step at ``count_addr``. The older lane 106 (B's write strobe) is proved
+equal by pdr in 172 seconds, and its bad twin differs in 14 seconds. Lane 5
+had no answer from pdr in 20 minutes, as on the older RTL.
+
+Results
+~~~~~~~
+
+The times are those of the first runs, on a shared machine. Every entry
+that ends within a few minutes was run once more with the script as
+committed, and each gave the same outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Module
+     - Engine
+     - Outcome
+     - Time
+   * - top 3
+     - ``soe_lane_ctrl``
+     - equivalence check
+     - proved equal
+     - 1 min
+   * - top 3, bad twin
+     - ``soe_lane_ctrl``
+     - equivalence check
+     - difference
+     - 17 s
+   * - lane 7
+     - ``soe_array_merge_reads``
+     - pdr
+     - undecided after 20 min
+     - 20 min
+   * - lane 7
+     - ``soe_array_merge_reads``
+     - equivalence check
+     - undecided after 19 min
+     - 19 min
+   * - lane 7, bad twin
+     - ``soe_array_merge_reads``
+     - equivalence check
+     - difference
+     - 16 s
+   * - lane 7, bad twin
+     - ``soe_array_merge_reads``
+     - pdr
+     - difference
+     - 66 s
+   * - lane 27
+     - ``soe_type_convert_writes``
+     - equivalence check
+     - difference found
+     - 41 s
+   * - lane 27
+     - ``soe_type_convert_writes``
+     - pdr
+     - stopped, no answer
+     - 10 min
+   * - lane 27, bad twin
+     - ``soe_type_convert_writes``
+     - equivalence check
+     - difference
+     - 34 s
+   * - lane 106
+     - ``soe_convert_pack_writes``
+     - pdr
+     - difference found
+     - 20 s
+   * - lane 106, bad twin
+     - ``soe_convert_pack_writes``
+     - pdr
+     - difference
+     - 20 s
+   * - lane 106
+     - ``soe_type_convert_writes``
+     - equivalence check
+     - undecided after 20 min
+     - 20 min
+   * - lane 106
+     - ``soe_type_convert_writes``
+     - pdr
+     - undecided after 20 min
+     - 20 min
+   * - lane 106, bad twin
+     - ``soe_type_convert_writes``
+     - equivalence check
+     - difference
+     - 75 s
+   * - lane 106, bad twin
+     - ``soe_type_convert_writes``
+     - pdr
+     - undecided after 20 min
+     - 20 min
+   * - top 18
+     - ``soe_convert_window``
+     - pdr
+     - difference found
+     - 3 s
+   * - top 18, bad twin
+     - ``soe_convert_window``
+     - pdr
+     - difference
+     - 3 s
+   * - top 18
+     - ``soe_type_convert_writes``
+     - pdr
+     - undecided after 20 min
+     - 20 min
+   * - top 18
+     - ``soe_type_convert_writes``
+     - equivalence check
+     - undecided after 20 min
+     - 20 min
+   * - top 18
+     - ``soe_type_convert_writes``
+     - step, bound 0 at most 1
+     - proved equal
+     - 207 s
+   * - top 18, bad twin
+     - ``soe_type_convert_writes``
+     - step, bound 0 at most 1
+     - step fails
+     - 15 s
+   * - top 18, bad twin
+     - ``soe_type_convert_writes``
+     - equivalence check
+     - difference
+     - 37 s
+   * - top 18, bad twin
+     - ``soe_type_convert_writes``
+     - pdr
+     - undecided after 20 min
+     - 20 min
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Each proof covers one module at its ports, not the lane or the top, and
+takes the converter's write data and the merge's read data as the wrappers
+describe them. pdr and the step start from every register at 0. The
+arguments that the lane never drives the inputs of the differences found
+for lane 27 and lane 106 rest on reading the RTL, including an assertion
+that only the bench checks. The bounded check that gave lane 27's trace
+was run by hand on the pdr engine's miter and is not part of the script.
+No RTL or bench file changed, so the mutation check was not run again.
+Lane 7 at the merge and lane 106 at the converter stay undecided.

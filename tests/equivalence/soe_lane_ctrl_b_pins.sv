@@ -92,6 +92,7 @@ module soe_lane_ctrl_b_pins
   input  logic unit_done,
   input  logic [16:0] unit_cardinality,
   input  logic [15:0] unit_runs,
+  input  logic [7:0] unit_first_word,
   input  logic [7:0] unit_last_word,
   input  logic [11:0] unit_value_cycles,
   input  logic [12:0] unit_run_cycles,
