@@ -9,7 +9,8 @@ comes in two revisions with the same outline, pins and power grid, the base
 revision and the ECO revision with tighter hold and transition margins.
 
 Measured figures come from make signoff on a clean checkout of commit
-cb60c57, the RTL, flow and constraints that the next release is built from.
+cb60c57. Release 1.0 (commit b4db76a) has the same RTL, flow and
+constraints, and its make signoff built the same layouts byte for byte.
 Each figure names its run: the whole sign-off run of a level, one of the
 project's own checks (clock, target, scan flush or flat-timing check), or
 the layout itself (the final DEF, the lane's abstract and the logs of the
@@ -585,41 +586,39 @@ layout, so these figures are estimates:
 Open items
 ----------
 
-The sign-off pending list carries the goals that the block misses:
+Release 1.0 is commit b4db76a, whose layouts are those of cb60c57 byte for
+byte. The sign-off pending list carries the goals that the block misses and
+the project's own open items:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-     - Run (make signoff on cb60c57)
+     - Run
    * - Lane turnaround on the bench's worst data
      - 1,496 cycles against 1,100
-     - bench runs of the whole sign-off runs
+     - bench runs of make signoff on b4db76a
    * - Lane outline and die
      - 37,298 um2 against 33,300, and 262,079 um2 against 236,000
-     - whole sign-off runs
+     - whole sign-off runs of make signoff on b4db76a
    * - Bench time
-     - 55 s against 40 s
-     - lane's whole sign-off run
-   * - Mutation survivors without a test
-     - four in the lane and five at the top, every share passing (lane
-       93.3% and 90.0%, top 90.0% and 90.0%)
-     - mutation check alone, after the new bench cases (fee620d, a52c561)
+     - 58 to 63 s against 40 s
+     - the four whole sign-off runs of make signoff on b4db76a
+   * - Mutation survivors that no test catches and no proof settles
+     - three in the lane and two at the top, every share passing (lane
+       93.3% and 90.0%, top 90.0% and 95.0%)
+     - make signoff on b4db76a, and the top's mutation check on e54f542
 
-The lane's whole sign-off runs of cb60c57 end in SIGNOFF OPEN in both
-revisions, with only the outline and turnaround goals open. The top's ended
-in SIGNOFF FAIL on the mutation check (83.3%), before the bench cases that
-now catch two more of its mutants.
+Every level of make signoff on b4db76a ends in SIGNOFF OPEN, open only on
+these goals, and at the top on the lane's verdict. The release runs
+(``signoff run --release``) fail on the same items and on nothing else,
+since a release run fails every open item.
 Beyond the pending list, these limits of the checks matter to the chip:
 
 - The DRC deck ran on 531 of the top's 2,655 windows and on 80 of the
   lane's 396. The kit has no antenna rules, and LVS traced the metal to the
   cells' pins with no device extracted.
-- The own flat-timing check failed in make signoff in both revisions on a
-  fault of the check itself (see Port budgets). The fixed check passes on
-  the base layouts and was not run again on the ECO layouts. Every other
-  own check passed.
 - No capture mode was timed, and equivalence was checked with scan off
   only.
 
