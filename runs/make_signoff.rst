@@ -1,6 +1,104 @@
 Sign-off from a clean checkout
 ==============================
 
+After release 1.0 (99da686)
+---------------------------
+
+``make signoff THREADS=12 CPUS=0-14 ROUTE_THREADS=12 ROUTE_CPUS=0-14
+SIGNOFF_JOBS=12`` ran on a clean clone of 99da686 with an empty build
+folder, without ``--record``, so each run compared its figures with the
+committed record. The commit adds, on top of release 1.0, the lane copies
+case's run list with trailing runs in slot 7 (edge run), the unit tests of
+``make unit`` and the mutant proofs; no RTL, constraint or flow file
+changed. The build took about 10 minutes, and the final DEF of every level
+is byte for byte the one of b4db76a. The verdict lines:
+
+.. code-block:: text
+
+   soe_lane: SIGNOFF OPEN soe_lane (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   soe_top: SIGNOFF OPEN soe_top (not signed off): 27 passed; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+   soe_lane_eco: SIGNOFF OPEN soe_lane_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+   soe_top_eco: SIGNOFF OPEN soe_top_eco (not signed off): 29 passed; open: levels, goals; not applicable: antenna, rebuilt, faults
+   flat timing: PASS
+   soe_lane floorplan: PASS
+   soe_lane targets: PASS
+   soe_lane clocks: PASS
+   soe_lane scan flush: PASS
+   soe_top floorplan: PASS
+   soe_top targets: PASS
+   soe_top clocks: PASS
+   soe_top scan flush: PASS
+   reset from unknown: PASS
+   ECO flat timing: PASS
+   soe_lane ECO targets: PASS
+   soe_lane ECO clocks: PASS
+   soe_lane ECO scan flush: PASS
+   soe_top ECO targets: PASS
+   soe_top ECO clocks: PASS
+   soe_top ECO scan flush: PASS
+
+The target ends with an error, since it asks for SIGNOFF PASS at every
+level. Every own check passed with the figures of b4db76a (flat func setup
++2.2 ps and hold +11.9 ps, top clk spread 93.7 ps, reg_clk 78.3 ps and
+14.1 ps).
+
+The lock check was not applicable in the first two runs, because the clone
+had no copy of the locked limits beside it when they started, so nothing
+was compared. The copy was put in place before
+the ECO runs, whose lock checks passed (0 of 4 locked files missing or
+changed), and ``signoff run --only lock`` on soe_lane and soe_top in the
+same clone, each in a folder of its own, passed as well::
+
+   PASS  lock         2 of 2 items passed, 0 s
+
+Every level again ends in SIGNOFF OPEN, open only on the goals of the
+pending list and, at the top, on the lane's verdict. The record check
+passed at every level (33 and 34 items). Setup and hold slack, power, IR
+drop, cells and the bench figures equal those of b4db76a. The top's
+control draw now catches 19 of 20 (95.0%), since the edge run catches
+mutant 109; the other shares are unchanged. The bench check noted 61 s
+(lane), 62 s (top), 63 s (lane ECO) and 68 s (top ECO) for the runs added
+up, still over 40 s.
+
+.. list-table:: Main figures (whole runs of make signoff, 99da686)
+   :header-rows: 1
+
+   * - Figure
+     - soe_lane
+     - soe_top
+     - soe_lane_eco
+     - soe_top_eco
+   * - setup and hold slack, ps
+     - +62.3, +17.4
+     - +13.1, +11.9
+     - +52.1, +10.6
+     - +27.7, +7.8
+   * - power, mW
+     - 52.2
+     - 325.3
+     - 52.2
+     - 325.4
+   * - static IR drop
+     - 0.24%
+     - 1.73%
+     - 0.24%
+     - 1.73%
+   * - mutants caught, all and control
+     - 93.3%, 90.0%
+     - 90.0%, 95.0%
+     - 93.3%, 90.0%
+     - 90.0%, 95.0%
+   * - bench's largest turnaround, cycles
+     - 1,496
+     - 1,496
+     - 1,496
+     - 1,496
+   * - bench run time, s
+     - 61
+     - 62
+     - 63
+     - 68
+
 Release 1.0 (b4db76a)
 ---------------------
 

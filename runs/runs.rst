@@ -546,3 +546,47 @@ and the mutation check run on every landing.
      - 0
      - 278 added, 424 resized
      - release.rst
+   * - make signoff, clean clone
+     - soe_lane
+     - 99da686
+     - GDS, whole sign-off (OPEN: goals)
+     - +62.3
+     - 0
+     - +17.4
+     - n/a
+     - 0
+     - 85,180
+     - make_signoff.rst
+   * - make signoff, clean clone
+     - soe_top
+     - 99da686
+     - GDS, whole sign-off (OPEN: levels, goals)
+     - +13.1
+     - 0
+     - +11.9
+     - n/a
+     - 0
+     - 20,009
+     - make_signoff.rst
+   * - make signoff, clean clone, ECO
+     - soe_lane
+     - 99da686
+     - GDS, whole sign-off (OPEN: goals)
+     - +52.1
+     - 0
+     - +10.6
+     - n/a
+     - 0
+     - 385 added, 450 resized
+     - make_signoff.rst
+   * - make signoff, clean clone, ECO
+     - soe_top
+     - 99da686
+     - GDS, whole sign-off (OPEN: levels, goals)
+     - +27.7
+     - 0
+     - +7.8
+     - n/a
+     - 0
+     - 278 added, 424 resized
+     - make_signoff.rst
