@@ -33,6 +33,7 @@ write_verilog $level_dir/6_final.v
 
 # Timing on extracted wires, at both corners
 extract_wires $level_dir/6_final.spef
+read_port_budgets
 report_corner_timing $level_dir/reports/final_timing.txt
 
 # Clock arrival at the clock pins of hardened blocks, where the level has any

@@ -13,12 +13,14 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_wire_rc -clock -layer $clock_wire_layer
+estimate_as_extracted
 
 global_route -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 
 # Repair on the routed estimate
 # The moved and new cells get their routes again at the end of the edits.
 estimate_parasitics -global_routing
+read_port_budgets
 foreach line [corner_summary] {
   puts "global route: $line"
 }

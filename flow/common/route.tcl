@@ -24,6 +24,7 @@ detailed_route -output_drc $level_dir/reports/route_drc.rpt \
 # hold only where it misses the routed margin, since every end was padded
 # to the larger margin before. The edited nets are routed again.
 extract_wires $level_dir/reports/route.spef
+read_port_budgets
 foreach line [corner_summary] {
   puts "routed: $line"
 }

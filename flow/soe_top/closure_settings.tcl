@@ -19,6 +19,9 @@ set hold_margin 12
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set routed_setup_margin 5
 set routed_hold_margin 8
+# Port budgets read again on each stage's wires (see corners.tcl). The
+# lane's stages still read them on the bare tree, as its release was built.
+set port_budgets_on_wires 1
 
 # Routing
 set routing_adjustment 0.25

@@ -38,7 +38,10 @@ foreach pin [get_pins $block_clock_pins] {
 detailed_placement
 
 # Constraints again, with the port budgets counted from the built tree
+# The reference register is picked as they are read, so the wires are
+# estimated first, and again after for the wire settings they bring.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 report_clock_tree $level_dir/reports/cts_clock.txt
