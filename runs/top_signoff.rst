@@ -261,3 +261,135 @@ reads +26.7 ps flat against +39.3 ps by sign-off on the lane's views, both
 on paths from res_ready into the collector. At cd05d09 the flat figure was
 the higher one, by 8.1 ps. We have not traced the difference between the
 two analyses; both pass.
+
+Stream input margin
+-------------------
+
+On release 1.0 the top's worst setup path ran from ``opa_desc[4]`` to its
+pin register ``u_ingress_a.desc_pin[4]``, at +13.1 ps in sign-off and
++12.3 ps in the flow's final report. The stream inputs keep their full
+765 ps budget against the mean clock arrival.
+
+Cause
+~~~~~
+
+We read the ten worst stream input paths on the routed top (flow's
+extraction, slow corner for setup, fast for hold). The wire and the pin
+register's place cost almost nothing. Each ``opa_desc`` pin register sits
+9 to 24 um from its pin, and the wires add about 4 ps. The port buffer adds
+31 to 44 ps. The pin registers' clock arrives 5 to 6 ps ahead of the mean,
+and the derates on the reference register's and the pin register's whole
+clock paths, with no common-path credit between them, cost about 67 ps on
+every input. The rest went into hold buffers (flow's final report,
+slow corner, excerpt)::
+
+                         492.2  492.2   clock network delay (propagated)
+                         765.0 1257.2 v input external delay
+        1    0.7   11.2    2.3 1259.5 v opa_desc[4] (in)
+        1    3.0   23.1   36.1 1295.7 v input8203/Y (BUFx2_ASAP7_75t_R)
+        1    0.6   11.0   34.1 1329.7 v hold13860/Y (BUFx2_ASAP7_75t_R)
+        1    0.6   15.1   39.3 1454.6 v hold13864/Y (BUFx4_ASAP7_75t_R)
+        1    0.7   15.4   41.0 1495.6 v hold16263/Y (BUFx4_ASAP7_75t_R)
+        1    0.6   15.0   40.8 1536.4 v hold16264/Y (BUFx4_ASAP7_75t_R)
+                         421.7 1597.7   clock network delay (propagated)
+                         -13.9 1548.7   library setup time
+                                 12.3   slack (MET)
+
+Those seven buffers added 239 ps at the slow corner, but the path kept
+58.5 ps of hold at the fast corner, where 12 ps would do. The padding came
+from two errors in the stages' timing, not from the routed layout:
+
+* Each stage read the constraints before its wires were estimated, so the
+  reference register chosen as "nearest the mean" was picked on a tree
+  without wires. At global route that register
+  (``u_ingress_b.beat_data[101]``) arrived 7 ps ahead of the wired mean, so
+  every input's hold read 7 ps worse.
+* Global-route estimates with the platform's layer values put the mean
+  clock arrival 40 ps later than extraction did at the fast corner. They
+  put the ingress pin registers 15 ps past the mean, and extraction put
+  them 2 ps past it. With the extraction rules the same estimate gave the
+  pin registers 4 ps past a mean of 288 ps, against 292 ps after extraction.
+
+On the release's tree, global route read 4.7 ps of hold on ``opa_desc[4]``
+(12.4 ps with the reference picked on its wires), below the 12 ps margin,
+and added two BUFx4. The routed layout keeps about 25 ps with the first
+five buffers alone.
+
+Fix
+~~~
+
+The top reads its constraints again once each stage has its wires, at the
+clock tree, global route, detailed route and the final report, and its
+global routes are estimated by the extraction rules. The lane's stages keep
+the old order (``port_budgets_on_wires`` is set in the top's closure
+settings only), so the released lane is reused as it is. The flow change is
+commit ccb8e14 and the router's hook is ebe51e5. Estimating by the
+extraction rules at the clock tree stage as well gave +17.2 ps in the flow,
++18.9 ps in sign-off and a clk spread of 96.2 ps, so we kept it to global
+route.
+
+The top was rebuilt from the clock tree on (the lane and the top's placed
+database of release 1.0, four threads), judged with
+``signoff run --only slack`` and by the own clock check, and compared with
+release 1.0 as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0
+     - with the fix
+   * - worst stream input setup, flow's final report (slow)
+     - +10.8 ps (``opa_desc[4]``)
+     - +35.8 ps (``res_desc_ready``)
+   * - ``opa_desc[4]`` setup, flow's final report (slow)
+     - +10.8 ps
+     - +81.6 ps
+   * - worst setup by input group, flow (opa_desc, opa_data, opb_desc,
+       opb_data, res ready)
+     - +10.8, +16.3, +34.4, +56.2, +16.2 ps
+     - +58.3, +48.2, +68.9, +60.6, +35.8 ps
+   * - worst stream input hold, flow (fast)
+     - +26.0 ps
+     - +18.9 ps
+   * - sign-off setup (SS), worst path
+     - +13.1 ps, ``opa_desc[4]``
+     - +44.8 ps, ``res_ready`` to ``u_collector.desc_lead[3]``
+   * - sign-off hold, SS and FF
+     - +32.5 and +11.9 ps
+     - +32.1 and +11.6 ps
+   * - sign-off output setup and hold (SS)
+     - +133.8 and +120.2 ps
+     - +144.8 and +114.3 ps
+   * - flow's final slack, slow setup and fast hold
+     - +12.3 and +11.7 ps
+     - +35.8 and +11.7 ps
+   * - clk spread and insertion (own check)
+     - 93.7 and 536.3 ps
+     - 94.3 and 538.5 ps
+   * - hold buffers, components in the final DEF
+     - 3,107 and 154,008
+     - 2,587 and 153,103
+
+Total negative slack stays 0 at both corners. The flow's 10.8 ps for
+release 1.0 is read with the reference picked on extracted wires, and its
+own final report gave 12.3 ps with the old reference.
+
+Unchecked and open
+~~~~~~~~~~~~~~~~~~
+
+* Hold at the fast corner lost 0.3 ps in sign-off (register port input,
+  ``reg_wdata[22]``), output hold lost 5.9 ps at SS and 2.1 ps at FF
+  (+50.2 ps left), and the clk spread rose 0.6 ps. These move with any
+  rebuild from the clock tree and keep their margins, but none of them is
+  better. The stream inputs' own hold fell from +26.0 to +18.9 ps by
+  design, since their padding was the excess.
+* Flat timing (``make flat-timing``) and the electrical, clocks and sdc
+  checks of sign-off were not run on this build.
+* The lane still picks its reference register on a tree without wires.
+  Setting ``port_budgets_on_wires`` there needs a lane rebuild and its own
+  sign-off run.
+* Re-reading the constraints replaces input delays that already have a
+  reference pin. The router handles that, but OpenSTA itself refuses it
+  under sign-off's helper, so a port of these scripts to OpenROAD must read
+  them first before the tree is marked built.
