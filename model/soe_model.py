@@ -414,8 +414,12 @@ def lane_method(op, a_type, b_type):
     return "stream"
 
 
-def turnaround_estimate(op, a_type, a_bits, b_type, b_bits):
+def turnaround_estimate(op, a_type, a_bits, b_type, b_bits, schedule="release"):
     """Load, compute, convert and drain cycles and their total for a pair."""
+    if schedule == "carry":
+        return carry_estimate(op, a_type, a_bits, b_type, b_bits)
+    if schedule == "bound":
+        return in_order_bound(op, a_type, a_bits, b_type, b_bits)
     result = pair_result(op, a_type, a_bits, b_type, b_bits, 0, 0)
     beats = len(result.beats) if result else 0
     method = lane_method(op, a_type, b_type)
@@ -434,6 +438,210 @@ def turnaround_estimate(op, a_type, a_bits, b_type, b_bits):
                                            else a_bits & ~b_bits, result.ctype == RUN) + CONVERTER_FILL
         phases["drain"] = 0
     phases["total"] = sum(phases.values()) + PIPELINE_FILL
+    return phases
+
+
+# Candidate schedules
+# "carry" takes on each side the head beat's fields in words w and w + 1, so
+# a beat that straddles two words is read once. "bound" is the least that
+# any schedule can take that writes the result words once and in order.
+
+SCHEDULES = ("release", "carry", "bound")
+
+
+def word_met(ctype, bits):
+    if ctype == BITMAP:
+        return [True] * 256
+    return [count > 0 for count in word_values(bits)]
+
+
+def field_beats(ctype, bits):
+    """First and last word of the fields of each beat of an array or run side."""
+    if ctype == ARRAY:
+        values = values_from_bits(bits)
+        return [(values[first] >> 8, values[min(first + 15, len(values) - 1)] >> 8)
+                for first in range(0, len(values), 16)]
+    runs = runs_from_bits(bits)
+    return [(runs[first][0] >> 8, run_last(*runs[min(first + 7, len(runs) - 1)]) >> 8)
+            for first in range(0, len(runs), 8)]
+
+
+def needed_sides(op, count):
+    if op == AND:
+        return list(range(count))
+    return [0] if op == ANDNOT else []
+
+
+def carry_stream_cycles(op, a_type, a_bits, b_type, b_bits):
+    types = (a_type, b_type)
+    met = [word_met(a_type, a_bits), word_met(b_type, b_bits)]
+    beats = [None if ctype == BITMAP else field_beats(ctype, bits) for ctype, bits in ((a_type, a_bits), (b_type, b_bits))]
+    any_met = [met[0][word] or met[1][word] for word in range(256)]
+    heads = [0, 0]
+    pops = [0, 0]
+    cycles = 0
+    word = next((word for word in range(256) if any_met[word]), None)
+    if word is None:
+        return 1
+
+    while word is not None:
+        # jump over words that a needed side does not meet, as the release does
+        target = None
+        for side in needed_sides(op, 2):
+            if types[side] == BITMAP or met[side][word]:
+                continue
+            jump = next((later for later in range(word + 1, 256) if met[side][later]), 256)
+            if jump > word + 1:
+                target = jump if target is None else max(target, jump)
+        if target is not None:
+            cycles += 1
+            if target > 255:
+                break
+            for side in (0, 1):
+                if beats[side] is None:
+                    continue
+                while heads[side] < len(beats[side]) and beats[side][heads[side]][1] < target:
+                    heads[side] += 1
+                    pops[side] += 1
+            word = target
+            continue
+
+        # steps of word w, each side popping or taking its head beat
+        stayed = [False, False]
+        steps = 0
+        while True:
+            done = True
+            for side in (0, 1):
+                if pops[side]:
+                    done = False
+                elif beats[side] is None or stayed[side] or heads[side] >= len(beats[side]):
+                    continue
+                elif beats[side][heads[side]][0] <= word:
+                    done = False
+            if done and steps:
+                break
+            steps += 1
+            for side in (0, 1):
+                if pops[side]:
+                    pops[side] -= 1
+                    continue
+                if beats[side] is None or heads[side] >= len(beats[side]):
+                    continue
+                first, last = beats[side][heads[side]]
+                if first > word + 1:
+                    continue
+                if last <= word + 1:
+                    heads[side] += 1
+                elif first <= word:
+                    stayed[side] = True
+        cycles += steps
+        word = next((later for later in range(word + 1, 256) if any_met[later]), None)
+    return cycles
+
+
+def word_span(bits):
+    values = word_values(bits)
+    words = [word for word in range(256) if values[word]]
+    return words[-1] - words[0] + 1 if words else 0
+
+
+def known_before_compute(op, a_type, a_bits, b_type, b_bits):
+    """Whether a word stream's result type is fixed before its compute.
+
+    An OR never takes the run form, so its result is an array whenever the
+    two cardinalities add up to 4,096 or less. The lane must count them
+    during the load for run and bitmap sides."""
+    if op == AND:
+        return a_type == ARRAY or b_type == ARRAY
+    if op == ANDNOT:
+        return a_type == ARRAY
+    return a_bits.bit_count() + b_bits.bit_count() <= ARRAY_MAX
+
+
+def carry_estimate(op, a_type, a_bits, b_type, b_bits):
+    phases = turnaround_estimate(op, a_type, a_bits, b_type, b_bits)
+    method = lane_method(op, a_type, b_type)
+    if method != "stream" and not phases["convert"]:
+        return phases
+    result = pair_result(op, a_type, a_bits, b_type, b_bits, 0, 0)
+    if method == "stream":
+        phases["compute"] = carry_stream_cycles(op, a_type, a_bits, b_type, b_bits)
+    if phases["convert"]:
+        bits = result_bits(op, a_bits, b_bits)
+        if method == "stream" and known_before_compute(op, a_type, a_bits, b_type, b_bits):
+            phases["convert"] = CONVERTER_FILL
+            phases["drain"] = len(result.beats)
+        else:
+            phases["convert"] = max(word_span(bits), len(result.beats)) + CONVERTER_FILL
+    phases["total"] = phases["load"] + phases["compute"] + phases["convert"] + phases["drain"] + PIPELINE_FILL
+    return phases
+
+
+def result_bits(op, a_bits, b_bits):
+    if op == AND:
+        return a_bits & b_bits
+    return a_bits | b_bits if op == OR else a_bits & ~b_bits
+
+
+def in_order_compute(op, a_type, a_bits, b_type, b_bits):
+    """Cycle of the last result word write when words are written one a cycle
+    in order, each after the last beat of either side that holds one of its
+    fields, with every side reading its beats in order at one a cycle and
+    skipping beats that hold no field of a written word."""
+    types = (a_type, b_type)
+    met = [word_met(a_type, a_bits), word_met(b_type, b_bits)]
+    needed = needed_sides(op, 2) or [0, 1]
+    if op == OR:
+        written = [met[0][word] or met[1][word] for word in range(256)]
+    else:
+        written = [all(met[side][word] for side in needed) for word in range(256)]
+
+    # rank of the last needed beat that holds a field of each written word
+    last_read = [[0] * 256, [0] * 256]
+    for side, bits in ((0, a_bits), (1, b_bits)):
+        if types[side] == BITMAP:
+            continue
+        rank = 0
+        for words in beat_words(types[side], bits):
+            words = [word for word in words if written[word]]
+            if words:
+                rank += 1
+                for word in words:
+                    last_read[side][word] = rank
+
+    cycle = 0
+    for word in range(256):
+        if written[word]:
+            cycle = max(cycle + 1, last_read[0][word], last_read[1][word])
+    return cycle
+
+
+def beat_words(ctype, bits):
+    """Words that the fields of each beat of an array or run side touch."""
+    if ctype == ARRAY:
+        values = values_from_bits(bits)
+        return [sorted({value >> 8 for value in values[first:first + 16]}) for first in range(0, len(values), 16)]
+    runs = runs_from_bits(bits)
+    spans = []
+    for first in range(0, len(runs), 8):
+        words = set()
+        for start, length in runs[first:first + 8]:
+            words.update(range(start >> 8, (run_last(start, length) >> 8) + 1))
+        spans.append(sorted(words))
+    return spans
+
+
+def in_order_bound(op, a_type, a_bits, b_type, b_bits):
+    """Least turnaround of a pair: the in-order compute of the word stream
+    (the merge and the probe write no result words and keep their release
+    compute), then the result's beats drained with no converter cycles."""
+    phases = turnaround_estimate(op, a_type, a_bits, b_type, b_bits)
+    result = pair_result(op, a_type, a_bits, b_type, b_bits, 0, 0)
+    beats = len(result.beats) if result else 0
+    if lane_method(op, a_type, b_type) == "stream":
+        phases["compute"] = in_order_compute(op, a_type, a_bits, b_type, b_bits)
+    phases.update(convert=0, drain=beats)
+    phases["total"] = phases["load"] + phases["compute"] + beats + PIPELINE_FILL
     return phases
 
 

@@ -9,6 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import make_cases
+import schedule_search
 import soe_model as m
 
 CASES = make_cases.REPOSITORY / "tests" / "cases"
@@ -379,6 +380,27 @@ def test_schedule_estimates():
     for op, a_type, a_bits, b_type, b_bits, bound in rows:
         total = m.turnaround_estimate(op, a_type, a_bits, b_type, b_bits)["total"]
         assert abs(total - bound) <= 10, (op, a_type, b_type, total, bound)
+
+
+def test_schedule_search_rows():
+    # Dense words beside words of one value, A low and B high
+    dense_sparse = (m.ARRAY, ((0, 1, 15, 256, 1, 1, 0), (15, 1, 1, 128, 1, 1, 0),
+                              (16, 1, 112, 1, 1, 1, 0), (16, 1, 16, 1, 1, 1, 100)))
+    # Run AND run with the sides in words of their own
+    skip_a = (m.RUN, ((0, 1, 120, 17, 4, 3, 0), (128, 1, 1, 1, 1, 128 * 256, 0)))
+    skip_b = (m.RUN, ((128, 1, 120, 17, 4, 3, 0),))
+    # Array AND run, 33 values a word against one long run
+    mixed_a = (m.ARRAY, ((0, 1, 120, 33, 1, 1, 0), (128, 1, 120, 1, 1, 1, 0)))
+    mixed_b = (m.RUN, ((0, 1, 1, 1, 1, 120 * 256, 0), (128, 1, 120, 17, 4, 3, 0)))
+    rows = [
+        (m.OR, dense_sparse, schedule_search.shifted(dense_sparse, 128), {"release": 1252, "carry": 1251, "bound": 1020}),
+        (m.AND, skip_a, skip_b, {"release": 1259, "carry": 1048, "bound": 786}),
+        (m.AND, mixed_a, mixed_b, {"release": 1495, "carry": 1043, "bound": 899}),
+    ]
+    for op, a, b, totals in rows:
+        _, phases = schedule_search.estimate(op, a, b, m.SCHEDULES)
+        assert {schedule: phases[schedule]["total"] for schedule in m.SCHEDULES} == totals, (op, a[0], b[0], phases)
+        assert phases["bound"]["total"] <= phases["carry"]["total"] <= phases["release"]["total"]
 
 
 if __name__ == "__main__":
