@@ -4,7 +4,7 @@
 import argparse
 import random
 import sys
-from collections import Counter
+from collections import Counter, namedtuple
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -87,6 +87,10 @@ class Streams:
     def __init__(self):
         self.a = []
         self.b = []
+        self.appended = None
+
+    def mark(self):
+        self.appended = (len(self.a), len(self.b))
 
     def add(self, a_items, b_items):
         self.a += a_items
@@ -150,13 +154,15 @@ def write_case(root, name, streams, description, show_lanes=False):
     if outcome.leftover or outcome.pending_flags:
         raise ValueError(f"{name}: descriptors left after the last query")
 
+    # Queries appended after the mark keep their beats behind every earlier
+    # beat of both sides, so that the earlier lines of a case do not change
     operands = BeatStore()
-    stream_text = {}
-    for side, items in (("a", streams.a), ("b", streams.b)):
-        lines = []
+    a_mark, b_mark = streams.appended or (len(streams.a), len(streams.b))
+    lines = {"a": [], "b": []}
+    for side, items in (("a", streams.a[:a_mark]), ("b", streams.b[:b_mark]), ("a", streams.a[a_mark:]), ("b", streams.b[b_mark:])):
         for desc, beats in items:
-            lines.append(f"{desc:08x} {operands.add(beats):06x} {len(beats):03x}\n")
-        stream_text[side] = "".join(lines)
+            lines[side].append(f"{desc:08x} {operands.add(beats):06x} {len(beats):03x}\n")
+    stream_text = {side: "".join(side_lines) for side, side_lines in lines.items()}
 
     expected = BeatStore()
     result_lines = []
@@ -880,7 +886,85 @@ def case_worst(rng):
         "run over the upper half (A), against the same 2,040 runs in words 128-247 (B), 2,040 result runs.",
         "AND (tag 0x75): an array of 33 values in each of words 0-119 and one in each of words 128-247, against",
         "one run over words 0-119 and runs of three values, 17 in each of words 128-247 (array of 4,080).",
-    ]
+    ] + add_worst_pairs(streams)
+
+
+# Pairs at the model's worst data for the turnaround table. Each one is a job
+# of the lane unit test, with its sides in data files and its bound, and can
+# also be a job of its own at the end of the worst-case run.
+
+WorstPair = namedtuple("WorstPair", "name op a_type a_bits b_type b_bits bound in_run")
+FIRST_PAIR_TAG = 0x76
+
+
+def worst_pairs():
+    pairs = []
+
+    # 4,096 values, 3,968 of them dense from 0 and one in each of words
+    # 16-127, with a second in words 16-31; B is the same in the upper half
+    low = list(range(3968)) + [256 * word + 64 for word in range(16, 128)] + [256 * word + 192 for word in range(16, 32)]
+    high = [value + 32768 for value in low]
+    pairs.append(WorstPair("array_or_array_halves", m.OR, m.ARRAY, m.bits_from_values(low),
+                           m.ARRAY, m.bits_from_values(high), 1600, True))
+
+    # 2,048 single-value runs a side, 17 a word and one in each of eight
+    # more words, A in the even words and B in the odd ones
+    even = [(256 * 2 * word + 15 * i, 0) for word in range(120) for i in range(17)]
+    even += [(256 * (240 + 2 * word), 0) for word in range(8)]
+    odd = [(start + 256, length) for start, length in even]
+    pairs.append(WorstPair("run_or_run_alternate17", m.OR, m.RUN, m.bits_from_runs(even),
+                           m.RUN, m.bits_from_runs(odd), 1600, True))
+    return pairs
+
+
+def side_text(ctype, bits):
+    if ctype == m.RUN:
+        return "".join(f"{start} {start + length}\n" for start, length in m.runs_from_bits(bits))
+    return "".join(f"{value}\n" for value in m.values_from_bits(bits))
+
+
+def write_lane_worst(pairs, folder, job_list):
+    """Data files of both sides of each pair, and the lane unit jobs that read them."""
+    # Files of pairs no longer in the list go first
+    folder.mkdir(parents=True, exist_ok=True)
+    for stale in folder.glob("*.txt"):
+        stale.unlink()
+    lines = ["# Lane unit test, timed jobs at the worst data of model/make_cases.py, in the format of",
+             "# lane_unit_jobs.txt. Regenerate, do not edit."]
+    for index, pair in enumerate(pairs):
+        for side, ctype, bits in (("a", pair.a_type, pair.a_bits), ("b", pair.b_type, pair.b_bits)):
+            if ctype in (m.ARRAY, m.RUN) and len(m.encode(ctype, bits)) > m.BEATS_MAX:
+                raise ValueError(f"{pair.name}: side {side} does not fit one container")
+            (folder / f"{pair.name}_{side}.txt").write_text(side_text(ctype, bits))
+        lines.append(f"{pair.name} {m.OP_NAMES[pair.op]} pair {index % 3} "
+                     f"{m.TYPE_NAMES[pair.a_type]} file:{pair.name}_a 0 {m.TYPE_NAMES[pair.b_type]} file:{pair.name}_b 0 "
+                     f"{index + 1} time:{pair.bound}")
+    job_list.write_text("".join(line + "\n" for line in lines))
+    return len(pairs)
+
+
+def pair_container(ctype, bits):
+    if ctype == m.ARRAY:
+        return m.array_container(1, m.values_from_bits(bits))
+    if ctype == m.RUN:
+        return m.run_container(1, m.runs_from_bits(bits))
+    return m.bitmap_container(1, bits)
+
+
+def add_worst_pairs(streams):
+    """Queries of one job each for the pairs that go into the worst-case run,
+    and their lines of the description."""
+    lines = []
+    tag = FIRST_PAIR_TAG
+    streams.mark()
+    for pair in worst_pairs():
+        if not pair.in_run:
+            continue
+        streams.query(pair.op, tag, [pair_container(pair.a_type, pair.a_bits)], [pair_container(pair.b_type, pair.b_bits)])
+        lines.append(f"{m.OP_NAMES[pair.op]} (tag 0x{tag:02x}): the lane unit test's {pair.name}, "
+                     f"{m.TYPE_NAMES[pair.a_type]} against {m.TYPE_NAMES[pair.b_type]}.")
+        tag += 1
+    return lines
 
 
 def case_lane_copies(rng):
@@ -959,7 +1043,7 @@ CASES = (
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases", help="folder that receives the case folders")
-    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("names", nargs="*", help="cases to write, and lane_worst for the lane unit test's worst data (default: all)")
     arguments = parser.parse_args()
     for name, maker, seed in CASES:
         if arguments.names and name not in arguments.names:
@@ -967,6 +1051,9 @@ def main():
         streams, description = maker(random.Random(seed))
         outcome, size = write_case(arguments.out, name, streams, description, show_lanes=name == "lanes")
         print(f"{name}: {len(outcome.queries)} queries, {len(outcome.jobs)} jobs, {len(outcome.results)} results, {size / 1e6:.2f} MB")
+    if not arguments.names or "lane_worst" in arguments.names:
+        pairs = write_lane_worst(worst_pairs(), arguments.out / "lane_worst", arguments.out / "lane_unit_worst.txt")
+        print(f"lane_worst: {pairs} pairs")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Lane unit test: a column of three lanes between a column head register and a
-# collector register. Both job lists run, and extra arguments go to each run.
+# collector register. Every job list runs, and extra arguments go to each run.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/unit/lane
@@ -17,7 +17,7 @@ verilator --binary --timing --assert -j 4 --top-module tb_lane \
   --Mdir "$out/obj" -o tb_lane $files > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 cd "$root"
 status=0
-for list in lane_unit_jobs lane_unit_random; do
+for list in lane_unit_jobs lane_unit_random lane_unit_worst; do
   "$out/obj/tb_lane" +verilator+rand+reset+2 +verilator+seed+7 +cases=tests/cases/$list.txt "$@" | tee "$out/$list.log"
   grep -q "^PASS" "$out/$list.log" || status=1
 done

@@ -120,6 +120,7 @@ module tb_lane;
     bit a_short;
     bit inject;
     bit timed;
+    int bound;
     beat_queue_t a_beats;
     beat_queue_t b_beats;
     bit empty;
@@ -150,6 +151,31 @@ module tb_lane;
     return 0;
   endfunction
 
+  // Operand values from a data file: one value a line, or an inclusive
+  // first and last value for a run
+  function automatic set_t read_values(string name);
+    string path = {"tests/cases/lane_worst/", name, ".txt"};
+    int file = $fopen(path, "r");
+    string line;
+    set_t values = '0;
+    if (file == 0) $fatal(1, "cannot open %s", path);
+    while ($fgets(line, file) != 0) begin
+      int first;
+      int last;
+      // The simulator's $sscanf gives -1, not 1, for a line with one value
+      // of two asked for, so a single value is read on its own
+      if ($sscanf(line, "%d %d", first, last) != 2) begin
+        if ($sscanf(line, "%d", first) != 1) continue;
+        last = first;
+      end
+      if (first < 0 || last < first || last > 65535) $fatal(1, "bad value line in %s: %s", path, line);
+      for (int value = first; value <= last; value++) values[value] = 1'b1;
+    end
+    $fclose(file);
+    if (values == '0) $fatal(1, "no values in %s", path);
+    return values;
+  endfunction
+
   // Operand values for one side
   function automatic set_t make_values(int ctype, string pattern, int amount, set_t other, output int count);
     set_t values = '0;
@@ -159,6 +185,8 @@ module tb_lane;
     end
     if (pattern == "same") begin
       values = other;
+    end else if (pattern.len() > 5 && pattern.substr(0, 4) == "file:") begin
+      values = read_values(pattern.substr(5, pattern.len() - 1));
     end else if (skip_pattern(pattern)) begin
       values = skip_values(pattern);
     end else if (pattern == "near16") begin
@@ -319,7 +347,8 @@ module tb_lane;
       job.a_short = flags == "ashort";
       job.a_error |= job.a_short;
       job.inject = inject_enabled && flags == "inject";
-      job.timed = flags == "time";
+      job.timed = flags == "time" || flags.substr(0, 4) == "time:";
+      if (flags.len() > 5 && flags.substr(0, 4) == "time:") job.bound = flags.substr(5, flags.len() - 1).atoi();
       random_state = 32'(seed) * 32'h9E37_79B9 + 1;
       a_values = make_values(job.a_type, a_pattern, a_amount, '0, job.a_count);
       b_values = make_values(job.b_type, b_pattern, b_amount, a_values, job.b_count);
@@ -638,6 +667,10 @@ module tb_lane;
           if (job.phase_cycles[phase] > 0) profile = {profile, $sformatf(" %s %0d", names[phase], job.phase_cycles[phase])};
         end
         $display("TURNAROUND %s row %0d: %0d cycles (%s)", job.name, job.row, job.done_seen - job.write_seen, profile);
+        if (job.bound > 0 && job.done_seen - job.write_seen > job.bound) begin
+          fail($sformatf("%s turnaround %0d cycles, above its bound of %0d", job.name, job.done_seen - job.write_seen,
+                         job.bound));
+        end
       end
     end
     $display("CREDITS %0d changes of row between credits on consecutive edges", row_switches);
