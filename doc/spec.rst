@@ -661,168 +661,257 @@ takes 256 cycles to arrive and sets the pair interval. The dispatcher and the
 collector must add no cycle between jobs or containers for the interval to
 stay at 256.
 
-Lane turnaround, full containers, no stall at the result port. Each row is
-the worst data that we know for its method, and the bound adds about 20
-cycles of pipeline fill to the load, compute, and convert or drain cycles.
-The measured figures are from the lane's unit test and the bench's
-worst-case run on the RTL of this revision. The bench reports the largest
-turnaround so far, so a job that did not raise it reads as at most that
-figure.
+Lane turnaround
+~~~~~~~~~~~~~~~
 
-.. list-table::
+A pair of full containers takes 256 cycles to load, because each
+single-port buffer takes one operand beat a cycle and a full container has
+256 beats. A result leaves at one beat a cycle once the lane has published
+it, and its descriptor, which carries the cardinality, goes ahead of the
+first beat, so a full result adds up to 256 cycles of drain after the
+cardinality is known. The forward chain into the buffers, the pipeline of
+the compute and the return chain out of the lane add a fixed number of
+cycles, 14 for a bitmap pair (526 cycles for bitmap OR bitmap with a bitmap
+result) and 22 for a merge (1,046 cycles for array ANDNOT array with nothing
+removed), both in the lane's unit test. Taking the larger, a pair turns
+around in
+
+   T = 256 + C + X + 22
+
+cycles, where C is the compute after the load and X the convert and drain
+cycles. For a result drained from R, X is its beat count N, at most 256.
+For a converted result the lane publishes 8 + max(0, B - N) cycles after
+the conversion starts, where B is the converter's cycle count (Lane
+section), so X is at most 8 + max(B, N). To meet 1,100 cycles with a full
+result, C and the part of a conversion that the drain does not hide must
+stay within 1,100 - 256 - 256 - 22 = 566 cycles. A merge, or a word stream
+whose operands lie in words of their own, reads 512 beats one a cycle, and
+then has 54 cycles left.
+
+The bounds below follow from the schedule's rules and hold for any data:
+
+* A bitmap pair computes during the load, so C = 0.
+* The merge takes one beat of either side a cycle, so C is at most 512.
+* The probe tests a beat against each bitmap word that its values fall in,
+  one word a cycle. The 256 beats of a full array span at most 256 + 255
+  words in all, because a beat adds a word only where the values cross into
+  the next one, so C is at most 511.
+* The word stream takes at most 256 word indices (the words met, and the
+  first word of each gap or jump), and a word takes the larger of the two
+  sides' steps. That is at most one step plus each side's steps above one,
+  and plus the beats that a side pops after a jump. An array word of p
+  values takes at most 1 + (p - 1) / 16 steps, so each step above a word's
+  first takes 16 values of the side that are not taken again, and a popped
+  beat holds values that no step takes. A side's steps above one and its
+  pops therefore add up to at most its 256 beats. A run word that u runs
+  touch takes at most 1 + (u - 1) / 8 steps. A run is counted again in each
+  word that it goes on into, but at most one run goes on into a given word,
+  because runs do not overlap, so the runs touching the words add up to at
+  most the number of runs plus the words met. The steps above one then come
+  to at most 2,048 / 8 = 256 for a full run list, and again the pops add
+  only beats that no step takes. A bitmap side takes one step a word and
+  never pops. So C is at most 256 + 256 + 256 = 768 for every operation.
+* The converter takes at most 1 + p / 16 cycles for a word of p values (a
+  step of 32 values takes two cycles at most, and a last step of 16 or fewer
+  one), and one for a word with no value between the first and the last. A
+  result of c values therefore takes at most 256 + c / 16 cycles, and one of
+  r runs at most 256 + r / 8, so B is at most 512 for any converted result.
+
+.. list-table:: Lane turnaround bounds and worst data, in cycles
    :header-rows: 1
 
-   * - Job and worst data
-     - Load
-     - Compute
-     - Convert and drain
+   * - Method and result
+     - C
+     - X
      - Bound
+     - Worst data found by the search
+     - Estimate
      - Measured
-   * - bitmap OR bitmap, c over 4,096
-     - 256
+   * - bitmap pair, bitmap result
      - 0
-     - drain 256
-     - about 530
-     - 526 (unit test)
-   * - bitmap AND bitmap, 4,096 values in words 0 to 15
      - 256
+     - 534
+     - two full bitmaps
+     - 532
+     - TBD
+   * - bitmap pair, array or run result
      - 0
-     - 264 (the converter ends after word 15)
-     - about 540
-     - 646 (unit test, 4,096 values clustered elsewhere)
-   * - bitmap AND bitmap, result of 18 words of 225 values and one of 33
-     - 256
-     - 0
-     - about 510
-     - about 795
-     - not measured
-   * - array AND array, B equal to A shifted by 8 values (4,088 matches)
-     - 256
+     - 520
+     - 798
+     - A ANDNOT B, 33 values a word in the even words of A, B with 256
+       values in words 0 to 7 and one in each of words 8 to 127
+     - 786
+     - TBD
+   * - merge, array result
      - 512
-     - drain 256
-     - about 1,045
-     - not measured
-   * - array ANDNOT array, A even and B odd values (nothing removed)
      - 256
-     - 512
-     - drain 256
-     - about 1,045
-     - at most 1,046 (bench)
-   * - array AND bitmap, array ANDNOT bitmap, bitmap AND array, 4,096
-       values whose beats each span two bitmap words
-     - 256
+     - 1,046
+     - AND of two arrays of 16 values in every word
+     - 1,044
+     - TBD
+   * - probe, array result
      - 511
-     - drain 256
-     - about 1,045
-     - 903 (unit test, random values)
-   * - array OR array, A equal to B, 17 values in each of 240 words and 1
-       in each of 16
      - 256
-     - 496
-     - about 265
-     - about 1,050
-     - 1,052 (unit test)
-   * - run AND run, 2,041 runs touching each of 255 words 9 times, run
-       result
+     - 1,045
+     - array AND bitmap, 16 values at the end of every word, so that 255
+       beats span two words, full bitmap
+     - 1,043
+     - TBD
+   * - word stream OR, bitmap result
+     - 768
      - 256
-     - 510
-     - about 265
-     - about 1,050
-     - 1,051 (unit test)
-   * - array OR array, 4,096 values each in 16 words of its own
+     - 1,302
+     - array OR array, A with 33 values in each odd word from 9, B with
+       single values and 225-value words in the odd words 1 to 37
+     - 1,290
+     - TBD
+   * - word stream OR, array result
+     - 768
+     - 520
+     - 1,566
+     - run OR run, 33 single-value runs in each odd word, A in words 1 to
+       125 and B in 129 to 253
+     - 1,535
+     - TBD
+   * - word stream AND or ANDNOT, bitmap result
+     - 768
      - 256
-     - 512
-     - drain 256
-     - about 1,045
-     - 1,046 (bench)
-   * - run OR run, 2,048 runs of two values each in words 0 to 127 and
-       128 to 255
-     - 256
-     - 512
-     - drain 256
-     - about 1,045
-     - at most 1,046 (bench)
-   * - array OR array, single values in alternate words, then words of
-       225 to 241 values
-     - 256
-     - about 500
-     - about 510
-     - about 1,290 (misses)
-     - not measured
-   * - bitmap OR array or bitmap ANDNOT array, result of 18 words of 225
-       values and one of 33
-     - 256
-     - about 520
-     - about 510
-     - about 1,305 (misses)
-     - not measured
-   * - bitmap AND run, run list touching each word 9 times, bitmap that
-       leaves words of 225 values
-     - 256
-     - 511
-     - about 510
-     - about 1,305 (misses)
-     - not measured
-   * - array OR array, 33 values in each of 124 words for A and 124 other
-       words for B, and 4 more words each
-     - 256
-     - 752
-     - drain 256
-     - about 1,285 (misses)
-     - at most 1,291 (bench)
-   * - run OR run, 2,048 single-value runs each, 17 a word, A and B in
-       words of their own
-     - 256
-     - about 750
-     - about 505
-     - about 1,540 (misses)
-     - 1,291 (bench and unit test)
-   * - run AND run, runs of three values, 17 in each of words 0 to 119 and
-       a run over the upper half in A, 17 in each of 128 to 247 in B, run
-       result
-     - 256
-     - about 615 (A pops its beats below word 128 there)
-     - about 370 (from word 128)
-     - about 1,260 (misses)
-     - 1,260 (unit test); at most 1,291 (bench)
-   * - run AND run, as above but B with a single-value run in each of
-       words 0 to 119 too
-     - 256
-     - about 700
-     - about 370
-     - about 1,325 (misses)
-     - not measured
-   * - array AND run, array ANDNOT run, run AND array, 33 values in each of
-       words 0 to 119 and one in each of 128 to 247, against one run over
-       words 0 to 119 and 17 runs of three values a word in 128 to 247,
-       array result
-     - 256
-     - 733
-     - about 250
-     - about 1,495 (misses)
-     - 1,496 (unit test and bench)
+     - 1,302
+     - run ANDNOT array, 17 runs of three values in each of words 0 to 119
+       and a run over words 120 to 247 in A, 225 values in each of words
+       128 to 146 in B
+     - 1,282
+     - TBD
+   * - word stream AND or ANDNOT, array result
+     - 768
+     - 520
+     - 1,566
+     - array ANDNOT run, 33 values in each odd word for A, 49 runs of two
+       values in each even word 0 to 82 for B
+     - 1,531
+     - TBD
+   * - word stream, run AND run, run result
+     - 768
+     - 520
+     - 1,566
+     - 17 runs of 14 values in each even word for A, one long run in word 0
+       and 17 runs of three values a word from word 128 for B
+     - 1,365
+     - TBD
 
-The converter's cycles are counted as in the Lane section, plus about 8
-cycles of pipeline fill. In the word stream, a side that meets a word takes
-one step for a bitmap word, max(1, ceil(p / 16)) steps for an array word of
-p values and max(1, ceil(u / 8)) for a run word that u runs touch, and a
-side that does not meet the word takes none. The word takes the larger of
-the two sides' steps. A word whose values span two beats takes one step if
-they fit in the sixteen field slots. Both sides' words are taken in one
-pass in word order, so operands in words of their own add up (the rows at
-512). In an AND or ANDNOT the stream jumps over the words that a needed side
-does not meet, and the other side pops its beats there at one a cycle.
+The estimates come from the reference model's schedule estimate, which
+follows the same rules, and the worst data from its search
+(``python3 model/schedule_search.py --schedule release --seed 1``). The
+search builds full or nearly full operands from families of words (1, 16,
+17, 32, 33, 48, 49, 128, 225, 241 or 256 values a word, 1 to 33 runs a
+word, runs crossing words and long runs, clustered or spread, offsets that
+split words across beats), places them in all words, one half, alternate
+words or dense words next to single-value words, pairs them with B equal to
+A, shifted, a subset, or in words of its own, adds 200 random pairs for
+each type pair, and then climbs from the three best of each row. It finds
+worst data, not a proven maximum; changing the families moved some rows by
+up to 60 cycles while it was written. The lane's unit test runs the worst
+data of every row and fails a job whose turnaround is above its row's bound.
+The bench's worst-case run carries the worst data of every row whose bound
+is above 1,000 cycles, and its largest turnaround is the bench's
+lane_turnaround_cycles.
 
-Both counts still round up at every word. The word stream pays nearly two
-cycles for every sixteen values of each side when words hold a little over
-16 values or 8 runs, and a run that crosses a word boundary counts in both
-words. The converter pays three cycles for a word of 33 values, and about
-two for every 32 values of words just over a multiple of 32. The rows
-marked as misses are over the 1,100-cycle target for these reasons, and the
-worst two are also over the 1,520 cycles below which the pair interval
-holds. By these counts the word stream takes at most about 800 cycles and
-the converter about 520, so no job takes more than about 1,600 cycles. The
-misses are open in the project's pending list with their figures.
+Every row of the word stream is over 1,100 cycles, and the worst two are
+also over the 1,520 cycles below which six lanes keep up with a pair every
+256 cycles (Lane section). Both the word stream and the converter round up
+at every word: a side pays nearly two steps for every 16 values of words
+that hold a little over 16 values or 8 runs, an OR takes the sides' words
+one after the other where they lie in words of their own, and the converter
+pays three cycles for a word of 33 values. The turnaround goal is open in
+the project's pending list with the bench's figure.
+
+Schedules without rounding at every word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model also estimates two other schedules, so that a change can be
+judged on the search's data before it is built:
+
+* carry: a step takes, on each side, the head beat's fields in word w and
+  in w + 1, with a second expansion, and holds the partly built word w + 1
+  aside, so a beat that ends in w + 1 is taken whole. A side whose fields of
+  w are in goes on taking beats that lie wholly in w + 1 while the other
+  side is still busy. The converter packs across words, so it takes the
+  larger of the words it reads and the beats it writes, and a conversion
+  whose result type is known before the compute (an AND or ANDNOT with an
+  array on side A, and every OR whose sides' cardinalities add up to at most
+  4,096, since an OR never gives runs) runs during it.
+* read-ahead bound: a lower bound for any schedule that writes each result
+  word once and in word order. Each side reads its beats in order, one a
+  cycle, as far ahead of the written word as it needs, and a word is
+  written one cycle after the previous one, once both sides' beats for it
+  are read.
+
+.. list-table:: Worst data found for each schedule (search with seed 1), in cycles
+   :header-rows: 1
+
+   * - Method and result
+     - Release
+     - Carry
+     - Read-ahead bound
+   * - bitmap pair, bitmap result
+     - 532
+     - 532
+     - 532
+   * - bitmap pair, array or run result
+     - 786
+     - 540
+     - 532
+   * - merge, array result
+     - 1,044
+     - 1,044
+     - 1,044
+   * - probe, array result
+     - 1,043
+     - 1,043
+     - 1,043
+   * - word stream OR, bitmap result
+     - 1,290
+     - 1,251
+     - 1,028
+   * - word stream OR, array result
+     - 1,535
+     - 1,243
+     - 1,028
+   * - word stream AND or ANDNOT, bitmap result
+     - 1,282
+     - 1,163
+     - 1,028
+   * - word stream AND or ANDNOT, array result
+     - 1,531
+     - 1,245
+     - 1,028
+   * - word stream, run AND run, run result
+     - 1,365
+     - 1,051
+     - 915
+
+Carrying fields across word ends removes the rounding, and the converter
+and the conversion are no longer what costs. But 14 of the carry schedule's
+65 rows of method, operation, types and result are still over 1,100
+cycles, the worst at 1,251, and they share one cause. One side packs most
+of its beats into a few dense words, and the other side has its dense words
+among the first side's sparse words, or in an AND a long run makes a
+needed side meet every word so that the stream never jumps. For example, take A
+with 256 values in each of words 128 to 143 against B with 240 values in
+each of words 0 to 15 and a single value in every other word. The stream
+reads B's 240 dense beats while R takes one word in sixteen, writes 112
+single-value words one a cycle, reads A's 256 dense beats, and writes 112
+more, about 720 cycles one after the other. A carry step looks no further
+than w + 1, so A cannot read its dense beats while B's are read. The
+read-ahead bound stays at or under 1,044 cycles on every row, so a schedule
+that writes the words in order is not ruled out. It needs each side to
+build its words ahead of the word being written and hold them until the
+other side has caught up (16 words of 256 bits for A in this example),
+rather than a wider step. The carry schedule was therefore not
+built.
+
+Descriptor latency
+~~~~~~~~~~~~~~~~~~
 
 A descriptor for a top-row lane with its first beat behind it takes this
 path:
