@@ -414,6 +414,23 @@ def lane_method(op, a_type, b_type):
     return "stream"
 
 
+def merge_steps(op, a_values, b_values):
+    """Window steps of the merge, without gallops: the side whose beat ends
+    lower moves on, both when they end equal, and an ANDNOT copies A's
+    beats left after B's last."""
+    a_ends = [beat[-1] for beat in (a_values[index:index + 16] for index in range(0, len(a_values), 16))]
+    b_ends = [beat[-1] for beat in (b_values[index:index + 16] for index in range(0, len(b_values), 16))]
+    a_index = b_index = steps = 0
+    while a_index < len(a_ends) and b_index < len(b_ends):
+        steps += 1
+        a_end, b_end = a_ends[a_index], b_ends[b_index]
+        a_index += int(a_end <= b_end)
+        b_index += int(b_end <= a_end)
+    if op == ANDNOT:
+        steps += len(a_ends) - a_index
+    return steps
+
+
 def turnaround_estimate(op, a_type, a_bits, b_type, b_bits, schedule="release"):
     """Load, compute, convert and drain cycles and their total for a pair."""
     if schedule == "carry":
@@ -425,17 +442,19 @@ def turnaround_estimate(op, a_type, a_bits, b_type, b_bits, schedule="release"):
     method = lane_method(op, a_type, b_type)
     phases = {"load": 256, "compute": 0, "convert": 0, "drain": beats}
     if method == "merge":
-        phases["compute"] = len(array_beats(values_from_bits(a_bits))) + len(array_beats(values_from_bits(b_bits)))
+        phases["compute"] = merge_steps(op, values_from_bits(a_bits), values_from_bits(b_bits))
     elif method == "probe":
         array_bits = a_bits if a_type == ARRAY else b_bits
         array = values_from_bits(array_bits)
-        phases["compute"] = sum(1 + int(beat[0] >> 8 != beat[-1] >> 8) for beat in
+        phases["compute"] = sum(len({value >> 8 for value in beat}) for beat in
                                 (array[index:index + 16] for index in range(0, len(array), 16)))
     elif method == "stream":
         phases["compute"] = stream_cycles(op, a_type, a_bits, b_type, b_bits)
     if result and result.ctype != BITMAP and method in ("fold", "stream"):
-        phases["convert"] = convert_cycles(a_bits & b_bits if op == AND else a_bits | b_bits if op == OR
-                                           else a_bits & ~b_bits, result.ctype == RUN) + CONVERTER_FILL
+        # The drain follows the converter and never passes it
+        converted = convert_cycles(a_bits & b_bits if op == AND else a_bits | b_bits if op == OR
+                                   else a_bits & ~b_bits, result.ctype == RUN)
+        phases["convert"] = max(converted, beats) + CONVERTER_FILL
         phases["drain"] = 0
     phases["total"] = sum(phases.values()) + PIPELINE_FILL
     return phases
