@@ -510,6 +510,14 @@ on the types and the operation.
      - during load: population count (bitmap) or run lengths (runs)
      - A or B
 
+In a word that it meets, a side takes one step for a bitmap word,
+max(1, ceil(p / 16)) steps for an array word of p values and
+max(1, ceil(u / 8)) for a run word that u runs touch, where a run touches
+a word that it starts in or goes on into. A side that does not meet the
+word takes none, and the word takes the larger of the two sides' steps. A
+word whose values span two beats takes one step if they fit in the sixteen
+field slots.
+
 The word stream skips the words that no operand meets. A bitmap operand
 meets every word, an array meets the words that hold its values, and a run
 list meets every word from a run's start to its end. When neither side meets
@@ -543,7 +551,8 @@ side has no word left only when its last beat is its head and lies below w.
 For example, in
 run AND run with A's runs in words 0 to 119 (and a long run from word 128)
 and B's runs in words 128 to 247, the stream writes word 0, goes to word
-128, and takes there the 254 steps in which A pops its other beats below it.
+128, and takes there a step of its own and the 254 pops of A's other beats
+below it.
 
 After a bitmap result of the word stream or of a bitmap pair, the lane knows
 the cardinality and the number of runs, and chooses the result type as the
@@ -576,7 +585,8 @@ length of runs that end) and adds up, for each, the cycles above one of
 every word (steps and free cycles), and notes the first and the last word
 with a value.
 For example, words of 17 values take one step each, and a free cycle
-follows one word in sixteen, so 240 such words and 16 of one value take 255
+follows one word in sixteen, so 240 such words take 255 cycles, and with 16
+words of one value after them 271
 cycles. Words of 32 values get a free cycle after every word, and words of
 33 values take three cycles. The converter's cycles are then at most
 B = last word - first word + 1 + the cycles above one, and its last beat is
@@ -693,9 +703,9 @@ The bounds below follow from the schedule's rules and hold for any data:
 * A bitmap pair computes during the load, so C = 0.
 * The merge takes one beat of either side a cycle, so C is at most 512.
 * The probe tests a beat against each bitmap word that its values fall in,
-  one word a cycle. The 256 beats of a full array span at most 256 + 255
-  words in all, because a beat adds a word only where the values cross into
-  the next one, so C is at most 511.
+  one word a cycle. A beat's last word is at or below the next beat's first,
+  so the words that the beats span beyond their first add up to at most
+  255, and C is at most 256 + 255 = 511.
 * The word stream takes at most 256 word indices (the words met, and the
   first word of each gap or jump), and a word takes the larger of the two
   sides' steps. That is at most one step plus each side's steps above one,
@@ -714,8 +724,15 @@ The bounds below follow from the schedule's rules and hold for any data:
 * The converter takes at most 1 + p / 16 cycles for a word of p values (a
   step of 32 values takes two cycles at most, and a last step of 16 or fewer
   one), and one for a word with no value between the first and the last. A
-  result of c values therefore takes at most 256 + c / 16 cycles, and one of
-  r runs at most 256 + r / 8, so B is at most 512 for any converted result.
+  result of c values therefore takes at most 256 + c / 16 cycles. In a
+  conversion to runs, every run that touches a word ends in it except the
+  one that goes on into the next word, and the packer takes the start and
+  length of each run that ends, two fields of its 16 a cycle. A step in
+  which k runs end takes at most 1 + k / 8 cycles, and a step after a
+  word's first takes 16 runs, of which at least 15 end. A word in which e
+  runs end therefore takes at most 1 + e / 8 + e / 120 cycles, and a result
+  of r runs at most 256 + r / 8 + r / 120. B is at most 512 for an array
+  result and 529 for a run result, which has at most 2,047 runs.
 
 .. list-table:: Lane turnaround bounds and worst data, in cycles
    :header-rows: 1
@@ -840,11 +857,12 @@ judged on the search's data before it is built:
   whose result type is known before the compute (an AND or ANDNOT with an
   array on side A, and every OR whose sides' cardinalities add up to at most
   4,096, since an OR never gives runs) runs during it.
-* read-ahead bound: a lower bound for any schedule that writes each result
-  word once and in word order. Each side reads its beats in order, one a
-  cycle, as far ahead of the written word as it needs, and a word is
-  written one cycle after the previous one, once both sides' beats for it
-  are read.
+* read-ahead bound: a lower bound for any schedule that computes after the
+  load and writes each result word once and in word order. Each side reads
+  its beats in order, one a cycle, as far ahead of the written word as it
+  needs, and a word is written one cycle after the previous one, once both
+  sides' beats for it are read. A schedule that combines beats as they
+  arrive, as the bitmap pair does, is not bounded by it.
 
 .. list-table:: Worst data found for each schedule (search with seed 1), in cycles
    :header-rows: 1
@@ -896,8 +914,8 @@ and the conversion are no longer what costs. But 14 of the carry schedule's
 cycles, the worst at 1,251, and they share one cause. One side packs most
 of its beats into a few dense words, and the other side has its dense words
 among the first side's sparse words, or in an AND a long run makes a
-needed side meet every word so that the stream never jumps. For example, take A
-with 256 values in each of words 128 to 143 against B with 240 values in
+needed side meet every word so that the stream never jumps. For example, take array OR array, with A
+holding 256 values in each of words 128 to 143 against B with 240 values in
 each of words 0 to 15 and a single value in every other word. The stream
 reads B's 240 dense beats while R takes one word in sixteen, writes 112
 single-value words one a cycle, reads A's 256 dense beats, and writes 112
