@@ -2,6 +2,7 @@
 """Writes the testbench cases under tests/cases from the reference model."""
 
 import argparse
+import json
 import random
 import sys
 from collections import Counter, namedtuple
@@ -87,10 +88,10 @@ class Streams:
     def __init__(self):
         self.a = []
         self.b = []
-        self.appended = None
+        self.marks = []
 
     def mark(self):
-        self.appended = (len(self.a), len(self.b))
+        self.marks.append((len(self.a), len(self.b)))
 
     def add(self, a_items, b_items):
         self.a += a_items
@@ -154,12 +155,15 @@ def write_case(root, name, streams, description, show_lanes=False):
     if outcome.leftover or outcome.pending_flags:
         raise ValueError(f"{name}: descriptors left after the last query")
 
-    # Queries appended after the mark keep their beats behind every earlier
+    # Queries appended after each mark keep their beats behind every earlier
     # beat of both sides, so that the earlier lines of a case do not change
     operands = BeatStore()
-    a_mark, b_mark = streams.appended or (len(streams.a), len(streams.b))
     lines = {"a": [], "b": []}
-    for side, items in (("a", streams.a[:a_mark]), ("b", streams.b[:b_mark]), ("a", streams.a[a_mark:]), ("b", streams.b[b_mark:])):
+    edges = [(0, 0)] + streams.marks + [(len(streams.a), len(streams.b))]
+    groups = []
+    for (a_start, b_start), (a_end, b_end) in zip(edges, edges[1:]):
+        groups += [("a", streams.a[a_start:a_end]), ("b", streams.b[b_start:b_end])]
+    for side, items in groups:
         for desc, beats in items:
             lines[side].append(f"{desc:08x} {operands.add(beats):06x} {len(beats):03x}\n")
     stream_text = {side: "".join(side_lines) for side, side_lines in lines.items()}
@@ -895,17 +899,32 @@ def case_worst(rng):
 
 WorstPair = namedtuple("WorstPair", "name op a_type a_bits b_type b_bits bound in_run")
 FIRST_PAIR_TAG = 0x76
+SEARCH_ROWS = REPOSITORY / "tests" / "cases" / "lane_worst" / "search_release.json"
+RUN_BOUND = 1000
 
 
-def worst_pairs():
+def search_side(side):
+    if "values" in side:
+        return m.ARRAY, m.bits_from_values(side["values"])
+    if "runs" in side:
+        return m.RUN, m.bits_from_runs([tuple(run) for run in side["runs"]])
+    return m.BITMAP, int(side["hex"], 16)
+
+
+def search_rows():
+    return json.loads(SEARCH_ROWS.read_text())["rows"]
+
+
+def built_pairs():
     pairs = []
+    bounds = {row["name"]: row["bound"] for row in search_rows()}
 
     # 4,096 values, 3,968 of them dense from 0 and one in each of words
     # 16-127, with a second in words 16-31; B is the same in the upper half
     low = list(range(3968)) + [256 * word + 64 for word in range(16, 128)] + [256 * word + 192 for word in range(16, 32)]
     high = [value + 32768 for value in low]
     pairs.append(WorstPair("array_or_array_halves", m.OR, m.ARRAY, m.bits_from_values(low),
-                           m.ARRAY, m.bits_from_values(high), 1600, True))
+                           m.ARRAY, m.bits_from_values(high), bounds["r5_stream_or_bitmap"], True))
 
     # 2,048 single-value runs a side, 17 a word and one in each of eight
     # more words, A in the even words and B in the odd ones
@@ -913,8 +932,25 @@ def worst_pairs():
     even += [(256 * (240 + 2 * word), 0) for word in range(8)]
     odd = [(start + 256, length) for start, length in even]
     pairs.append(WorstPair("run_or_run_alternate17", m.OR, m.RUN, m.bits_from_runs(even),
-                           m.RUN, m.bits_from_runs(odd), 1600, True))
+                           m.RUN, m.bits_from_runs(odd), bounds["r6_stream_or_array"], True))
     return pairs
+
+
+def found_pairs():
+    """The search's worst pair in each row of the table. Rows bounded under
+    1,000 cycles stay out of the worst-case run."""
+    pairs = []
+    operations = {name: op for op, name in m.OP_NAMES.items()}
+    for row in search_rows():
+        a_type, a_bits = search_side(row["a"])
+        b_type, b_bits = search_side(row["b"])
+        pairs.append(WorstPair(row["name"], operations[row["op"]], a_type, a_bits, b_type, b_bits,
+                               row["bound"], row["bound"] >= RUN_BOUND))
+    return pairs
+
+
+def worst_pairs():
+    return built_pairs() + found_pairs()
 
 
 def side_text(ctype, bits):
@@ -956,14 +992,15 @@ def add_worst_pairs(streams):
     and their lines of the description."""
     lines = []
     tag = FIRST_PAIR_TAG
-    streams.mark()
-    for pair in worst_pairs():
-        if not pair.in_run:
-            continue
-        streams.query(pair.op, tag, [pair_container(pair.a_type, pair.a_bits)], [pair_container(pair.b_type, pair.b_bits)])
-        lines.append(f"{m.OP_NAMES[pair.op]} (tag 0x{tag:02x}): the lane unit test's {pair.name}, "
-                     f"{m.TYPE_NAMES[pair.a_type]} against {m.TYPE_NAMES[pair.b_type]}.")
-        tag += 1
+    for group in (built_pairs(), found_pairs()):
+        streams.mark()
+        for pair in group:
+            if not pair.in_run:
+                continue
+            streams.query(pair.op, tag, [pair_container(pair.a_type, pair.a_bits)], [pair_container(pair.b_type, pair.b_bits)])
+            lines.append(f"{m.OP_NAMES[pair.op]} (tag 0x{tag:02x}): the lane unit test's {pair.name}, "
+                         f"{m.TYPE_NAMES[pair.a_type]} against {m.TYPE_NAMES[pair.b_type]}.")
+            tag += 1
     return lines
 
 

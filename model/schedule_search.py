@@ -18,6 +18,7 @@ OPS = (m.AND, m.OR, m.ANDNOT)
 NAMES = {m.ARRAY: "array", m.BITMAP: "bitmap", m.RUN: "run", None: "none"}
 LOCAL_ROUNDS = 100
 STARTS = 3
+REPOSITORY = Path(__file__).resolve().parent.parent
 
 
 
@@ -337,6 +338,57 @@ def search(schedules, seed=1, jobs=4):
     return rows, sum(count for _, count in outcomes)
 
 
+# Rows of the turnaround table: name, bound, method, operations, result
+# types, and the type pair where the row names one
+TABLE_ROWS = (
+    ("r1_fold_bitmap", 534, "fold", ("AND", "OR", "ANDNOT"), ("bitmap",), None),
+    ("r2_fold_array_run", 798, "fold", ("AND", "OR", "ANDNOT"), ("array", "run"), None),
+    ("r3_merge_array", 1046, "merge", ("AND", "ANDNOT"), ("array",), None),
+    ("r4_probe_array", 1045, "probe", ("AND", "ANDNOT"), ("array",), None),
+    ("r5_stream_or_bitmap", 1302, "stream", ("OR",), ("bitmap",), None),
+    ("r6_stream_or_array", 1566, "stream", ("OR",), ("array",), None),
+    ("r7_stream_and_andnot_bitmap", 1302, "stream", ("AND", "ANDNOT"), ("bitmap",), None),
+    ("r8_stream_and_andnot_array", 1566, "stream", ("AND", "ANDNOT"), ("array",), None),
+    ("r9_stream_run_and_run", 1566, "stream", ("AND",), ("run",), ("run", "run")),
+)
+
+
+def table_rows(rows, schedule):
+    """The search's worst row of the schedule in each row of the table. Ties
+    go to the first in the search's order."""
+    chosen = []
+    for name, bound, method, ops, results, pair in TABLE_ROWS:
+        members = [row for row in rows if row["schedule"] == schedule and row["method"] == method
+                   and row["op"] in ops and row["result"] in results
+                   and (pair is None or (row["a_type"], row["b_type"]) == pair)]
+        worst = max(members, key=lambda row: row["phases"]["total"])
+        chosen.append({"name": name, "bound": bound, **worst})
+    return chosen
+
+
+def compact_side(side):
+    ctype, segments = side
+    bits = side_bits(ctype, segments)
+    if ctype == m.ARRAY:
+        return {"type": NAMES[ctype], "values": m.values_from_bits(bits)}
+    if ctype == m.RUN:
+        return {"type": NAMES[ctype], "runs": [list(run) for run in m.runs_from_bits(bits)]}
+    return {"type": NAMES[ctype], "hex": format(bits, "016384x")}
+
+
+def write_rows(path, rows, schedule, generator):
+    # One row a line, so that a change of data shows as a change of its row
+    lines = []
+    for row in table_rows(rows, schedule):
+        record = {key: row[key] for key in ("name", "bound", "method", "op", "a_type", "b_type", "result", "phases", "data")}
+        record["a"] = compact_side(row["a"])
+        record["b"] = compact_side(row["b"])
+        lines.append(json.dumps(record, separators=(",", ":")))
+    head = json.dumps({"generator": generator, "schedule": schedule})[:-1]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(head + ',"rows":[\n' + ",\n".join(lines) + "\n]}\n")
+
+
 def print_table(rows, schedule):
     print(f"\nSchedule {schedule}")
     header = ("method", "op", "A", "B", "result", "total", "load", "compute", "convert", "drain")
@@ -356,8 +408,12 @@ def main(arguments=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--json", type=Path, help="write the worst data of every row here")
+    parser.add_argument("--rows-out", type=Path, help="write the worst data of each row of the turnaround table here")
+    parser.add_argument("--rows-of", choices=m.SCHEDULES, default="release", help="schedule of the rows written by --rows-out")
     options = parser.parse_args(arguments)
     schedules = m.SCHEDULES if options.schedule == "all" else (options.schedule,)
+    if options.rows_out and options.rows_of not in schedules:
+        parser.error(f"--rows-of {options.rows_of} is not searched")
 
     started = time.time()
     rows, evaluations = search(schedules, options.seed, options.jobs)
@@ -373,6 +429,13 @@ def main(arguments=None):
             record["b"] = side_json(row["b"])
             records.append(record)
         options.json.write_text(json.dumps(records, indent=1) + "\n")
+
+    if options.rows_out:
+        target = options.rows_out.resolve()
+        shown = target.relative_to(REPOSITORY) if target.is_relative_to(REPOSITORY) else target
+        generator = (f"python3 model/schedule_search.py --schedule {options.schedule} --seed {options.seed} "
+                     f"--jobs {options.jobs} --rows-out {shown} --rows-of {options.rows_of}")
+        write_rows(options.rows_out, rows, options.rows_of, generator)
 
 
 if __name__ == "__main__":

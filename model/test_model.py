@@ -403,6 +403,33 @@ def test_schedule_search_rows():
         assert phases["bound"]["total"] <= phases["carry"]["total"] <= phases["release"]["total"]
 
 
+def test_lane_worst_files():
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = Path(scratch) / "lane_worst"
+        make_cases.write_lane_worst(make_cases.worst_pairs(), folder, Path(scratch) / "lane_unit_worst.txt")
+        written = sorted(path.name for path in folder.glob("*.txt"))
+        assert written == sorted(path.name for path in (CASES / "lane_worst").glob("*.txt"))
+        for name in written:
+            assert filecmp.cmp(folder / name, CASES / "lane_worst" / name, shallow=False), name
+        assert filecmp.cmp(Path(scratch) / "lane_unit_worst.txt", CASES / "lane_unit_worst.txt", shallow=False)
+
+
+def test_search_rows_estimates():
+    rows = make_cases.search_rows()
+    assert [row["name"] for row in rows] == [row[0] for row in schedule_search.TABLE_ROWS]
+    operations = {name: op for op, name in m.OP_NAMES.items()}
+    for row in rows:
+        op = operations[row["op"]]
+        a_type, a_bits = make_cases.search_side(row["a"])
+        b_type, b_bits = make_cases.search_side(row["b"])
+        phases = m.turnaround_estimate(op, a_type, a_bits, b_type, b_bits, "release")
+        assert phases == row["phases"], (row["name"], phases, row["phases"])
+        assert m.lane_method(op, a_type, b_type) == row["method"], row["name"]
+        result = m.pair_result(op, a_type, a_bits, b_type, b_bits, 0, 0)
+        assert m.TYPE_NAMES[result.ctype] == row["result"], row["name"]
+        assert phases["total"] <= row["bound"], (row["name"], phases["total"], row["bound"])
+
+
 if __name__ == "__main__":
     failures = 0
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]
