@@ -933,6 +933,68 @@ def built_pairs():
     odd = [(start + 256, length) for start, length in even]
     pairs.append(WorstPair("run_or_run_alternate17", m.OR, m.RUN, m.bits_from_runs(even),
                            m.RUN, m.bits_from_runs(odd), bounds["r6_stream_or_array"], True))
+    pairs += review_pairs(bounds)
+
+    # The merge's worst: no gallop helps where the sides' beats interleave,
+    # and the windows never end equal
+    pairs.append(WorstPair("merge_andnot_interleaved", m.ANDNOT, m.ARRAY, m.bits_from_values(range(0, 8192, 2)),
+                           m.ARRAY, m.bits_from_values(range(1, 8192, 2)), bounds["r3_merge_array"], True))
+    return pairs
+
+
+def crossing_runs(words, last_run=None):
+    """Runs touching each word 17 times: 15 single values, a run of two over
+    the word end and the one carried in from the word below, with one more
+    single value in the first word. A last run, where given, starts at bit
+    255 of the last word."""
+    runs = []
+    for word in words:
+        base = 256 * word
+        if word == words[0]:
+            runs.append((base, 0))
+        runs += [(base + 2 + 2 * index, 0) for index in range(15)]
+        if word != words[-1]:
+            runs.append((base + 255, 1))
+    if last_run is not None:
+        runs.append((256 * words[-1] + 255, last_run - 256 * words[-1] - 255))
+    return runs
+
+
+def single_runs(words, count):
+    return [(256 * word + 2 * index, 0) for word in words for index in range(count)]
+
+
+def review_pairs(bounds):
+    """Data of the turnaround review above the search's worst in four rows."""
+    pairs = []
+    odd = list(range(1, 256, 2))
+
+    # Run OR run, words of their own, 17 runs touching each word
+    pairs.append(WorstPair("review_or_bitmap_crossing", m.OR, m.RUN, m.bits_from_runs(crossing_runs(range(128))),
+                           m.RUN, m.bits_from_runs(crossing_runs(range(128, 256))),
+                           bounds["r5_stream_or_bitmap"], True))
+
+    # Run OR run, 33 single-value runs in 62 odd words a side, every even
+    # word a gap
+    a_runs = single_runs(odd[:62], 33) + single_runs(odd[124:126], 1)
+    b_runs = single_runs(odd[62:124], 33) + single_runs(odd[126:128], 1)
+    pairs.append(WorstPair("review_or_array_gaps", m.OR, m.RUN, m.bits_from_runs(a_runs),
+                           m.RUN, m.bits_from_runs(b_runs), bounds["r6_stream_or_array"], True))
+
+    # Run ANDNOT array, the crossing runs and a last run to 65,535, against
+    # words of 241 values
+    values = [256 * word + index for word in range(128, 144) for index in range(241)]
+    values += [256 * 144 + index for index in range(240)]
+    pairs.append(WorstPair("review_andnot_bitmap_crossing", m.ANDNOT,
+                           m.RUN, m.bits_from_runs(crossing_runs(range(127), 65535)),
+                           m.ARRAY, m.bits_from_values(values), bounds["r7_stream_and_andnot_bitmap"], True))
+
+    # Array ANDNOT run, 33 values in odd words, against 121 single-value runs
+    # in each even word up to 30 and 112 in word 32
+    values = [256 * word + index for word in odd[:124] for index in range(33)] + [256 * word for word in odd[124:]]
+    b_runs = single_runs(range(0, 32, 2), 121) + single_runs([32], 112)
+    pairs.append(WorstPair("review_andnot_array_gaps", m.ANDNOT, m.ARRAY, m.bits_from_values(values),
+                           m.RUN, m.bits_from_runs(b_runs), bounds["r8_stream_and_andnot_array"], True))
     return pairs
 
 

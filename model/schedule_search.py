@@ -341,15 +341,15 @@ def search(schedules, seed=1, jobs=4):
 # Rows of the turnaround table: name, bound, method, operations, result
 # types, and the type pair where the row names one
 TABLE_ROWS = (
-    ("r1_fold_bitmap", 534, "fold", ("AND", "OR", "ANDNOT"), ("bitmap",), None),
-    ("r2_fold_array_run", 798, "fold", ("AND", "OR", "ANDNOT"), ("array", "run"), None),
-    ("r3_merge_array", 1046, "merge", ("AND", "ANDNOT"), ("array",), None),
-    ("r4_probe_array", 1045, "probe", ("AND", "ANDNOT"), ("array",), None),
-    ("r5_stream_or_bitmap", 1302, "stream", ("OR",), ("bitmap",), None),
-    ("r6_stream_or_array", 1566, "stream", ("OR",), ("array",), None),
-    ("r7_stream_and_andnot_bitmap", 1302, "stream", ("AND", "ANDNOT"), ("bitmap",), None),
-    ("r8_stream_and_andnot_array", 1566, "stream", ("AND", "ANDNOT"), ("array",), None),
-    ("r9_stream_run_and_run", 1566, "stream", ("AND",), ("run",), ("run", "run")),
+    ("r1_fold_bitmap", 535, "fold", ("AND", "OR", "ANDNOT"), ("bitmap",), None),
+    ("r2_fold_array", 799, "fold", ("AND", "OR", "ANDNOT"), ("array",), None),
+    ("r3_merge_array", 1047, "merge", ("AND", "ANDNOT"), ("array",), None),
+    ("r4_probe_array", 1046, "probe", ("AND", "ANDNOT"), ("array",), None),
+    ("r5_stream_or_bitmap", 1303, "stream", ("OR",), ("bitmap",), None),
+    ("r6_stream_or_array", 1567, "stream", ("OR",), ("array",), None),
+    ("r7_stream_and_andnot_bitmap", 1303, "stream", ("AND", "ANDNOT"), ("bitmap",), None),
+    ("r8_stream_and_andnot_array", 1567, "stream", ("AND", "ANDNOT"), ("array",), None),
+    ("r9_stream_run_and_run", 1584, "stream", ("AND",), ("run",), ("run", "run")),
 )
 
 
