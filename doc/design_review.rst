@@ -499,3 +499,139 @@ layout and sign-off runs recorded in ``runs/``.
    * - SR-5
      - Runs are (start, length minus one) everywhere; the edge run's
        full-range and single-value runs pass.
+
+Turnaround bound review
+-----------------------
+
+The turnaround table was rebuilt with a bound for every method and result
+that holds for any data, the worst data of a search in the reference model,
+and estimates of two schedules without rounding at every word (Throughput
+and latency in the specification). Before the lane's unit test carried the
+new data, the change was worked from the specification and the change
+alone. We wrote our own counter of the Lane section's rules (word stream
+with beat-level jumps and pops, the converter's packer, the probe, the
+merge and the result type), ran it on the table's data as described and on
+the search's exact data, recomputed each step of the derivation, and built
+data by hand to beat the search. No data above a bound was found. The RTL's
+fixed cycles, the publish allowance, the carry schedule's rules, the
+read-ahead code, galloping and the merge's ANDNOT tail were not worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - The change removed the word stream's step rule (max(1, ceil(p / 16))
+       steps for an array word, max(1, ceil(u / 8)) for a run word, one
+       for a bitmap word, the larger side's for the word), on which every
+       estimate rests
+     - high
+     - The rule is back in the Lane section's word stream paragraph
+     - the lane's unit test (array_or_array_near16, run_and_run_touch9 and
+       the worst pairs, timed)
+   * - TR-2
+     - The bounds added 22 fixed cycles and the estimates 20, and 22 came
+       from two jobs only
+     - medium
+     - The fixed cycles are measured for every path (14 to 21 in the unit
+       test, 23 for the merge in the bench) and the bounds add 23
+     - the lane's unit test, whose timed jobs fail above their row's bound
+   * - TR-3
+     - The merge row's data (B equal to A) end both windows equal at every
+       step, so the merge takes 256 steps, not 512, and 788 cycles. The
+       model always counted 512
+     - medium
+     - The model counts window steps. The row gives A ANDNOT B with A the
+       even and B the odd values. The model has no gallop, so the search's
+       new merge pick (1,044 by the model) measures 840, which the
+       specification says
+     - merge_andnot_interleaved and r3_merge_array in the lane's unit test;
+       the bench's worst-case run (tag 0x72 of release 1.0, 1,046 cycles)
+   * - TR-4
+     - The model took a probe beat over at most two words, but the rule
+       tests every word a beat spans (one value in each of words 0 to 239
+       and 241 in each of 240 to 255, AND a full bitmap, counts 496 cycles
+       of compute, the model 286). The argument for 511 was wrong for beats
+       over many words, and the row's data as written (16 values at the
+       end of every word) take 256
+     - medium
+     - The model counts every word a beat spans. The argument is that a
+       beat's last word is at or below the next beat's first. The row
+       gives 16 values from bit 248 of every word
+     - r4_probe_array in the lane's unit test (1,043 cycles)
+   * - TR-5
+     - The model pops a beat that ends in the jump target (run ANDNOT run,
+       a jump from word 121 to 128 with B's ninth beat ending in word 128,
+       counts 742 cycles of compute by the rule and 743 by the model). The
+       specification did not say that the step writing w as zero takes the
+       head beat, and its example gave 254 steps where the rule gives 255
+     - low
+     - The example now says a step and 254 pops. The model's count stays
+       one cycle high on such data, above the RTL's, so the bound check is
+       not weakened; open in the model
+     - run_and_run_skip in the lane's unit test
+   * - TR-6
+     - The converter's example (240 words of 17 values and 16 of one value
+       in 255 cycles) takes 271, since the words between the first and the
+       last all count. The bound for runs left out the run that goes on
+       into the next word
+     - medium
+     - Example at 271. The run bound is argued per step (a step after a
+       word's first takes 16 runs, 15 of which end) and is 529 for the
+       largest run result, so the run AND run row's bound is 1,584
+     - r9_stream_run_and_run in the lane's unit test (1,366 cycles)
+   * - TR-7
+     - Most descriptions of worst data did not give their estimates when
+       built as written (the bitmap pair's 779 against 786, the OR bitmap
+       row's 1,260 against 1,290, the run AND run row's 1,134 against
+       1,365), and a bitmap pair never gives runs
+     - medium
+     - Each row states its layout in full. The bitmap pair's row is for an
+       array result only
+     - the worst pairs in the lane's unit test, generated from the
+       committed data of the search
+   * - TR-8
+     - Data above the search's worst in four rows, under the bounds: run OR
+       run with 17 runs touching each word through runs over every word end
+       (1,298 against 1,290), run OR run with 33 single-value runs in 124
+       odd words (1,539 against 1,535), run ANDNOT array with the crossing
+       runs against words of 241 values (1,296 against 1,282), array ANDNOT
+       run with 33 values in odd words against 121 runs in even words
+       (1,544 against 1,531)
+     - high
+     - The four pairs are the rows' worst data. Two more rows are past the
+       1,520 cycles of the pair interval
+     - review_or_bitmap_crossing, review_or_array_gaps,
+       review_andnot_bitmap_crossing and review_andnot_array_gaps in the
+       lane's unit test (1,298, 1,540, 1,296 and 1,545 cycles) and in the
+       bench's worst-case run
+   * - TR-9
+     - The carry schedule's example holds only for array OR array; the same
+       data as AND or ANDNOT go to the merge
+     - low
+     - The example names array OR array
+     - array_or_array_halves in the lane's unit test (1,252 cycles on the
+       release's schedule)
+   * - TR-10
+     - The read-ahead bound assumes the compute after the load. A schedule
+       that combines beats as they arrive, as the bitmap pair does, writes
+       each word once and in order and ends near 532 cycles for A equal to
+       B with 16 values a word, under the bound's 788
+     - medium
+     - The bound is stated for a compute after the load only
+     - the specification's wording; no test
+   * - TR-11
+     - The model took X as 8 + B, the specification as 8 + max(B, N); one
+       word of 17 values gives 9 and 10
+     - low
+     - The model takes 8 + max(B, N)
+     - the model's tests (make model-check)
+
+The search, the estimates and the worst pairs were then run again on the
+corrected model. Every timed job of the lane's unit test passes within its
+row's bound on the RTL of release 1.0.

@@ -681,12 +681,14 @@ it, and its descriptor, which carries the cardinality, goes ahead of the
 first beat, so a full result adds up to 256 cycles of drain after the
 cardinality is known. The forward chain into the buffers, the pipeline of
 the compute and the return chain out of the lane add a fixed number of
-cycles, 14 for a bitmap pair (526 cycles for bitmap OR bitmap with a bitmap
-result) and 22 for a merge (1,046 cycles for array ANDNOT array with nothing
-removed), both in the lane's unit test. Taking the larger, a pair turns
+cycles. Measured as the turnaround less the model's load, compute, convert
+and drain counts, it is 14 for a bitmap pair, 15 for a converted one, 20
+for the probe, 20 to 21 for the word stream and 17 for the merge in the
+lane's unit test, and 23 for the merge in the bench (array ANDNOT array
+with nothing removed, 1,046 cycles). Taking the largest, a pair turns
 around in
 
-   T = 256 + C + X + 22
+   T = 256 + C + X + 23
 
 cycles, where C is the compute after the load and X the convert and drain
 cycles. For a result drained from R, X is its beat count N, at most 256.
@@ -694,9 +696,9 @@ For a converted result the lane publishes 8 + max(0, B - N) cycles after
 the conversion starts, where B is the converter's cycle count (Lane
 section), so X is at most 8 + max(B, N). To meet 1,100 cycles with a full
 result, C and the part of a conversion that the drain does not hide must
-stay within 1,100 - 256 - 256 - 22 = 566 cycles. A merge, or a word stream
+stay within 1,100 - 256 - 256 - 23 = 565 cycles. A merge, or a word stream
 whose operands lie in words of their own, reads 512 beats one a cycle, and
-then has 54 cycles left.
+then has 53 cycles left.
 
 The bounds below follow from the schedule's rules and hold for any data:
 
@@ -741,99 +743,112 @@ The bounds below follow from the schedule's rules and hold for any data:
      - C
      - X
      - Bound
-     - Worst data found by the search
+     - Worst data known
      - Estimate
      - Measured
    * - bitmap pair, bitmap result
      - 0
      - 256
-     - 534
-     - two full bitmaps
+     - 535
+     - two full bitmaps, AND
      - 532
-     - TBD
-   * - bitmap pair, array or run result
+     - 526
+   * - bitmap pair, array result
      - 0
      - 520
-     - 798
-     - A ANDNOT B, 33 values a word in the even words of A, B with 256
-       values in words 0 to 7 and one in each of words 8 to 127
+     - 799
+     - A ANDNOT B, A with 33 values at a pitch of 7 from bit 0 of each
+       even word, B with values 16 to 2,063 and bit 200 of each of words
+       8 to 127
      - 786
-     - TBD
+     - 781
    * - merge, array result
      - 512
      - 256
-     - 1,046
-     - AND of two arrays of 16 values in every word
-     - 1,044
-     - TBD
+     - 1,047
+     - array ANDNOT array, A the even values 0 to 8,190, B the odd ones
+       (nothing removed)
+     - 1,043
+     - 1,040; 1,046 in the bench
    * - probe, array result
      - 511
      - 256
-     - 1,045
-     - array AND bitmap, 16 values at the end of every word, so that 255
-       beats span two words, full bitmap
+     - 1,046
+     - array AND bitmap, 16 values from bit 248 of every word, so that
+       every beat spans two words, against a full bitmap
      - 1,043
-     - TBD
+     - 1,043
    * - word stream OR, bitmap result
      - 768
      - 256
-     - 1,302
-     - array OR array, A with 33 values in each odd word from 9, B with
-       single values and 225-value words in the odd words 1 to 37
-     - 1,290
-     - TBD
+     - 1,303
+     - run OR run, A in words 0 to 127 and B in 128 to 255, each word
+       with 15 single-value runs, a run of two values over its end and
+       the run from the word below (17 runs touch each word)
+     - 1,298
+     - 1,298
    * - word stream OR, array result
      - 768
      - 520
-     - 1,566
-     - run OR run, 33 single-value runs in each odd word, A in words 1 to
-       125 and B in 129 to 253
-     - 1,535
-     - TBD
+     - 1,567
+     - run OR run, 33 single-value runs at a pitch of 2 in each of 62 odd
+       words a side (A 1 to 123, B 125 to 247) and one in each of the
+       last four odd words
+     - 1,539
+     - 1,540
    * - word stream AND or ANDNOT, bitmap result
      - 768
      - 256
-     - 1,302
-     - run ANDNOT array, 17 runs of three values in each of words 0 to 119
-       and a run over words 120 to 247 in A, 225 values in each of words
-       128 to 146 in B
-     - 1,282
-     - TBD
+     - 1,303
+     - run ANDNOT array, A with the runs of the OR row above in words 0
+       to 126 and a last run from bit 255 of word 126 to 65,535, B with
+       241 values in each of words 128 to 143 and 240 in word 144
+     - 1,296
+     - 1,296
    * - word stream AND or ANDNOT, array result
      - 768
      - 520
-     - 1,566
-     - array ANDNOT run, 33 values in each odd word for A, 49 runs of two
-       values in each even word 0 to 82 for B
-     - 1,531
-     - TBD
+     - 1,567
+     - array ANDNOT run, A with 33 values from bit 0 of each odd word 1
+       to 247 and one in each of words 249 to 255, B with 121 single-
+       value runs at a pitch of 2 in each even word 0 to 30 and 112 in
+       word 32
+     - 1,544
+     - 1,545
    * - word stream, run AND run, run result
      - 768
-     - 520
-     - 1,566
-     - 17 runs of 14 values in each even word for A, one long run in word 0
-       and 17 runs of three values a word from word 128 for B
+     - 537
+     - 1,584
+     - A with 17 runs of 14 values at a pitch of 15 in each even word 0
+       to 240, B with one run over values 0 to 30,720 and 17 runs of
+       three values at a pitch of 4 in each of words 128 to 248
      - 1,365
-     - TBD
+     - 1,366
 
 The estimates come from the reference model's schedule estimate, which
-follows the same rules, and the worst data from its search
-(``python3 model/schedule_search.py --schedule release --seed 1``). The
-search builds full or nearly full operands from families of words (1, 16,
-17, 32, 33, 48, 49, 128, 225, 241 or 256 values a word, 1 to 33 runs a
-word, runs crossing words and long runs, clustered or spread, offsets that
-split words across beats), places them in all words, one half, alternate
-words or dense words next to single-value words, pairs them with B equal to
-A, shifted, a subset, or in words of its own, adds 200 random pairs for
-each type pair, and then climbs from the three best of each row. It finds
-worst data, not a proven maximum; changing the families moved some rows by
-up to 60 cycles while it was written. The lane's unit test runs the worst
-data of every row and fails a job whose turnaround is above its row's bound.
-The bench's worst-case run carries the worst data of every row whose bound
-is above 1,000 cycles, and its largest turnaround is the bench's
+follows the same rules and adds 20 fixed cycles, and the measured figures
+from the lane's unit test on the RTL of this revision. The worst data are
+the search's (``python3 model/schedule_search.py --schedule release --seed
+1``), except in four rows of the word stream, where data built by hand in
+the turnaround review (design review) cost more, and in the merge row. The
+model's merge has no gallop, so the search's merge data (1,044 cycles by
+the model) measure 840 in the RTL, and the row gives the interleaved pair,
+which no gallop shortens. The search builds full or nearly full operands
+from families of words (1, 16, 17, 32, 33, 48, 49, 128, 225, 241 or 256
+values a word, 1 to 33 runs a word, runs crossing words and long runs,
+clustered or spread, offsets that split words across beats), places them in
+all words, one half, alternate words or dense words next to single-value
+words, pairs them with B equal to A, shifted, a subset, or in words of its
+own, adds 200 random pairs for each type pair, and then climbs from the
+three best of each row. It finds worst data, not a proven maximum, and the
+review's data show that it misses runs that cross every word end. The lane's
+unit test runs the worst data of every row, and the search's pair of every
+row too, and fails a job whose turnaround is above its row's bound. The
+bench's worst-case run carries the same pairs for every row whose bound is
+above 1,000 cycles, and its largest turnaround is the bench's
 lane_turnaround_cycles.
 
-Every row of the word stream is over 1,100 cycles, and the worst two are
+Every row of the word stream is over 1,100 cycles, and the worst three are
 also over the 1,520 cycles below which six lanes keep up with a pair every
 256 cycles (Lane section). Both the word stream and the converter round up
 at every word: a side pays nearly two steps for every 16 values of words
@@ -864,7 +879,7 @@ judged on the search's data before it is built:
   sides' beats for it are read. A schedule that combines beats as they
   arrive, as the bitmap pair does, is not bounded by it.
 
-.. list-table:: Worst data found for each schedule (search with seed 1), in cycles
+.. list-table:: Worst data known for each schedule, model estimates in cycles
    :header-rows: 1
 
    * - Method and result
@@ -875,7 +890,7 @@ judged on the search's data before it is built:
      - 532
      - 532
      - 532
-   * - bitmap pair, array or run result
+   * - bitmap pair, array result
      - 786
      - 540
      - 532
@@ -888,19 +903,19 @@ judged on the search's data before it is built:
      - 1,043
      - 1,043
    * - word stream OR, bitmap result
-     - 1,290
+     - 1,298
      - 1,251
      - 1,028
    * - word stream OR, array result
-     - 1,535
+     - 1,539
      - 1,243
      - 1,028
    * - word stream AND or ANDNOT, bitmap result
-     - 1,282
+     - 1,296
      - 1,163
      - 1,028
    * - word stream AND or ANDNOT, array result
-     - 1,531
+     - 1,544
      - 1,245
      - 1,028
    * - word stream, run AND run, run result
