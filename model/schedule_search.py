@@ -404,7 +404,7 @@ def print_table(rows, schedule):
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--schedule", choices=m.SCHEDULES + ("all",), default="all")
+    parser.add_argument("--schedule", choices=m.SCHEDULES + m.READAHEAD_SCHEDULES + ("all",), default="all")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--json", type=Path, help="write the worst data of every row here")

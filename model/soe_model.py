@@ -437,6 +437,10 @@ def turnaround_estimate(op, a_type, a_bits, b_type, b_bits, schedule="release"):
         return carry_estimate(op, a_type, a_bits, b_type, b_bits)
     if schedule == "bound":
         return in_order_bound(op, a_type, a_bits, b_type, b_bits)
+    if schedule.startswith("readahead"):
+        depth = readahead_depth(schedule)
+        return carry_estimate(op, a_type, a_bits, b_type, b_bits,
+                              lambda *pair: readahead_stream_cycles(*pair, depth))
     result = pair_result(op, a_type, a_bits, b_type, b_bits, 0, 0)
     beats = len(result.beats) if result else 0
     method = lane_method(op, a_type, b_type)
@@ -464,8 +468,18 @@ def turnaround_estimate(op, a_type, a_bits, b_type, b_bits, schedule="release"):
 # "carry" takes on each side the head beat's fields in words w and w + 1, so
 # a beat that straddles two words is read once. "bound" is the least that
 # any schedule can take that writes the result words once and in order.
+# "readaheadK" builds each side's words ahead into a queue of K words.
 
 SCHEDULES = ("release", "carry", "bound")
+READAHEAD_DEPTHS = (2, 4, 8, 16, 32, 64, 128)
+READAHEAD_SCHEDULES = tuple(f"readahead{depth}" for depth in READAHEAD_DEPTHS)
+
+
+def readahead_depth(schedule):
+    depth = schedule[len("readahead"):]
+    if not schedule.startswith("readahead") or not depth.isdigit() or int(depth) < 1:
+        raise ValueError(f"unknown schedule {schedule}")
+    return int(depth)
 
 
 def word_met(ctype, bits):
@@ -577,14 +591,14 @@ def known_before_compute(op, a_type, a_bits, b_type, b_bits):
     return a_bits.bit_count() + b_bits.bit_count() <= ARRAY_MAX
 
 
-def carry_estimate(op, a_type, a_bits, b_type, b_bits):
+def carry_estimate(op, a_type, a_bits, b_type, b_bits, stream=carry_stream_cycles):
     phases = turnaround_estimate(op, a_type, a_bits, b_type, b_bits)
     method = lane_method(op, a_type, b_type)
     if method != "stream" and not phases["convert"]:
         return phases
     result = pair_result(op, a_type, a_bits, b_type, b_bits, 0, 0)
     if method == "stream":
-        phases["compute"] = carry_stream_cycles(op, a_type, a_bits, b_type, b_bits)
+        phases["compute"] = stream(op, a_type, a_bits, b_type, b_bits)
     if phases["convert"]:
         bits = result_bits(op, a_bits, b_bits)
         if method == "stream" and known_before_compute(op, a_type, a_bits, b_type, b_bits):
@@ -594,6 +608,115 @@ def carry_estimate(op, a_type, a_bits, b_type, b_bits):
             phases["convert"] = max(word_span(bits), len(result.beats)) + CONVERTER_FILL
     phases["total"] = phases["load"] + phases["compute"] + phases["convert"] + phases["drain"] + PIPELINE_FILL
     return phases
+
+
+def readahead_stream_cycles(op, a_type, a_bits, b_type, b_bits, depth):
+    """Word stream cycles when each side builds its words into a queue of
+    depth words ahead of the writer.
+
+    An array or run side takes one beat a cycle with the carry step's two
+    expansions, and pushes word w once its head holds no field of w. The
+    builder looks at the next beat's first word for that, as the release's
+    jump does. A bitmap side reads one buffer word a cycle. The writer takes
+    one queue head a cycle, both when their words are equal, and otherwise
+    the lower one once the other side can no longer give that word."""
+    never = 256
+    types = (a_type, b_type)
+    beats = [None if ctype == BITMAP else beat_words(ctype, bits) for ctype, bits in ((a_type, a_bits), (b_type, b_bits))]
+    queues = (deque(), deque())
+    heads = [0, 0]
+    places = [0, 0]
+    words = [0, 0]
+    for side in (0, 1):
+        if beats[side] is not None:
+            words[side] = beats[side][0][0] if beats[side] else never
+
+    # An AND drops the words of either side below the other side's lowest
+    # word still to come, and an ANDNOT drops B's, so those sides skip there
+    skips = (op == AND, op != OR)
+
+    def lowest(side):
+        return queues[side][0] if queues[side] else words[side]
+
+    def build(side, target):
+        queue = queues[side]
+        word = words[side]
+        if word >= never:
+            return
+        if types[side] == BITMAP:
+            if skips[side] and target > word:
+                word = min(target, never)
+            if len(queue) < depth and word < never:
+                queue.append(word)
+                word += 1
+            words[side] = word
+            return
+
+        side_beats = beats[side]
+        head = heads[side]
+        place = places[side]
+
+        # skip to the other side's lowest word, one beat a cycle
+        if skips[side] and word < target:
+            if head == len(side_beats):
+                words[side] = never
+                return
+            fields = side_beats[head]
+            if fields[-1] < target:
+                head += 1
+                heads[side], places[side] = head, 0
+                words[side] = side_beats[head][0] if head < len(side_beats) else never
+                return
+            place = next(index for index in range(place, len(fields)) if fields[index] >= target)
+            word = fields[place]
+        words[side] = word
+        places[side] = place
+        if len(queue) >= depth:
+            return
+
+        # take the head's fields in w and w + 1, and finish w when the head
+        # has none left in it
+        held = False
+        if head < len(side_beats):
+            fields = side_beats[head]
+            while place < len(fields) and fields[place] <= word + 1:
+                held = held or fields[place] > word
+                place += 1
+            if place == len(fields):
+                head += 1
+                place = 0
+        following = side_beats[head][place] if head < len(side_beats) else never
+        if following > word:
+            queue.append(word)
+            word = word + 1 if held else following
+        words[side] = word
+        heads[side] = head
+        places[side] = place
+
+    cycles = 0
+    while True:
+        lowest_a = lowest(0)
+        lowest_b = lowest(1)
+        if op == OR and min(lowest_a, lowest_b) >= never or op == AND and max(lowest_a, lowest_b) >= never:
+            break
+        if op == ANDNOT and lowest_a >= never:
+            break
+        cycles += 1
+
+        # the writer writes or drops one word, and the builders fill the
+        # room that it leaves
+        head_a = queues[0][0] if queues[0] else None
+        head_b = queues[1][0] if queues[1] else None
+        if head_a is not None and head_a == head_b:
+            queues[0].popleft()
+            queues[1].popleft()
+        elif head_a is not None and head_a < lowest_b:
+            queues[0].popleft()
+        elif head_b is not None and head_b < lowest_a:
+            queues[1].popleft()
+        build(0, lowest_b)
+        build(1, lowest_a)
+    return cycles
 
 
 def result_bits(op, a_bits, b_bits):

@@ -430,6 +430,25 @@ def test_search_rows_estimates():
         assert phases["total"] <= row["bound"], (row["name"], phases["total"], row["bound"])
 
 
+def test_readahead_depths():
+    # A's dense words among B's single values, as in the carry row above
+    dense_sparse = (m.ARRAY, ((0, 1, 15, 256, 1, 1, 0), (15, 1, 1, 128, 1, 1, 0),
+                              (16, 1, 112, 1, 1, 1, 0), (16, 1, 16, 1, 1, 1, 100)))
+    totals = {"readahead2": 1222, "readahead8": 1126, "readahead16": 1021}
+    _, phases = schedule_search.estimate(m.OR, dense_sparse, schedule_search.shifted(dense_sparse, 128), tuple(totals))
+    assert {schedule: phases[schedule]["total"] for schedule in totals} == totals, phases
+    assert phases["readahead16"]["total"] == m.turnaround_estimate(
+        m.OR, m.ARRAY, schedule_search.side_bits(*dense_sparse), m.ARRAY,
+        schedule_search.side_bits(*schedule_search.shifted(dense_sparse, 128)), "bound")["total"] + 1
+
+    # A long run ahead of B's own dense words holds B's builder at one word a cycle
+    dense = (m.ARRAY, ((0, 1, 120, 256, 1, 1, 0),))
+    long_run = (m.RUN, ((16, 3, 17, 1, 1, 30719, 0), (128, 1, 120, 33, 4, 3, 0)))
+    totals = {"readahead64": 1150, "readahead128": 1086, "bound": 1019}
+    _, phases = schedule_search.estimate(m.OR, dense, long_run, tuple(totals))
+    assert {schedule: phases[schedule]["total"] for schedule in totals} == totals, phases
+
+
 if __name__ == "__main__":
     failures = 0
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]
