@@ -937,11 +937,25 @@ single-value words one a cycle, reads A's 256 dense beats, and writes 112
 more, about 720 cycles one after the other. A carry step looks no further
 than w + 1, so A cannot read its dense beats while B's are read. The
 read-ahead bound stays at or under 1,044 cycles on every row, so a schedule
-that writes the words in order is not ruled out. It needs each side to
+that writes the words in order is not ruled out, but it needs each side to
 build its words ahead of the word being written and hold them until the
-other side has caught up (16 words of 256 bits for A in this example),
-rather than a wider step. The carry schedule was therefore not
-built.
+other side has caught up.
+
+The model's readahead schedules (``readahead2`` to ``readahead128``) do
+that with a queue of K built words a side. Each side's builder takes one
+beat a cycle with the carry step, pushes at most one word a cycle and
+stops while its queue is full, and a writer combines equal heads, writes
+or drops the lower one, and takes one word a cycle. Estimated on the worst
+data of all the searches, the word stream's worst is 1,230 cycles at K = 2,
+1,201 at 16, 1,153 at 64, 1,121 at 96 and 1,086 at 128, which is the
+first depth within 1,100 cycles, with 14 to spare (32 Kbit a side, half an
+operand buffer). The depth is set by a side whose beat covers many words,
+such as a long run ahead of its own dense words: its builder pushes one
+word a cycle, its queue fills while the other side builds its dense words,
+and its own dense beats wait behind it. A queue entry that holds a span of
+all-ones words or a sparse beat as it came would remove that cause at a
+much smaller depth, but it has not been modelled. Neither the carry nor a
+readahead schedule was built.
 
 Descriptor latency
 ~~~~~~~~~~~~~~~~~~
