@@ -204,3 +204,101 @@ The lane of 906ae79 with the bench time RTL (cb60c57) synthesized to
 85,180 cells (85,280 before) and kept its outline. In make signoff from a
 clean checkout it closed with +62.3 ps setup and +17.4 ps hold at sign-off,
 and its ECO revision changed 0.70% of its cells (``runs/make_signoff.rst``).
+
+Attempt 4: schedules without rounding at every word, judged in the model
+------------------------------------------------------------------------
+
+The three attempts kept the rounding at every word. Before building a
+fourth, we gave the reference model estimates of schedules without it and a
+search for each method's worst data (``model/schedule_search.py``, about
+150 s for release, carry and the read-ahead bound on four cores), derived a
+bound for any data for every row of the specification's turnaround table,
+and had the derivation and the worst data worked through from the
+specification alone (the turnaround bound review in the design review).
+The lane's unit test now runs the worst pair of every row, and fails a job
+above its row's bound. The figures below are of the RTL of release 1.0,
+which this attempt does not change.
+
+.. list-table:: Worst data known, turnaround in cycles
+   :header-rows: 1
+
+   * - Row
+     - Bound
+     - Release, measured (unit test)
+     - Carry, model
+     - Readahead K = 128, model
+   * - bitmap pair, bitmap result
+     - 535
+     - 526
+     - 532
+     - 532
+   * - bitmap pair, array result
+     - 799
+     - 781
+     - 540
+     - 540
+   * - merge, array result
+     - 1,047
+     - 1,040 (1,046 in the bench)
+     - 1,044
+     - 1,044
+   * - probe, array result
+     - 1,046
+     - 1,043
+     - 1,043
+     - 1,043
+   * - word stream OR, bitmap result
+     - 1,303
+     - 1,298
+     - 1,251
+     - 1,029
+   * - word stream OR, array result
+     - 1,567
+     - 1,540
+     - 1,243
+     - 1,037
+   * - word stream AND or ANDNOT, bitmap result
+     - 1,303
+     - 1,296
+     - 1,163
+     - 1,029
+   * - word stream AND or ANDNOT, array result
+     - 1,567
+     - 1,545
+     - 1,245
+     - 1,037
+   * - word stream, run AND run, run result
+     - 1,584
+     - 1,366
+     - 1,051
+     - 932
+
+The release's worst is 1,545 cycles (array ANDNOT run, 33 values in each
+odd word against 121 single-value runs in each even word up to 30), above
+the bench's 1,496 of release 1.0, and three rows are now past the 1,520
+cycles below which six lanes keep up with a pair every 256 cycles. The
+search found 1,535 for run OR run, and the review's hand-built data beat
+the search in four rows by 4 to 14 cycles.
+
+The carry schedule, which the earlier records pointed at (each side takes
+its head beat's fields in w and w + 1, the converter packs across words,
+and a conversion whose type is known runs during the compute), removes the
+rounding but not the miss: 14 of the search's 65 rows stay over 1,100
+cycles, the worst at 1,251. Its cause is a side whose dense words lie among
+the other side's sparse ones. The stream reads one side's dense beats while
+R takes a word in sixteen, then writes the sparse words one a cycle, and
+only then reads the other side's dense beats. The read-ahead bound, for any
+schedule that writes the words once and in order after the load, stays at
+or under 1,044 cycles on every row, so the words must be built ahead of
+their write and held. A queue of K built words a side first meets 1,100
+cycles on the worst data of all the searches at K = 128 (1,086 cycles,
+32 Kbit a side). At K = 64 it takes 1,153, because a side whose beat covers
+many words (a long run) pushes one word a cycle and fills its queue while
+the other side builds its dense words.
+
+Neither schedule was built: the carry schedule still misses by up to 151
+cycles, and the read-ahead queue that meets the target is half an operand
+buffer a side at the depth modelled. A queue entry that holds a span of
+all-ones words or a sparse beat as it came may meet it at a small depth,
+and is the next thing to model. The goal stays in the pending list with
+the bench's figure.
