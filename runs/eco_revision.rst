@@ -289,3 +289,39 @@ its base as follows (worst of the three corners, func mode).
 The lane gives up 10 ps of setup and the top gains 15 ps. The paths behind
 either change were not read in this run. The frozen check passed at both
 levels (6 of 6 items each).
+
+On the top's stream input margin (9146729)
+------------------------------------------
+
+The top's base was rebuilt from its clock tree with the port budgets read
+on each stage's wires (top sign-off record, stream input margin), and the
+same ECO scripts ran on the new base. The lane and its revision are byte
+for byte those of release 1.0. Figures from ``make signoff`` on a clean
+clone of 9146729:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells changed
+     - Setup, base / ECO
+     - Hold, base / ECO (5 / 10 ps uncertainty)
+     - ECO verdict
+   * - soe_lane
+     - 835 (0.70% of 118,514)
+     - +62.3 / +52.1 ps
+     - +17.4 / +10.6 ps
+     - SIGNOFF OPEN, goals only
+   * - soe_top
+     - 954 (2.45% of 38,903): 535 added, 419 resized
+     - +44.8 / +38.9 ps
+     - +11.6 / +7.9 ps
+     - SIGNOFF OPEN, levels (the lane's) and goals
+
+The new top base carries 520 fewer hold buffers than release 1.0's, and
+the revision changes 252 more cells than it did there. The new base has
+137 transitions over the revision's 100 ps limit by the ECO stage's count,
+against 65 in release 1.0's, and none is left after the revision. The
+paths behind the difference were not read. The share stays under the 5%
+guard. The
+frozen check passed at both levels (6 of 6 items each).

@@ -71,7 +71,7 @@ its write. With the publish allowance at 0 it fails in the unit test, at 3
 it passes, and the RTL uses 8.
 
 Attempt 2: the converter takes 32 values or 16 runs a step
----------------------------------------------------------
+----------------------------------------------------------
 
 With the drain behind it, the converter's own cycles are the last term of a
 converted job, and its count rounds up at every word. The converter now

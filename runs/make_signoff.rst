@@ -1,6 +1,101 @@
 Sign-off from a clean checkout
 ==============================
 
+After the turnaround analysis and the top's input margin (9146729)
+------------------------------------------------------------------
+
+``make signoff THREADS=12 CPUS=0-14 ROUTE_THREADS=12 ROUTE_CPUS=0-14
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran on a clean clone of 9146729
+with an empty build folder and the locked limits beside the clone from the
+start. The commit keeps release 1.0's RTL. It adds the worst pairs of the
+specification's turnaround table to the bench's worst-case run (14 jobs,
+tags 0x76 to 0x83) and the top's port budgets read on each stage's wires.
+The runs write the record (``runs/signoff.csv``), since the top's setup
+slack and the bench's worst turnaround moved past the record's tolerance
+(a sign-off run of the top without ``--record`` failed the record check on
+both while the change was made, and on power, since no run of its own had
+judged the lane's GDS there). The build took about 4 minutes. The lane
+and its ECO revision are byte for byte those of release 1.0, and the top
+and its revision are new. The verdict lines:
+
+.. code-block:: text
+
+   soe_lane: SIGNOFF OPEN soe_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   soe_top: SIGNOFF OPEN soe_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   soe_lane_eco: SIGNOFF OPEN soe_lane_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   soe_top_eco: SIGNOFF OPEN soe_top_eco (not signed off): 28 passed; open: levels, goals; not applicable: antenna, rebuilt, faults, record
+   flat timing: PASS
+   soe_lane floorplan: PASS
+   soe_lane targets: PASS
+   soe_lane clocks: PASS
+   soe_lane scan flush: PASS
+   soe_top floorplan: PASS
+   soe_top targets: PASS
+   soe_top clocks: PASS
+   soe_top scan flush: PASS
+   reset from unknown: PASS
+   ECO flat timing: PASS
+   soe_lane ECO targets: PASS
+   soe_lane ECO clocks: PASS
+   soe_lane ECO scan flush: PASS
+   soe_top ECO targets: PASS
+   soe_top ECO clocks: PASS
+   soe_top ECO scan flush: PASS
+
+The target ends with an error, since it asks for SIGNOFF PASS at every
+level. All 17 own checks pass. The whole run took 3 hours 9 minutes.
+
+The lock check passed at every level (3 of 3 items). Every level is open
+only on the goals of the pending list and, at the top, on the lane's
+verdict. The bench's largest turnaround is 1,545 cycles at every level
+(array ANDNOT run, 33 values in each odd word against 121 single-value runs
+in each even word up to 30), where release 1.0 had 1,496. The record check
+is not applicable because the runs wrote the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - soe_lane
+     - soe_top
+     - soe_lane_eco
+     - soe_top_eco
+   * - setup and hold slack, ps
+     - +62.3, +17.4
+     - +44.8, +11.6
+     - +52.1, +10.6
+     - +38.9, +7.9
+   * - synthesized cells
+     - 85,180
+     - 20,009
+     - 85,180
+     - 20,009
+   * - power, mW
+     - 52.2
+     - 325.2
+     - 52.2
+     - 325.3
+   * - bench_worst_turnaround_cycles
+     - 1,545
+     - 1,545
+     - 1,545
+     - 1,545
+   * - mutants caught, all and control
+     - 93.3%, 90.0%
+     - 90.0%, 95.0%
+     - 93.3%, 90.0%
+     - 90.0%, 95.0%
+   * - bench run time
+     - 57 s
+     - 58 s
+     - 60 s
+     - 57 s
+
+The own checks' figures: flat func setup +29.9 ps (release 1.0: +2.2 ps,
+the top's res_desc_ready to its descriptor register) and hold +11.6 ps
+(reg_wdata[22]), top clk insertion 538.5 ps and spread 94.3 ps, reg_clk
+78.1 ps and 13.7 ps, top hold buffers 2,587 cells (4.40% of cell area).
+
 After release 1.0 (99da686)
 ---------------------------
 

@@ -590,3 +590,58 @@ and the mutation check run on every landing.
      - 0
      - 278 added, 424 resized
      - make_signoff.rst
+   * - top stream input margin, top from the clock tree
+     - soe_top
+     - 2fe05e4
+     - GDS, sign-off's slack check only
+     - +44.8
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 20,009
+     - top_signoff.rst
+   * - make signoff, clean clone
+     - soe_lane
+     - 9146729
+     - GDS, whole sign-off (OPEN: goals)
+     - +62.3
+     - 0
+     - +17.4
+     - n/a
+     - 0
+     - 85,180
+     - make_signoff.rst
+   * - make signoff, clean clone
+     - soe_top
+     - 9146729
+     - GDS, whole sign-off (OPEN: levels, goals)
+     - +44.8
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 20,009
+     - make_signoff.rst
+   * - make signoff, clean clone, ECO
+     - soe_lane
+     - 9146729
+     - GDS, whole sign-off (OPEN: goals)
+     - +52.1
+     - 0
+     - +10.6
+     - n/a
+     - 0
+     - 385 added, 450 resized
+     - make_signoff.rst
+   * - make signoff, clean clone, ECO
+     - soe_top
+     - 9146729
+     - GDS, whole sign-off (OPEN: levels, goals)
+     - +38.9
+     - 0
+     - +7.9
+     - n/a
+     - 0
+     - 535 added, 419 resized
+     - make_signoff.rst

@@ -17,7 +17,7 @@ soe_lane,bench_pair_interval_cycles_array_or_array,256
 soe_lane,bench_pair_interval_cycles_bitmap_or_bitmap,256
 soe_lane,bench_pair_interval_cycles_run_and_run,256
 soe_lane,bench_reg_ack_edges,5
-soe_lane,bench_worst_turnaround_cycles,1496
+soe_lane,bench_worst_turnaround_cycles,1545
 soe_lane,cell_area_um2,14354.7
 soe_lane,core_area_um2,36454
 soe_lane,die_area_um2,37298.4
@@ -48,7 +48,7 @@ soe_lane_eco,bench_pair_interval_cycles_array_or_array,256
 soe_lane_eco,bench_pair_interval_cycles_bitmap_or_bitmap,256
 soe_lane_eco,bench_pair_interval_cycles_run_and_run,256
 soe_lane_eco,bench_reg_ack_edges,5
-soe_lane_eco,bench_worst_turnaround_cycles,1496
+soe_lane_eco,bench_worst_turnaround_cycles,1545
 soe_lane_eco,cell_area_um2,14381.5
 soe_lane_eco,core_area_um2,36454
 soe_lane_eco,die_area_um2,37298.4
@@ -79,20 +79,20 @@ soe_top,bench_pair_interval_cycles_array_or_array,256
 soe_top,bench_pair_interval_cycles_bitmap_or_bitmap,256
 soe_top,bench_pair_interval_cycles_run_and_run,256
 soe_top,bench_reg_ack_edges,5
-soe_top,bench_worst_turnaround_cycles,1496
-soe_top,cell_area_um2,5265.61
+soe_top,bench_worst_turnaround_cycles,1545
+soe_top,cell_area_um2,5209.11
 soe_top,core_area_um2,259853
 soe_top,die_area_um2,262079
 soe_top,excepted_endpoints,2254
 soe_top,exceptions,14
-soe_top,hold_slack_ns,0.01193
+soe_top,hold_slack_ns,0.011616
 soe_top,max_delays_ns,11.176
 soe_top,period_ns,1.176
-soe_top,power_mw,325.328
-soe_top,setup_slack_ns,0.013112
+soe_top,power_mw,325.185
+soe_top,setup_slack_ns,0.044768
 soe_top,synth_cells,20009
 soe_top,timed_endpoints,43270
-soe_top,wire_length_um,533826
+soe_top,wire_length_um,527187
 soe_top_eco,bench_clustered_turnaround_cycles,918
 soe_top_eco,bench_cycles,69091
 soe_top_eco,bench_descriptor_latency_cycles,7
@@ -111,17 +111,17 @@ soe_top_eco,bench_pair_interval_cycles_array_or_array,256
 soe_top_eco,bench_pair_interval_cycles_bitmap_or_bitmap,256
 soe_top_eco,bench_pair_interval_cycles_run_and_run,256
 soe_top_eco,bench_reg_ack_edges,5
-soe_top_eco,bench_worst_turnaround_cycles,1496
-soe_top_eco,cell_area_um2,5282.89
+soe_top_eco,bench_worst_turnaround_cycles,1545
+soe_top_eco,cell_area_um2,5245.78
 soe_top_eco,core_area_um2,259853
 soe_top_eco,die_area_um2,262079
 soe_top_eco,excepted_endpoints,2254
 soe_top_eco,exceptions,14
-soe_top_eco,hold_slack_ns,0.007839
+soe_top_eco,hold_slack_ns,0.007939
 soe_top_eco,max_delays_ns,11.176
 soe_top_eco,period_ns,1.176
-soe_top_eco,power_mw,325.398
-soe_top_eco,setup_slack_ns,0.027695
+soe_top_eco,power_mw,325.291
+soe_top_eco,setup_slack_ns,0.038869
 soe_top_eco,synth_cells,20009
 soe_top_eco,timed_endpoints,43270
-soe_top_eco,wire_length_um,533864
+soe_top_eco,wire_length_um,527835
