@@ -597,8 +597,9 @@ the project's own open items:
      - Figure
      - Run
    * - Lane turnaround on the bench's worst data
-     - 1,496 cycles against 1,100
-     - bench runs of make signoff on b4db76a
+     - 1,496 cycles against 1,100, and 1,545 on the worst data known
+       since (the specification's Lane turnaround)
+     - bench runs of make signoff on b4db76a and on 9146729
    * - Lane outline and die
      - 37,298 um2 against 33,300, and 262,079 um2 against 236,000
      - whole sign-off runs of make signoff on b4db76a
