@@ -16,6 +16,7 @@ import soe_model as m
 TYPES = (m.ARRAY, m.BITMAP, m.RUN)
 OPS = (m.AND, m.OR, m.ANDNOT)
 NAMES = {m.ARRAY: "array", m.BITMAP: "bitmap", m.RUN: "run", None: "none"}
+CODES = {name: code for code, name in NAMES.items() if code is not None}
 LOCAL_ROUNDS = 100
 STARTS = 3
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -402,16 +403,76 @@ def print_table(rows, schedule):
         print("  ".join(f"{cell:>7}" for cell in cells) + "  " + row["data"])
 
 
+def load_rows(paths):
+    rows = []
+    for path in paths:
+        for record in json.loads(path.read_text()):
+            record["a"] = (CODES[record["a"]["type"]], tuple(tuple(segment) for segment in record["a"]["segments"]))
+            record["b"] = (CODES[record["b"]["type"]], tuple(tuple(segment) for segment in record["b"]["segments"]))
+            rows.append(record)
+    return rows
+
+
+def judge_task(task):
+    op, a, b, schedules = task
+    return estimate(op, a, b, schedules)
+
+
+def judge(schedules, paths, jobs=4):
+    """Each schedule's worst estimate in every row of the turnaround table,
+    over all the pairs in the searches' JSON files."""
+    operations = {name: op for op, name in m.OP_NAMES.items()}
+    pairs = {}
+    for row in load_rows(paths):
+        pairs.setdefault((row["op"], row["a"], row["b"]), row)
+    tasks = [(operations[op], a, b, schedules) for op, a, b in pairs]
+    with multiprocessing.Pool(jobs) as pool:
+        outcomes = pool.map(judge_task, tasks, chunksize=8)
+    worst = {}
+    for row, (rtype, phases) in zip(pairs.values(), outcomes):
+        row = dict(row, result=NAMES[rtype] if rtype is not None else "none")
+        for name, _, method, ops, results, pair in TABLE_ROWS:
+            if row["method"] == method and row["op"] in ops and row["result"] in results \
+                    and (pair is None or (row["a_type"], row["b_type"]) == pair):
+                for schedule in schedules:
+                    if phases[schedule]["total"] > worst.get((name, schedule), (0, ""))[0]:
+                        worst[(name, schedule)] = (phases[schedule]["total"], f'{row["op"]} {row["data"]}')
+    print(f"{len(pairs)} pairs from {len(paths)} files")
+    print(f"{'row':30}" + "".join(f"{schedule:>14}" for schedule in schedules))
+    for name, *_ in TABLE_ROWS:
+        print(f"{name:30}" + "".join(f"{worst.get((name, schedule), ('-',))[0]:>14}" for schedule in schedules))
+    for schedule in schedules:
+        total, data = max(value for (_, other), value in worst.items() if other == schedule)
+        print(f"worst {schedule}: {total}  {data}")
+    return worst
+
+
+def schedule_list(text):
+    known = m.SCHEDULES + m.READAHEAD_SCHEDULES + m.BEAT_QUEUE_SCHEDULES
+    names = m.SCHEDULES if text == "all" else tuple(text.split(","))
+    for name in names:
+        if name not in known:
+            raise argparse.ArgumentTypeError(f"unknown schedule {name}; known: all, {', '.join(known)}")
+    return names
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--schedule", choices=m.SCHEDULES + m.READAHEAD_SCHEDULES + ("all",), default="all")
+    parser.add_argument("--schedule", default="all", help="all, or names joined by commas")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--json", type=Path, help="write the worst data of every row here")
     parser.add_argument("--rows-out", type=Path, help="write the worst data of each row of the turnaround table here")
     parser.add_argument("--rows-of", choices=m.SCHEDULES, default="release", help="schedule of the rows written by --rows-out")
+    parser.add_argument("--judge", type=Path, nargs="+", help="estimate the schedules on the pairs of these --json files, and search nothing")
     options = parser.parse_args(arguments)
-    schedules = m.SCHEDULES if options.schedule == "all" else (options.schedule,)
+    try:
+        schedules = schedule_list(options.schedule)
+    except argparse.ArgumentTypeError as error:
+        parser.error(str(error))
+    if options.judge:
+        judge(schedules, options.judge, options.jobs)
+        return
     if options.rows_out and options.rows_of not in schedules:
         parser.error(f"--rows-of {options.rows_of} is not searched")
 

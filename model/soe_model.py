@@ -441,6 +441,10 @@ def turnaround_estimate(op, a_type, a_bits, b_type, b_bits, schedule="release"):
         depth = readahead_depth(schedule)
         return carry_estimate(op, a_type, a_bits, b_type, b_bits,
                               lambda *pair: readahead_stream_cycles(*pair, depth))
+    if schedule.startswith("beatqueue"):
+        depth = readahead_depth(schedule)
+        return carry_estimate(op, a_type, a_bits, b_type, b_bits,
+                              lambda *pair: beat_queue_stream_cycles(*pair, depth))
     result = pair_result(op, a_type, a_bits, b_type, b_bits, 0, 0)
     beats = len(result.beats) if result else 0
     method = lane_method(op, a_type, b_type)
@@ -469,15 +473,19 @@ def turnaround_estimate(op, a_type, a_bits, b_type, b_bits, schedule="release"):
 # a beat that straddles two words is read once. "bound" is the least that
 # any schedule can take that writes the result words once and in order.
 # "readaheadK" builds each side's words ahead into a queue of K words.
+# "beatqueueK" queues K entries a side, each a beat as read or one word
+# built from the fields of several beats.
 
 SCHEDULES = ("release", "carry", "bound")
 READAHEAD_DEPTHS = (2, 4, 8, 16, 32, 64, 128)
 READAHEAD_SCHEDULES = tuple(f"readahead{depth}" for depth in READAHEAD_DEPTHS)
+BEAT_QUEUE_SCHEDULES = tuple(f"beatqueue{depth}" for depth in READAHEAD_DEPTHS)
 
 
 def readahead_depth(schedule):
-    depth = schedule[len("readahead"):]
-    if not schedule.startswith("readahead") or not depth.isdigit() or int(depth) < 1:
+    kind = next((kind for kind in ("readahead", "beatqueue") if schedule.startswith(kind)), "")
+    depth = schedule[len(kind):]
+    if not kind or not depth.isdigit() or int(depth) < (2 if kind == "beatqueue" else 1):
         raise ValueError(f"unknown schedule {schedule}")
     return int(depth)
 
@@ -714,6 +722,104 @@ def readahead_stream_cycles(op, a_type, a_bits, b_type, b_bits, depth):
             queues[0].popleft()
         elif head_b is not None and head_b < lowest_a:
             queues[1].popleft()
+        build(0, lowest_b)
+        build(1, lowest_a)
+    return cycles
+
+
+def beat_queue_stream_cycles(op, a_type, a_bits, b_type, b_bits, depth):
+    """Word stream cycles when each side queues up to depth entries ahead of
+    the writer, an entry being a beat as it was read or one built word.
+
+    An array or run side reads one beat a cycle. A word that the beat
+    shares with the next beat is built aside and queued as a word entry once
+    its last beat is in; the beat's other words are queued as one beat
+    entry, which the writer expands a word a cycle. A long run or a sparse
+    beat then takes one entry however many words it covers. A bitmap side
+    reads one buffer word a cycle into word entries. The writer acts as in
+    the readahead schedules."""
+    never = 256
+    types = (a_type, b_type)
+    beats = [None if ctype == BITMAP else beat_words(ctype, bits) for ctype, bits in ((a_type, a_bits), (b_type, b_bits))]
+    queues = (deque(), deque())
+    heads = [0, 0]
+    carried = [None, None]
+    words = [0, 0]
+    skips = (op == AND, op != OR)
+
+    def upcoming(side):
+        # lowest word that the side's builder can still queue
+        if types[side] == BITMAP:
+            return words[side]
+        if carried[side] is not None:
+            return carried[side]
+        side_beats = beats[side]
+        return side_beats[heads[side]][0] if heads[side] < len(side_beats) else never
+
+    def lowest(side):
+        return queues[side][0][0] if queues[side] else upcoming(side)
+
+    def build(side, target):
+        queue = queues[side]
+        if types[side] == BITMAP:
+            word = words[side]
+            if skips[side] and target > word:
+                word = min(target, never)
+            if len(queue) < depth and word < never:
+                queue.append(deque([word]))
+                word += 1
+            words[side] = word
+            return
+
+        side_beats = beats[side]
+        head = heads[side]
+        if head >= len(side_beats) or len(queue) > depth - 2:
+            return
+        following = side_beats[head + 1][0] if head + 1 < len(side_beats) else never
+        heads[side] = head + 1
+        fields = [word for word in side_beats[head] if not skips[side] or word >= target]
+        carry = carried[side]
+        if carry is not None and skips[side] and carry < target:
+            carry = None
+        if carry is not None and (not fields or fields[0] != carry):
+            # the carried word has no more fields and goes ahead of the beat
+            queue.append(deque([carry]))
+            carry = None
+        if carry is not None:
+            fields = fields[1:]
+            if fields or following > carry:
+                queue.append(deque([carry]))
+                carry = None
+        if fields and following == fields[-1]:
+            carry = fields.pop()
+        if fields:
+            queue.append(deque(fields))
+        carried[side] = carry
+
+    cycles = 0
+    while True:
+        lowest_a = lowest(0)
+        lowest_b = lowest(1)
+        if op == OR and min(lowest_a, lowest_b) >= never or op == AND and max(lowest_a, lowest_b) >= never:
+            break
+        if op == ANDNOT and lowest_a >= never:
+            break
+        cycles += 1
+
+        # the writer writes or drops one word
+        head_a = queues[0][0][0] if queues[0] else None
+        head_b = queues[1][0][0] if queues[1] else None
+        taken = []
+        if head_a is not None and head_a == head_b:
+            taken = [0, 1]
+        elif head_a is not None and head_a < lowest_b:
+            taken = [0]
+        elif head_b is not None and head_b < lowest_a:
+            taken = [1]
+        for side in taken:
+            queues[side][0].popleft()
+            if not queues[side][0]:
+                queues[side].popleft()
         build(0, lowest_b)
         build(1, lowest_a)
     return cycles

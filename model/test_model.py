@@ -449,6 +449,33 @@ def test_readahead_depths():
     assert {schedule: phases[schedule]["total"] for schedule in totals} == totals, phases
 
 
+def test_beat_queue_depths():
+    # The long run takes one entry, so B's builder reaches its dense words
+    # while A builds its own
+    dense = (m.ARRAY, ((0, 1, 120, 256, 1, 1, 0),))
+    long_run = (m.RUN, ((16, 3, 17, 1, 1, 30719, 0), (128, 1, 120, 33, 4, 3, 0)))
+    totals = {"readahead64": 1150, "beatqueue16": 1156, "beatqueue32": 1090, "beatqueue64": 1020, "bound": 1019}
+    _, phases = schedule_search.estimate(m.OR, dense, long_run, tuple(totals))
+    assert {schedule: phases[schedule]["total"] for schedule in totals} == totals, phases
+
+    # With a beat in each word, a deep beat queue is one cycle behind the
+    # read-ahead bound, for the first read
+    spread = (m.ARRAY, ((0, 1, 256, 16, 16, 1, 0),))
+    _, phases = schedule_search.estimate(m.OR, spread, schedule_search.shifted(spread, 0, 8), ("beatqueue128", "bound"))
+    assert phases["beatqueue128"]["total"] == phases["bound"]["total"] + 1, phases
+
+
+def test_schedule_names():
+    assert schedule_search.schedule_list("all") == m.SCHEDULES
+    assert schedule_search.schedule_list("carry,beatqueue32") == ("carry", "beatqueue32")
+    for name in ("beatqueue1", "readahead", "beatqueue3x", "queue8"):
+        try:
+            m.readahead_depth(name)
+        except ValueError:
+            continue
+        raise AssertionError(f"{name} was taken as a schedule")
+
+
 if __name__ == "__main__":
     failures = 0
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]
