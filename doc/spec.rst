@@ -952,10 +952,18 @@ first depth within 1,100 cycles, with 14 to spare (32 Kbit a side, half an
 operand buffer). The depth is set by a side whose beat covers many words,
 such as a long run ahead of its own dense words: its builder pushes one
 word a cycle, its queue fills while the other side builds its dense words,
-and its own dense beats wait behind it. A queue entry that holds a span of
-all-ones words or a sparse beat as it came would remove that cause at a
-much smaller depth, but it has not been modelled. Neither the carry nor a
-readahead schedule was built.
+and its own dense beats wait behind it.
+
+The model's beat queue schedules (``beatqueue2`` to ``beatqueue128``) remove
+that cause. An entry holds a beat as it was read, which the writer expands a
+word a cycle, or one word built from the fields of several beats, so a long
+run or a sparse beat takes one entry. Entries are 256 bits, like words. On
+the same data the word stream's worst is 1,156 cycles at 16 entries, 1,097
+at 32, the first depth within 1,100 cycles (8 Kbit a side), and 1,037 at 64.
+The depth is then set by dense words alone: where one side's dense words
+follow the other side's, the second side must build them while the first
+builds its own. Neither the carry, a readahead nor a beat queue schedule was
+built.
 
 Descriptor latency
 ~~~~~~~~~~~~~~~~~~

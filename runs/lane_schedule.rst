@@ -302,3 +302,90 @@ buffer a side at the depth modelled. A queue entry that holds a span of
 all-ones words or a sparse beat as it came may meet it at a small depth,
 and is the next thing to model. The goal stays in the pending list with
 the bench's figure.
+
+Beat queue, model only
+----------------------
+
+The model's ``beatqueueK`` schedules hold up to K entries a side, where an
+entry is either a beat as it was read or one word built from the fields of
+several beats. Each side still reads one beat a cycle. A word that the beat
+shares with the next beat is built aside and queued once its last beat is
+in, and the beat's other words go into one entry, which the writer expands a
+word a cycle. A long run or a sparse beat then takes one entry however many
+words it covers. Every entry is 256 bits (16 values, 8 runs or a built
+word), and the builder waits for two free entries before it reads a beat.
+The writer is that of the readahead schedules.
+
+A search was run for each depth from 2 to 128, for each readahead depth and
+for release, carry and bound, each with ``--json``, and every schedule was
+then estimated on the 231 pairs of all 15 searches::
+
+   python3 model/schedule_search.py --schedule NAME --seed 1 --jobs 4 --json NAME.json
+   python3 model/schedule_search.py --schedule readahead16,...,bound --jobs 12 --judge *.json
+
+.. list-table:: Worst of every search's data, model estimates in cycles
+   :header-rows: 1
+
+   * - Row
+     - Readahead 64
+     - Readahead 128
+     - Beat queue 16
+     - Beat queue 32
+     - Beat queue 64
+     - Read-ahead bound
+   * - word stream OR, bitmap result
+     - 1,153
+     - 1,086
+     - 1,156
+     - 1,095
+     - 1,029
+     - 1,028
+   * - word stream OR, array result
+     - 1,037
+     - 1,037
+     - 1,140
+     - 1,088
+     - 1,037
+     - 1,028
+   * - word stream AND or ANDNOT, bitmap result
+     - 1,096
+     - 1,029
+     - 1,129
+     - 1,097
+     - 1,033
+     - 1,028
+   * - word stream AND or ANDNOT, array result
+     - 1,142
+     - 1,063
+     - 1,154
+     - 1,096
+     - 1,037
+     - 1,028
+   * - word stream, run AND run, run result
+     - 932
+     - 932
+     - 1,022
+     - 988
+     - 932
+     - 915
+
+The bitmap pair, merge and probe rows do not use the queue and stay at 532,
+540, 1,044 and 1,043. A beat queue of 32 entries is the first depth within
+1,100 cycles on all of this data, with 3 to spare (array ANDNOT run with a
+run of 30,721 values in word 8 and dense run words from 128, against
+single-value runs in words 0 to 15). That is 8 Kbit a side, a quarter of the
+word queue at K = 128. At 64 entries (16 Kbit a side) the word stream's
+worst is 1,037 and the merge row's 1,044 is the largest.
+
+The dense case still sets the depth. Where one side's dense words follow
+the other side's, the second side must build its dense words while the
+first builds its own, and a dense word needs a built entry. Entries for
+sparse beats and long runs only stop those beats from filling the queue.
+
+The seven hand-built pairs of the bench's worst-case run (the review's
+four, the array halves, the alternating run lists and the interleaved
+merge) take at most 1,043 cycles at 32 entries and 1,021 at 64.
+
+Not modelled: the expander that a beat entry needs at the writer, beside
+the builder's own, and the queue's write and read in the same cycle.
+Nothing was built, and the goal stays in the pending list.
