@@ -429,12 +429,17 @@ module soe_collector
   // Result data output. The head register takes every beat, but res_valid
   // stays low on a first beat until its descriptor has been offered, so the
   // head counts as FIFO room even while it waits. desc_lead is the number of
-  // descriptors offered less the first beats taken into the head.
+  // descriptors offered less the first beats taken into the head. A
+  // descriptor enters its FIFO with its first beat, so the lead is at most
+  // the first beats in the data FIFO's storage, and a first beat waits in the
+  // head only while the lead is -1.
+  localparam int LEAD_BITS = $clog2(DATA_DEPTH + 1) + 1;
+
   logic data_head_valid;
   logic data_head_first;
   logic [BEAT_BITS+1:0] data_peek;
   logic data_peek_valid;
-  logic signed [3:0] desc_lead;
+  logic signed [LEAD_BITS-1:0] desc_lead;
 
   soe_fifo #(
     .WIDTH(BEAT_BITS + 2),
@@ -460,7 +465,7 @@ module soe_collector
   // Next state for each value of the two ready pins, which select between
   // them last, since they come late
   logic [1:0][1:0] valid_choice;
-  logic [1:0][1:0][3:0] lead_choice;
+  logic [1:0][1:0][LEAD_BITS-1:0] lead_choice;
 
   always_comb begin
     for (int ready = 0; ready < 2; ready++) begin
@@ -470,13 +475,13 @@ module soe_collector
         logic desc_load;
         logic next_valid;
         logic next_first;
-        logic signed [3:0] lead;
+        logic signed [LEAD_BITS-1:0] lead;
         pop = res_valid && ready[0];
         load = (!data_head_valid || pop) && data_peek_valid;
         desc_load = (!res_desc_valid || desc_ready[0]) && desc_peek_valid;
         next_valid = load || (data_head_valid && !pop);
         next_first = load ? data_peek[BEAT_BITS + 1] : data_head_first;
-        lead = desc_lead + 4'(desc_load) - 4'(load && data_peek[BEAT_BITS + 1]);
+        lead = desc_lead + LEAD_BITS'(desc_load) - LEAD_BITS'(load && data_peek[BEAT_BITS + 1]);
         lead_choice[ready][desc_ready] = lead;
         valid_choice[ready][desc_ready] = next_valid && !(next_first && lead < 0);
       end
@@ -553,6 +558,9 @@ module soe_collector
   assign result_event = desc_taken;
   assign query_event = record_taken;
   assign error_event = record_taken && record_error_seen;
+
+  lead_range: assert property (@(posedge clk) disable iff (!rst_n)
+    desc_lead >= -1 && desc_lead <= DATA_DEPTH);
 
   order_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(order_push && !order_pop && 32'(order_level) == ORDER_DEPTH + 1));
