@@ -196,6 +196,8 @@ module soe_lane_ctrl
   logic method_stream;
   logic [1:0] job_merge_mode;
   logic runs_allowed;
+  logic a_runs;
+  logic b_runs;
   logic accept;
 
   assign accept = command_arrive && phase == IDLE;
@@ -212,6 +214,8 @@ module soe_lane_ctrl
       pass_beats <= cmd_pass_beats;
       job_merge_mode <= {!cmd_merge_arrays, command.op == OP_ANDNOT};
       runs_allowed <= command.a_type == TYPE_RUN && command.b_type == TYPE_RUN && command.op == OP_AND;
+      a_runs <= command.a_type == TYPE_RUN;
+      b_runs <= command.b_type == TYPE_RUN;
     end
   end
 
@@ -758,6 +762,30 @@ module soe_lane_ctrl
     end
   end
 
+  // Run lists are stored with every run cut at 65,535, so that a passed run
+  // list leaves as a result must. The cut sits on the write side, since the
+  // read side is the longer path to the return chain.
+  function automatic logic [255:0] cut_runs(input logic [255:0] beat);
+    logic [15:0] start;
+    logic [15:0] length;
+    for (int run = 0; run < 8; run++) begin
+      start = beat[32 * run +: 16];
+      length = beat[32 * run + 16 +: 16];
+      cut_runs[32 * run +: 16] = start;
+      cut_runs[32 * run + 16 +: 16] = length > ~start ? ~start : length;
+    end
+  endfunction
+
+  logic a_runs_now;
+  logic b_runs_now;
+  logic [255:0] a_load_data;
+  logic [255:0] b_load_data;
+
+  assign a_runs_now = accept ? command.a_type == TYPE_RUN : a_runs;
+  assign b_runs_now = accept ? command.b_type == TYPE_RUN : b_runs;
+  assign a_load_data = a_runs_now ? cut_runs(a_data) : a_data;
+  assign b_load_data = b_runs_now ? cut_runs(b_data) : b_data;
+
   // Buffer steering
   // Every port is an AND-OR of the owners' flip-flops, one level in front of
   // the macro pins. During a converted drain the converter, the holding
@@ -779,7 +807,7 @@ module soe_lane_ctrl
                    | (hold_a_address & {8{hold_write_a}})
                    | (drain_half_address & {8{drain_read_a}})
                    | (drain_address & {8{drain_a}});
-  assign a_write_data = own_convert ? (hold_write_a ? hold_a_data : convert_wr_data) : a_data;
+  assign a_write_data = own_convert ? (hold_write_a ? hold_a_data : convert_wr_data) : a_load_data;
 
   assign b_enable = (b_hit && own_load)
                   || (merge_rd1_en && own_merge_ab)
@@ -798,7 +826,7 @@ module soe_lane_ctrl
                    | (hold_b_address & {8{hold_write_b}})
                    | (drain_half_address & {8{drain_read_b}})
                    | (drain_address & {8{drain_b}});
-  assign b_write_data = own_convert ? (hold_write_b ? hold_b_data : convert_wr_data) : b_data;
+  assign b_write_data = own_convert ? (hold_write_b ? hold_b_data : convert_wr_data) : b_load_data;
 
   assign r_enable = (unit_wr_en && own_unit_r)
                   || (merge_wr_en && own_merge)
