@@ -82,10 +82,12 @@ First review
      - reg_ack could rise several nanoseconds into a core reset, with data
        from logic in reset
      - medium
-     - reg_ack is forced low within three reg_clk edges of rst_n falling,
-       and the outcome of a cut transfer is stated for each phase
+     - the core reset clears reg_ack at once, through a reset synchronizer
+       in reg_clk, and the outcome of a cut transfer is stated for each
+       phase
      - resets run (rst_n in each cycle of a register transfer, alone and
-       with reg_rst_n)
+       with reg_rst_n); the top's unit test (rst_n swept over a register
+       write and read in 500 ps steps)
 
 Second review
 -------------
@@ -122,7 +124,8 @@ Second review
        logic of the other inside its setup window
      - high
      - Each domain sees the other's reset through two plain flip-flops, both
-       edges; the reg_ack window and reset lengths are stated to match
+       edges, and only reg_ack takes the core reset at once (DR-9); the
+       reg_ack window and reset lengths are stated to match
      - resets run; the crossing check of sign-off
    * - SR-4
      - Bitmap AND bitmap with 4,096 clustered result values needs 1,249
@@ -479,7 +482,9 @@ layout and sign-off runs recorded in ``runs/``.
    * - DR-9
      - The reset_phases run asserts rst_n in each phase of a register
        transfer, alone and with reg_rst_n, and passes with reg_ack low
-       within the stated window.
+       within the stated window. The top's unit test sweeps the fall of
+       rst_n over a register write and read and checks that reg_ack stays
+       low through the reset and the write is served again.
    * - SR-1
      - The resets run offers the open marker and the first beat together
        after a core reset; the first beat goes to the first container.

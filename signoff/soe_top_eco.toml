@@ -62,6 +62,13 @@ to = ["u_reg_port.port_reset.stages"]
 modes = ["func"]
 reason = "register port reset, asserted asynchronously and released through its reset synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stages[1]"]
+to = ["u_reg_port.ack_reset.stages"]
+modes = ["func"]
+reason = "core reset into reg_clk for the clear of reg_ack, asserted asynchronously and released through its reset synchronizer"
+
 # The logic behind each reset synchronizer has synchronous resets. A reset's
 # assertion reaches it through the synchronizer's asynchronous clear, as
 # the specification intends, and its release comes two edges later.

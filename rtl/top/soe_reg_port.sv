@@ -1,8 +1,8 @@
 // Register port. The reg_clk side registers the pins and passes a request
 // level into the core domain, where the access is made once the synchronized
 // request is seen; the acknowledge level comes back the same way. Each side
-// takes the other's reset state through a two-flop synchronizer, so that
-// reg_ack drops while the core is in reset and a request waits for it.
+// takes the other's reset state through a two-flop synchronizer, so that a
+// request waits for the core, and the core reset also clears reg_ack at once.
 module soe_reg_port
   import soe_pkg::*;
 (
@@ -89,14 +89,35 @@ module soe_reg_port
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
       request <= 1'b0;
-      reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
       request <= request_pin && core_alive;
-      reg_ack <= ack_seen && core_alive;
       if (ack_seen && core_alive && !reg_ack) begin
         reg_rdata <= read_hold;
       end
+    end
+  end
+
+  // An acknowledge raised just before a core reset passes its synchronizer
+  // up to two edges ahead of core_alive, so the core reset also clears
+  // reg_ack through a reset synchronizer of its own, asserted at once and
+  // released with core_alive.
+  logic ack_rst_n;
+
+  soe_reset_sync ack_reset (
+    .clk(reg_clk),
+    .rst_in_n(rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(ack_rst_n)
+  );
+
+  always_ff @(posedge reg_clk or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
+      reg_ack <= 1'b0;
+    end else if (!port_rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= ack_seen && core_alive;
     end
   end
 
