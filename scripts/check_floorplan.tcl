@@ -6,7 +6,7 @@ source flow/$level/settings.tcl
 # Targets of each level: highest routing layer, utilization band, scan chains
 set targets {
   soe_lane {top_layer M6 utilization {50 58} chains 4}
-  soe_top {top_layer M7 chains 32}
+  soe_top {top_layer M7 chains 32 aspect {1.3 0.004}}
 }
 set top_routing_layer [dict get $targets $level top_layer]
 set scan_chain_total [dict get $targets $level chains]
@@ -230,6 +230,22 @@ if {$level eq "soe_lane"} {
   }
   if {!$plan_faults} {
     pass "lanes in two columns of three, left column MY, $lane_channel um channels"
+  }
+}
+
+# Die's height to width
+# The lanes' die grid allows steps of about 0.4% in the ratio, so it is held
+# to within 0.004 of the outline's.
+if {[dict exists $targets $level aspect]} {
+  lassign [dict get $targets $level aspect] aspect tolerance
+  set width [um [$die dx]]
+  set height [um [$die dy]]
+  set ratio [expr {$height / $width}]
+  set summary [format "die %.3f x %.3f um, %.4f tall to 1 wide" $width $height $ratio]
+  if {abs($ratio - $aspect) > $tolerance} {
+    fail "$summary, planned $aspect within $tolerance"
+  } else {
+    pass "$summary"
   }
 }
 

@@ -75,8 +75,11 @@ if {[dict size $pairs] != [llength $pair_ports]} {
 # Die size
 # The cells need the free area of the planned utilization, counted with
 # their scan twins and the buffers that placement repair adds. The lane is
-# as wide as its SRAM row, or wider where a taller lane would make the top,
-# three lanes over the band, taller than its planned outline.
+# as wide as its SRAM row, or wider where a taller lane would make the top
+# taller than top_aspect times its width. The top is worked out here as its
+# own floorplan builds it, from three lanes, the band, the channels and the
+# tie strip, with the same rounding. Lane widths step by the die's grid, and
+# the one whose top comes nearest the aspect is taken.
 set macro_master_cell [[ord::get_db] findMaster $macro_master]
 set macro_width [um [$macro_master_cell getWidth]]
 set macro_height [um [$macro_master_cell getHeight]]
@@ -84,56 +87,64 @@ set pair_width [expr {2 * $macro_width + $pin_channel}]
 set row_width [expr {[dict size $pairs] * $pair_width + 2 * $macro_halo}]
 set cells [scan_cell_area]
 set free_needed [expr {$cells * $repair_allowance / $utilization}]
-set macro_block [expr {2 * [dict size $pairs] * ($macro_width + 2 * $macro_halo) * ($macro_height + $macro_halo)}]
-set core_area [expr {$free_needed + $macro_block}]
-
-set top_plan [read_settings flow/soe_top/settings.tcl]
-proc top_excess {core_width} {
-  global core_area core_margin top_plan
-  set lane_width [expr {$core_width + 2 * $core_margin}]
-  set lane_height [expr {$core_area / $core_width + 2 * $core_margin}]
-  dict with top_plan {
-    set top_width [expr {2 * $lane_width + $lane_channel + 2 * $core_margin}]
-    set top_height [expr {$band_height + 3 * $lane_height + 2 * $lane_channel + 2 * $core_margin}]
-    expr {$top_height - $top_aspect * $top_width}
-  }
-}
-set low $row_width
-set high [expr {3 * $row_width}]
-if {[top_excess $low] > 0} {
-  for {set i 0} {$i < 40} {incr i} {
-    set middle [expr {($low + $high) / 2}]
-    if {[top_excess $middle] > 0} {
-      set low $middle
-    } else {
-      set high $middle
-    }
-  }
-}
-set core_width [snap_up $low $site_width]
 
 # The pairs share out the width beyond the row, in the middle of equal parts.
-set pair_pitch [expr {($core_width - 2 * $macro_halo) / [dict size $pairs]}]
-set pair_lead [snap_down [expr {($pair_pitch - $pair_width) / 2}] 0.048]
-set blocked {}
-set row_top [expr {$macro_height + $macro_halo}]
-for {set i 0} {$i < [dict size $pairs]} {incr i} {
-  set x [expr {$macro_halo + $i * $pair_pitch + $pair_lead}]
-  foreach offset [list 0 [expr {$macro_width + $pin_channel}]] {
-    lappend blocked [list [expr {$x + $offset - $macro_halo}] 0 \
-      [expr {$x + $offset + $macro_width + $macro_halo}] $row_top]
+proc pair_places {core_width} {
+  global macro_halo pairs pair_width
+  set pitch [expr {($core_width - 2 * $macro_halo) / [dict size $pairs]}]
+  list $pitch [snap_down [expr {($pitch - $pair_width) / 2}] 0.048]
+}
+
+proc core_height_for {core_width} {
+  global macro_halo macro_width macro_height pin_channel pairs free_needed row_height
+  lassign [pair_places $core_width] pitch lead
+  set blocked {}
+  set row_top [expr {$macro_height + $macro_halo}]
+  for {set i 0} {$i < [dict size $pairs]} {incr i} {
+    set x [expr {$macro_halo + $i * $pitch + $lead}]
+    foreach offset [list 0 [expr {$macro_width + $pin_channel}]] {
+      lappend blocked [list [expr {$x + $offset - $macro_halo}] 0 \
+        [expr {$x + $offset + $macro_width + $macro_halo}] $row_top]
+    }
+  }
+  set height [snap_up [expr {($free_needed + [union_area $blocked]) / $core_width}] $row_height]
+  set least [snap_up [expr {$macro_height + $macro_halo + 20 * $row_height}] $row_height]
+  expr {max($height, $least)}
+}
+
+proc top_die {lane_width lane_height} {
+  set plan [read_settings flow/soe_top/settings.tcl]
+  dict with plan {
+    set width [snap_up [expr {2 * $lane_width + $lane_channel}] 0.054]
+    set height [snap_up [expr {$band_height + 3 * $lane_height + 2 * $lane_channel + $tie_strip}] 0.27]
+    list [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}] $top_aspect
   }
 }
-set blocked_area [union_area $blocked]
-set core_height [snap_up [expr {($free_needed + $blocked_area) / $core_width}] $row_height]
-set least_height [snap_up [expr {$macro_height + $macro_halo + 20 * $row_height}] $row_height]
-if {$core_height < $least_height} {
-  set core_height $least_height
-}
+
 # The die width is a multiple of the M5 and site pitches, so that a mirrored
 # lane at the top keeps its pins on the top's tracks.
-set die_width [snap_up [expr {$core_width + 2 * $core_margin}] 0.432]
+set die_step 0.432
+set step [expr {int(ceil(($row_width + 2 * $core_margin) / $die_step - 1e-9))}]
+set nearest {}
+while {1} {
+  set die_width [expr {$step * $die_step}]
+  set die_height [snap_up [expr {[core_height_for [expr {$die_width - 2 * $core_margin}]] + 2 * $core_margin}] 0.27]
+  lassign [top_die $die_width $die_height] top_width top_height top_aspect
+  set miss [expr {abs($top_height / $top_width - $top_aspect)}]
+  if {$nearest eq "" || $miss < [lindex $nearest 0]} {
+    set nearest [list $miss $step]
+  }
+  if {$top_height <= $top_aspect * $top_width} break
+  incr step
+}
+set die_width [expr {[lindex $nearest 1] * $die_step}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [core_height_for $core_width]
 set die_height [snap_up [expr {$core_height + 2 * $core_margin}] 0.27]
+lassign [pair_places $core_width] pair_pitch pair_lead
+lassign [top_die $die_width $die_height] top_width top_height
+puts [format "floorplan: top die %.3f x %.3f um expected, %.4f tall to 1 wide" \
+  $top_width $top_height [expr {$top_height / $top_width}]]
 puts [format "floorplan: cells %.1f um2 with scan, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cells $core_width $core_height $die_width $die_height]
 
