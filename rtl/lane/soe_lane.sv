@@ -52,6 +52,8 @@ module soe_lane
   logic beat_last;
   result_desc_t beat_desc;
   logic [255:0] beat_data;
+  logic [7:0] a_over;
+  logic [7:0] b_over;
   lane_status_t status;
   fwd_ctrl_t fwd_ctrl_in;
   fwd_ctrl_t fwd_ctrl_out;
@@ -83,6 +85,8 @@ module soe_lane
     .fwd_out_ctrl(fwd_ctrl_out),
     .fwd_out_a_data(fwd_out_a_data),
     .fwd_out_b_data(fwd_out_b_data),
+    .a_over(a_over),
+    .b_over(b_over),
     .ret_in_ctrl(ret_ctrl_in),
     .ret_in_data(ret_in_data),
     .ret_in_status(ret_status_in),
@@ -311,6 +315,8 @@ module soe_lane
     .b_only(b_only),
     .a_data(fwd_out_a_data),
     .b_data(fwd_out_b_data),
+    .a_over(a_over),
+    .b_over(b_over),
     .credit_take(credit_take),
     .release_hit(release_hit),
     .beat_valid(beat_valid),

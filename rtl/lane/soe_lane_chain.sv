@@ -23,6 +23,8 @@ module soe_lane_chain
   output fwd_ctrl_t fwd_out_ctrl,
   output logic [255:0] fwd_out_a_data,
   output logic [255:0] fwd_out_b_data,
+  output logic [7:0] a_over,
+  output logic [7:0] b_over,
 
   input  ret_ctrl_t ret_in_ctrl,
   input  logic [255:0] ret_in_data,
@@ -115,6 +117,28 @@ module soe_lane_chain
   always_ff @(posedge forward_clk) begin
     fwd_out_a_data <= fwd_in_a_data;
     fwd_out_b_data <= fwd_in_b_data;
+  end
+
+  // Runs that pass 65,535, for the cut on the buffers' write side. A run
+  // (s, m) passes where s + m carries out of 16 bits, and the carry is taken
+  // from a prefix tree, since a compare maps to a ripple chain.
+  function automatic logic run_over(input logic [15:0] start, input logic [15:0] length);
+    logic [15:0] group_generate;
+    logic [15:0] group_propagate;
+    group_generate = start & length;
+    group_propagate = start | length;
+    for (int level = 0; level < 4; level++) begin
+      group_generate = group_generate | (group_propagate & (group_generate << (1 << level)));
+      group_propagate = group_propagate & ((group_propagate << (1 << level)) | 16'((1 << (1 << level)) - 1));
+    end
+    return group_generate[15];
+  endfunction
+
+  always_ff @(posedge forward_clk) begin
+    for (int run = 0; run < 8; run++) begin
+      a_over[run] <= run_over(fwd_in_a_data[32 * run +: 16], fwd_in_a_data[32 * run + 16 +: 16]);
+      b_over[run] <= run_over(fwd_in_b_data[32 * run +: 16], fwd_in_b_data[32 * run + 16 +: 16]);
+    end
   end
 
   // Credit delay line

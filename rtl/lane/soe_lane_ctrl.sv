@@ -24,6 +24,8 @@ module soe_lane_ctrl
   input  logic b_only,
   input  logic [255:0] a_data,
   input  logic [255:0] b_data,
+  input  logic [7:0] a_over,
+  input  logic [7:0] b_over,
   input  logic credit_take,
   input  logic release_hit,
 
@@ -763,16 +765,13 @@ module soe_lane_ctrl
   end
 
   // Run lists are stored with every run cut at 65,535, so that a passed run
-  // list leaves as a result must. The cut sits on the write side, since the
-  // read side is the longer path to the return chain.
-  function automatic logic [255:0] cut_runs(input logic [255:0] beat);
-    logic [15:0] start;
-    logic [15:0] length;
+  // list leaves as a result must. The chain register flags the runs that
+  // pass 65,535 a cycle ahead, so that only a select sits in front of the
+  // buffers' data pins.
+  function automatic logic [255:0] cut_runs(input logic [255:0] beat, input logic [7:0] over);
     for (int run = 0; run < 8; run++) begin
-      start = beat[32 * run +: 16];
-      length = beat[32 * run + 16 +: 16];
-      cut_runs[32 * run +: 16] = start;
-      cut_runs[32 * run + 16 +: 16] = length > ~start ? ~start : length;
+      cut_runs[32 * run +: 16] = beat[32 * run +: 16];
+      cut_runs[32 * run + 16 +: 16] = over[run] ? ~beat[32 * run +: 16] : beat[32 * run + 16 +: 16];
     end
   endfunction
 
@@ -783,8 +782,8 @@ module soe_lane_ctrl
 
   assign a_runs_now = accept ? command.a_type == TYPE_RUN : a_runs;
   assign b_runs_now = accept ? command.b_type == TYPE_RUN : b_runs;
-  assign a_load_data = a_runs_now ? cut_runs(a_data) : a_data;
-  assign b_load_data = b_runs_now ? cut_runs(b_data) : b_data;
+  assign a_load_data = cut_runs(a_data, a_over & {8{a_runs_now}});
+  assign b_load_data = cut_runs(b_data, b_over & {8{b_runs_now}});
 
   // Buffer steering
   // Every port is an AND-OR of the owners' flip-flops, one level in front of
