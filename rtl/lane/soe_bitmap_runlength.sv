@@ -3,7 +3,9 @@
 // the count add nothing. The cut test and slot mask come from the beat as it
 // arrives. The lengths are summed in two halves a cycle later from the held
 // copy of the beat, and the halves and the run count, which stands for the
-// ones, are valid one cycle after that for the caller to add.
+// ones, are valid one cycle after that for the caller to add. A half above
+// 65,536 can only come from runs that overlap, and is held at 65,536 so that
+// the caller's total can stop there.
 module soe_bitmap_runlength (
   input  logic         clk,
   input  logic [255:0] beat,
@@ -19,7 +21,7 @@ module soe_bitmap_runlength (
   logic [7:0] cut_q;
   logic [7:0] slot_valid_q;
   logic [7:0][15:0] base;
-  logic [1:0][16:0] half_sum;
+  logic [1:0][17:0] half_sum;
   logic [3:0] run_count_next;
 
   // Cut test and slot mask
@@ -42,7 +44,6 @@ module soe_bitmap_runlength (
   end
 
   // Lengths less one, summed in two halves
-  // Sums are taken modulo 2^17, which holds every well-formed total.
   always_comb begin
     run_count_next = '0;
     for (int run = 0; run < 8; run++) begin
@@ -55,16 +56,16 @@ module soe_bitmap_runlength (
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_half
-    logic [3:0][16:0] term;
+    logic [3:0][17:0] term;
 
     always_comb begin
       for (int slot = 0; slot < 4; slot++) begin
-        term[slot] = 17'(base[4 * half + slot]);
+        term[slot] = 18'(base[4 * half + slot]);
       end
     end
 
     soe_sum_tree #(
-      .WIDTH(17),
+      .WIDTH(18),
       .TERMS(4)
     ) half_adder (
       .terms(term),
@@ -74,7 +75,9 @@ module soe_bitmap_runlength (
   end
 
   always_ff @(posedge clk) begin
-    half_length <= half_sum;
+    for (int half = 0; half < 2; half++) begin
+      half_length[half] <= half_sum[half] > 18'd65536 ? 17'd65536 : half_sum[half][16:0];
+    end
     run_count <= run_count_next;
   end
 

@@ -375,28 +375,28 @@ module soe_bitmap_unit
   // The group counts of a word, or the halves and the run count of a passed
   // run list, are summed by carry-save trees into a register, and added to
   // the job totals in the next cycle.
-  logic [7:0][16:0] population_terms;
+  logic [7:0][17:0] population_terms;
   logic [7:0][7:0]  starts_terms;
-  logic [16:0]      population_sum;
+  logic [17:0]      population_sum;
   logic [7:0]       starts_sum;
-  logic [16:0]      word_population;
+  logic [17:0]      word_population;
   logic [7:0]       word_runs;
 
   always_comb begin
     for (int group = 0; group < 8; group++) begin
-      population_terms[group] = run_pass ? '0 : 17'(population[group]);
+      population_terms[group] = run_pass ? '0 : 18'(population[group]);
       starts_terms[group] = run_pass ? '0 : 8'(run_starts[group]);
     end
     if (run_pass) begin
-      population_terms[0] = pass_length[0];
-      population_terms[1] = pass_length[1];
-      population_terms[2] = 17'(pass_runs);
+      population_terms[0] = 18'(pass_length[0]);
+      population_terms[1] = 18'(pass_length[1]);
+      population_terms[2] = 18'(pass_runs);
       starts_terms[0] = 8'(pass_runs);
     end
   end
 
   soe_sum_tree #(
-    .WIDTH(17),
+    .WIDTH(18),
     .TERMS(8)
   ) population_adder (
     .terms(population_terms),
@@ -436,17 +436,22 @@ module soe_bitmap_unit
   end
 
   // Job totals
+  // Runs that overlap can add up past 65,536 in a passed run list, so the
+  // cardinality stops there and the result stays in range.
+  logic [17:0] cardinality_sum;
   logic [16:0] cardinality_next;
   logic [15:0] runs_next;
 
   soe_prefix_adder #(
-    .WIDTH(17)
+    .WIDTH(18)
   ) cardinality_adder (
-    .a(cardinality),
+    .a({1'b0, cardinality}),
     .b(word_population),
     .carry_in(1'b0),
-    .sum(cardinality_next)
+    .sum(cardinality_sum)
   );
+
+  assign cardinality_next = cardinality_sum > 18'd65536 ? 17'd65536 : cardinality_sum[16:0];
 
   soe_prefix_adder #(
     .WIDTH(16)
