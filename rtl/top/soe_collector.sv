@@ -507,6 +507,7 @@ module soe_collector
   logic [SEQUENCE_BITS-1:0] desc_distance;
   logic [SEQUENCE_BITS-1:0] result_distance;
   logic record_hold;
+  logic record_peek_valid;
   logic [SEQUENCE_BITS-1:0] record_sequence_unused;
 
   always_ff @(posedge clk) begin
@@ -529,10 +530,28 @@ module soe_collector
   assign record_entry.errors = token_here_data[11:8];
   assign record_entry.tag = token_here_data[7:0];
 
+  // A stored record is released once the counts of results sent reach its
+  // own. It may then wait behind a record that the consumer has not taken
+  // while later queries' results go on, so the counts run on past it without
+  // bound. The release is kept in a flip-flop from the cycle the distances
+  // reach zero, before they could wrap, until the record is taken.
+  logic record_load;
+  logic record_released;
+  logic record_due;
+
   assign record_after = record_peek[SEQUENCE_BITS+63:64];
   assign desc_distance = descs_sent - record_after;
   assign result_distance = results_sent - record_after;
-  assign record_hold = desc_distance[SEQUENCE_BITS-1] || result_distance[SEQUENCE_BITS-1];
+  assign record_due = !desc_distance[SEQUENCE_BITS-1] && !result_distance[SEQUENCE_BITS-1];
+  assign record_hold = !record_released && !record_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_load) begin
+      record_released <= 1'b0;
+    end else if (record_peek_valid && record_due) begin
+      record_released <= 1'b1;
+    end
+  end
 
   soe_fifo #(
     .WIDTH(SEQUENCE_BITS + 64),
@@ -548,8 +567,8 @@ module soe_collector
     .hold(record_hold),
     .head_valid(cmp_valid),
     .head_data({record_sequence_unused, cmp_record}),
-    .head_load(),
-    .peek_valid(),
+    .head_load(record_load),
+    .peek_valid(record_peek_valid),
     .peek_data(record_peek),
     .level()
   );
@@ -561,6 +580,11 @@ module soe_collector
 
   lead_range: assert property (@(posedge clk) disable iff (!rst_n)
     desc_lead >= -1 && desc_lead <= DATA_DEPTH);
+
+  // The results sent move by one a cycle at most, so a waiting record meets
+  // its release at zero
+  record_release_in_step: assert property (@(posedge clk) disable iff (!rst_n)
+    record_peek_valid && !record_released |-> result_distance[SEQUENCE_BITS-1] || result_distance == '0);
 
   order_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(order_push && !order_pop && 32'(order_level) == ORDER_DEPTH + 1));
