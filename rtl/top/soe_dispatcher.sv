@@ -11,18 +11,17 @@ module soe_dispatcher
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic [TIME_BITS-1:0] cycle,
 
   // Descriptor heads
   input  logic a_head_valid,
   input  logic [31:0] a_head_desc,
   input  logic a_head_bad,
-  input  logic [TIME_BITS-1:0] a_head_time,
+  input  logic [TIME_BITS-1:0] a_head_age,
   output logic a_head_pop,
   input  logic b_head_valid,
   input  logic [31:0] b_head_desc,
   input  logic b_head_bad,
-  input  logic [TIME_BITS-1:0] b_head_time,
+  input  logic [TIME_BITS-1:0] b_head_age,
   output logic b_head_pop,
 
   // Beat heads
@@ -578,8 +577,8 @@ module soe_dispatcher
   logic [TIME_BITS-1:0] b_age;
   logic [TIME_BITS-1:0] age;
 
-  assign a_age = cycle - a_head_time;
-  assign b_age = cycle - b_head_time;
+  assign a_age = a_head_age;
+  assign b_age = b_head_age;
   assign age = pair_case ? (a_age < b_age ? a_age : b_age) : (a_alone ? a_age : b_age);
 
   always_ff @(posedge clk) begin

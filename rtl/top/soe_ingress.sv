@@ -12,7 +12,6 @@ module soe_ingress
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic [TIME_BITS-1:0] cycle,
 
   // Pins
   input  logic desc_valid,
@@ -27,7 +26,7 @@ module soe_ingress
   output logic head_valid,
   output logic [31:0] head_desc,
   output logic head_bad,
-  output logic [TIME_BITS-1:0] head_time,
+  output logic [TIME_BITS-1:0] head_age,
   input  logic head_pop,
 
   // Beat head
@@ -46,14 +45,13 @@ module soe_ingress
   localparam int COUNT_SPACE = COUNT_DEPTH + 1;
   localparam int DATA_DEPTH = 2;
   localparam int INDEX_BITS = 10;
-  localparam int DESC_WIDTH = 32 + 1 + TIME_BITS;
+  localparam int DESC_WIDTH = 32 + 1;
 
   // Descriptor pin registers
   logic desc_offered;
   logic desc_ready_copy;
   logic desc_ready_seen;
   logic [31:0] desc_pin;
-  logic [TIME_BITS-1:0] desc_pin_time;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,7 +65,6 @@ module soe_ingress
 
   always_ff @(posedge clk) begin
     desc_pin <= desc;
-    desc_pin_time <= cycle;
   end
 
   // Descriptor checks
@@ -116,7 +113,7 @@ module soe_ingress
     .rst_n(rst_n),
     .test_enable(1'b0),
     .push(desc_keep),
-    .push_data({desc_pin_time, pin_bad && !pin_marker, desc_pin}),
+    .push_data({pin_bad && !pin_marker, desc_pin}),
     .pop(head_pop),
     .pop_ready(1'b1),
     .hold(1'b0),
@@ -130,7 +127,35 @@ module soe_ingress
 
   assign head_desc = desc_head_entry[31:0];
   assign head_bad = desc_head_entry[32];
-  assign head_time = desc_head_entry[DESC_WIDTH-1:33];
+
+  // Descriptor ages
+  // A descriptor can wait without bound behind a stalled result stream, so
+  // each entry's age counts up from the pin register and stops at its
+  // largest value, where a time stamp would wrap. The ages move with the
+  // entries, the head's first.
+  localparam int ENTRIES = DESC_DEPTH + 1;
+
+  logic [ENTRIES-1:0][TIME_BITS-1:0] entry_age;
+  logic desc_pop;
+
+  assign desc_pop = head_pop && head_valid;
+  assign head_age = entry_age[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_age <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        logic [TIME_BITS-1:0] age;
+        age = desc_pop ? (entry + 1 < ENTRIES ? entry_age[entry + 1] : '0) : entry_age[entry];
+        if (desc_keep && 32'(entry) == 32'(desc_level) - 32'(desc_pop)) begin
+          entry_age[entry] <= TIME_BITS'(2);
+        end else begin
+          entry_age[entry] <= age == '1 ? age : age + 1'b1;
+        end
+      end
+    end
+  end
 
   // Type and count of the containers still arriving, as given, since the pin
   // register and the count check stand far apart

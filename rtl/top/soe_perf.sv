@@ -10,7 +10,6 @@ module soe_perf
 ) (
   input  logic clk,
   input  logic rst_n,
-  output logic [TIME_BITS-1:0] cycle,
 
   // Job decisions
   input  logic job_valid,
@@ -25,15 +24,6 @@ module soe_perf
   output logic [7:0] desc_latency,
   output logic [15:0] turnaround
 );
-
-  // Cycle counter for the descriptor timestamps
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cycle <= '0;
-    end else begin
-      cycle <= cycle + 1'b1;
-    end
-  end
 
   // Toggle edges
   logic [LANES-1:0] write_seen;

@@ -71,13 +71,12 @@ module soe_top
   // The top's own chains are stitched by the flow
   assign scan_out[31:24] = '0;
 
-  logic [TIME_BITS-1:0] cycle;
 
   // Ingress
   logic a_head_valid;
   logic [31:0] a_head_desc;
   logic a_head_bad;
-  logic [TIME_BITS-1:0] a_head_time;
+  logic [TIME_BITS-1:0] a_head_age;
   logic a_head_pop;
   logic a_beat_valid;
   logic [BEAT_BITS-1:0] a_beat_data;
@@ -87,7 +86,7 @@ module soe_top
   logic b_head_valid;
   logic [31:0] b_head_desc;
   logic b_head_bad;
-  logic [TIME_BITS-1:0] b_head_time;
+  logic [TIME_BITS-1:0] b_head_age;
   logic b_head_pop;
   logic b_beat_valid;
   logic [BEAT_BITS-1:0] b_beat_data;
@@ -102,7 +101,6 @@ module soe_top
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .cycle(cycle),
     .desc_valid(opa_desc_valid),
     .desc_ready(opa_desc_ready),
     .desc(opa_desc),
@@ -113,7 +111,7 @@ module soe_top
     .head_valid(a_head_valid),
     .head_desc(a_head_desc),
     .head_bad(a_head_bad),
-    .head_time(a_head_time),
+    .head_age(a_head_age),
     .head_pop(a_head_pop),
     .beat_valid(a_beat_valid),
     .beat_data(a_beat_data),
@@ -129,7 +127,6 @@ module soe_top
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .cycle(cycle),
     .desc_valid(opb_desc_valid),
     .desc_ready(opb_desc_ready),
     .desc(opb_desc),
@@ -140,7 +137,7 @@ module soe_top
     .head_valid(b_head_valid),
     .head_desc(b_head_desc),
     .head_bad(b_head_bad),
-    .head_time(b_head_time),
+    .head_age(b_head_age),
     .head_pop(b_head_pop),
     .beat_valid(b_beat_valid),
     .beat_data(b_beat_data),
@@ -182,16 +179,15 @@ module soe_top
   ) u_dispatcher (
     .clk(clk),
     .rst_n(core_rst_n),
-    .cycle(cycle),
     .a_head_valid(a_head_valid),
     .a_head_desc(a_head_desc),
     .a_head_bad(a_head_bad),
-    .a_head_time(a_head_time),
+    .a_head_age(a_head_age),
     .a_head_pop(a_head_pop),
     .b_head_valid(b_head_valid),
     .b_head_desc(b_head_desc),
     .b_head_bad(b_head_bad),
-    .b_head_time(b_head_time),
+    .b_head_age(b_head_age),
     .b_head_pop(b_head_pop),
     .a_beat_valid(a_beat_valid),
     .a_beat_last(a_beat_last),
@@ -453,7 +449,6 @@ module soe_top
   ) u_perf (
     .clk(clk),
     .rst_n(core_rst_n),
-    .cycle(cycle),
     .job_valid(job_valid),
     .job_lane(job_lane),
     .job_age(job_age),
