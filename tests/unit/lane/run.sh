@@ -17,7 +17,7 @@ verilator --binary --timing --assert -j 4 --top-module tb_lane \
   --Mdir "$out/obj" -o tb_lane $files > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 cd "$root"
 status=0
-for list in lane_unit_jobs lane_unit_random lane_unit_worst; do
+for list in lane_unit_jobs lane_unit_random lane_unit_worst lane_unit_cut; do
   "$out/obj/tb_lane" +verilator+rand+reset+2 +verilator+seed+7 +cases=tests/cases/$list.txt "$@" | tee "$out/$list.log"
   grep -q "^PASS" "$out/$list.log" || status=1
 done

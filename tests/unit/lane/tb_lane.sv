@@ -212,6 +212,11 @@ module tb_lane;
           values[(pattern == "high17" ? 32768 : 0) + 256 * word + 15 * index] = 1'b1;
         end
       end
+    end else if (pattern == "to_end") begin
+      // Runs of six values 1,000 apart from 100, and a last run from 65,000
+      // to 65,535
+      for (int index = 0; index < amount - 1; index++) values[100 + 1000 * index +: 6] = '1;
+      values[65535:65000] = '1;
     end else if (ctype == RUN) begin
       int average = amount > 0 ? 65536 / (2 * amount) : 1;
       int position = random_below(average);
@@ -269,6 +274,21 @@ module tb_lane;
     if (ctype != BITMAP && used != 0) begin
       for (int slot = used; slot < 16; slot++) beats[beats.size() - 1][16 * slot +: 16] = '0;
     end
+    return beats;
+  endfunction
+
+  // The run that ends at 65,535 is sent with a length field of 60,000, so that
+  // it reaches past the end and must come back cut
+  function automatic beat_queue_t lengthen_last_run(int ctype, int count, beat_queue_t beats, ref bit lengthened);
+    int beat;
+    int slot;
+    if (ctype != RUN || count == 0) return beats;
+    beat = (count - 1) / 8;
+    slot = (count - 1) % 8;
+    if (int'(beats[beat][32 * slot +: 16]) + int'(beats[beat][32 * slot + 16 +: 16]) != 65535) return beats;
+    if (int'(beats[beat][32 * slot +: 16]) + 60000 <= 65535) $fatal(1, "run at %0d too low to reach past 65,535", beats[beat][32 * slot +: 16]);
+    beats[beat][32 * slot + 16 +: 16] = 16'd60000;
+    lengthened = 1'b1;
     return beats;
   endfunction
 
@@ -355,6 +375,12 @@ module tb_lane;
       job.a_beats = make_beats(job.a_type, a_values, job.a_count);
       job.b_beats = make_beats(job.b_type, b_values, job.b_count);
       expect_result(job, a_values, b_values);
+      if (flags == "overrun") begin
+        bit lengthened = 1'b0;
+        if (job.job != 2) job.a_beats = lengthen_last_run(job.a_type, job.a_count, job.a_beats, lengthened);
+        if (job.job != 1) job.b_beats = lengthen_last_run(job.b_type, job.b_count, job.b_beats, lengthened);
+        if (!lengthened) $fatal(1, "%s: no run ends at 65,535 to lengthen", name);
+      end
       jobs.push_back(job);
     end
     $fclose(file);
@@ -496,8 +522,10 @@ module tb_lane;
       if (collect_ctrl.first != (expected.beat == 0)) fail($sformatf("job %0d beat %0d first flag", expected.job, expected.beat));
       if (collect_ctrl.last != (expected.beat == job.result_beats.size() - 1)) fail($sformatf("job %0d beat %0d last flag", expected.job, expected.beat));
       if (collect_data != job.result_beats[expected.beat]) begin
-        fail($sformatf("job %0d (%s) beat %0d data %h expected %h", expected.job, job.name, expected.beat,
-                       collect_data[63:0], job.result_beats[expected.beat][63:0]));
+        int word = 0;
+        while (collect_data[32 * word +: 32] == job.result_beats[expected.beat][32 * word +: 32]) word++;
+        fail($sformatf("job %0d (%s) beat %0d word %0d data %h expected %h", expected.job, job.name, expected.beat,
+                       word, collect_data[32 * word +: 32], job.result_beats[expected.beat][32 * word +: 32]));
       end
       if (collect_ctrl.first) begin
         desc = collect_ctrl.desc;

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Builds and runs the top smoke test, with the lane RTL when LANE=real
-# (plusargs: +workload +fixed_lane_delay +seed=N +percent=N +corrupt)
+# (plusargs: +workload or +workload=CASE, +fixed_lane_delay +seed=N +percent=N +corrupt)
 set -eu
 cd "$(dirname "$0")/../../.."
 build=build/unit/top

@@ -143,6 +143,12 @@ struct Source {
   bool done() const { return next_desc == items.size() && next_beat == beat_index.size(); }
 };
 
+// An output channel's offer at the last clock edge
+struct Offer {
+  bool waiting = false;
+  std::vector<uint32_t> payload;
+};
+
 struct Sink {
   std::vector<uint64_t> descs;
   std::vector<Beat> beats;
@@ -178,6 +184,15 @@ class Bench {
   size_t first_beats_seen = 0;
   std::vector<uint64_t> a_first_cycles;
   bool in_result = false;
+
+  // Consumer patterns: res_ready held low until a cycle, or each output
+  // channel taking at most one transfer in take_interval cycles
+  uint64_t hold_res_until = 0;
+  int take_interval = 0;
+  uint64_t taken_at[3] = {0, 0, 0};
+  Offer desc_offer;
+  Offer beat_offer;
+  Offer record_offer;
 
   // Register port driver, on reg_clk
   enum { REG_IDLE, REG_WAIT_ACK, REG_WAIT_LOW } reg_state = REG_IDLE;
@@ -263,6 +278,23 @@ class Bench {
     }
   }
 
+  // Run to a time between clock edges
+  void run_until(uint64_t when) {
+    while (std::min(next_clk, next_reg) < when) {
+      step();
+    }
+    time_ps = when;
+    Verilated::threadContextp()->time(time_ps);
+  }
+
+  void core_reset() {
+    current = nullptr;
+    top->rst_n = 0;
+    run_ns(40);
+    top->rst_n = 1;
+    run_ns(100);
+  }
+
   void run_cycles(uint64_t count) {
     uint64_t end = cycles + count;
     while (cycles < end) {
@@ -270,8 +302,41 @@ class Bench {
     }
   }
 
+  void check_offer(Offer &offer, const char *channel, bool valid, bool ready, const std::vector<uint32_t> &payload) {
+    if (offer.waiting) {
+      if (!valid) {
+        fail(std::string(channel) + " valid fell without a transfer at cycle " + std::to_string(cycles));
+      } else if (payload != offer.payload) {
+        fail(std::string(channel) + " payload changed before its transfer at cycle " + std::to_string(cycles));
+      }
+    }
+    offer.waiting = valid && !ready;
+    offer.payload = payload;
+  }
+
+  // Each output holds valid and its payload until the transfer
+  void check_offers() {
+    if (!top->rst_n) {
+      desc_offer.waiting = false;
+      beat_offer.waiting = false;
+      record_offer.waiting = false;
+      return;
+    }
+    std::vector<uint32_t> desc = {static_cast<uint32_t>(top->res_desc), static_cast<uint32_t>(top->res_desc >> 32)};
+    check_offer(desc_offer, "res_desc", top->res_desc_valid, top->res_desc_ready, desc);
+    std::vector<uint32_t> beat(9);
+    for (int w = 0; w < 8; w++) {
+      beat[w] = top->res_data[w];
+    }
+    beat[8] = top->res_last;
+    check_offer(beat_offer, "res", top->res_valid, top->res_ready, beat);
+    std::vector<uint32_t> record = {static_cast<uint32_t>(top->cmp_record), static_cast<uint32_t>(top->cmp_record >> 32)};
+    check_offer(record_offer, "cmp", top->cmp_valid, top->cmp_ready, record);
+  }
+
   // Transfers at this rising edge of clk
   void before_clk() {
+    check_offers();
     if (top->opa_desc_valid && top->opa_desc_ready) {
       a.next_desc++;
       a.desc_valid = false;
@@ -300,8 +365,10 @@ class Bench {
     }
     if (top->res_desc_valid && top->res_desc_ready) {
       sink.descs.push_back(top->res_desc);
+      taken_at[0] = cycles;
     }
     if (top->res_valid && top->res_ready) {
+      taken_at[1] = cycles;
       Beat beat(8);
       for (int w = 0; w < 8; w++) {
         beat[w] = top->res_data[w];
@@ -315,6 +382,7 @@ class Bench {
       }
     }
     if (top->cmp_valid && top->cmp_ready) {
+      taken_at[2] = cycles;
       sink.records.push_back(top->cmp_record);
       sink.results_at_record.push_back(std::min(sink.results_done, sink.descs.size()));
     }
@@ -368,7 +436,15 @@ class Bench {
     top->opb_desc = desc;
     top->opb_valid = data_valid;
     top->opb_last = last;
-    if (bursts) {
+    if (take_interval) {
+      top->res_desc_ready = cycles >= taken_at[0] + take_interval;
+      top->res_ready = cycles >= taken_at[1] + take_interval;
+      top->cmp_ready = cycles >= taken_at[2] + take_interval;
+    } else if (hold_res_until) {
+      top->res_desc_ready = 1;
+      top->res_ready = cycles >= hold_res_until;
+      top->cmp_ready = 1;
+    } else if (bursts) {
       // Each ready holds its level for a while, so one channel can stall
       // for long stretches while the others run
       for (int i = 0; i < 3; i++) {
@@ -407,7 +483,7 @@ class Bench {
     }
   }
 
-  uint32_t reg_access(bool write, uint8_t address, uint32_t data) {
+  void raise_request(bool write, uint8_t address, uint32_t data) {
     while (reg_busy) {
       step();
     }
@@ -421,6 +497,10 @@ class Bench {
     top->reg_req = 1;
     reg_busy = true;
     reg_state = REG_WAIT_ACK;
+  }
+
+  uint32_t reg_access(bool write, uint8_t address, uint32_t data) {
+    raise_request(write, address, data);
     uint64_t limit = time_ps + 2000000;
     while (reg_busy && time_ps < limit) {
       step();
@@ -470,7 +550,8 @@ class Bench {
       fail(tag + "results " + std::to_string(sink.descs.size()) + " expected " + std::to_string(c.results.size()));
     }
     size_t beat = 0;
-    for (size_t r = 0; r < std::min(sink.descs.size(), c.results.size()); r++) {
+    bool missing = false;
+    for (size_t r = 0; r < std::min(sink.descs.size(), c.results.size()) && !missing; r++) {
       if (sink.descs[r] != c.results[r].desc) {
         char text[160];
         std::snprintf(text, sizeof text, "%sresult %zu descriptor %016llx expected %016llx", tag.c_str(), r,
@@ -480,7 +561,8 @@ class Bench {
       }
       for (size_t n = 0; n < c.results[r].beats; n++, beat++) {
         if (beat >= sink.beats.size()) {
-          fail(tag + "result beats missing");
+          fail(tag + "result beats missing from result " + std::to_string(r));
+          missing = true;
           break;
         }
         if (sink.beats[beat] != c.expect[c.results[r].offset + n]) {
@@ -526,6 +608,111 @@ void check_counters(Bench &bench, const Case &c) {
   }
 }
 
+// One OR query of array containers on A alone, keys 0 up, each passed
+// unchanged; B has only its markers
+Case pass_case(const std::string &name, const std::vector<uint32_t> &sizes, uint32_t tag) {
+  Case c;
+  c.name = name;
+  c.a.push_back({0x90000000u | tag, 0, 0});
+  c.b.push_back({0x90000000u | tag, 0, 0});
+  c.b.push_back({0xC0000000u, 0, 0});
+  uint64_t total = 0;
+  for (uint32_t key = 0; key < sizes.size(); key++) {
+    uint32_t count = sizes[key];
+    size_t beats = (count + 15) / 16;
+    c.a.push_back({(count << 16) | key, c.beats.size(), beats});
+    uint64_t desc = key | (uint64_t(count) << 20) | (uint64_t(beats) << 40) | (uint64_t(tag) << 56);
+    c.results.push_back({desc, c.expect.size(), beats});
+    for (size_t n = 0; n < beats; n++) {
+      Beat beat(8, 0);
+      for (uint32_t i = 16 * n; i < std::min<uint32_t>(count, 16 * n + 16); i++) {
+        beat[(i % 16) / 2] |= (key + 11 * i) << (16 * (i % 2));
+      }
+      c.beats.push_back(beat);
+      c.expect.push_back(beat);
+    }
+    total += count;
+  }
+  c.a.push_back({0xC0000000u, 0, 0});
+  c.records.push_back(tag | (uint64_t(sizes.size()) << 14) | (total << 31));
+  c.counters = {{"QUERIES", 1}, {"PAIRS", 0}, {"PASSES", uint32_t(sizes.size())}, {"DROPS", 0},
+                {"RESULTS", uint32_t(sizes.size())}, {"ERRORS", 0}};
+  return c;
+}
+
+// A register transfer on SCRATCH with rst_n falling offset ps after reg_req
+// rises. Gives the first problem seen, or an empty string.
+std::string reset_in_transfer(Bench &bench, bool write, uint64_t offset) {
+  uint32_t held = 0x3C5A0000u | static_cast<uint32_t>(offset / 500);
+  uint32_t data = 0xA5C30000u | static_cast<uint32_t>(offset / 500);
+  if (!write) {
+    bench.reg_write(0x24, held);
+  }
+  bench.raise_request(write, 0x24, write ? data : 0);
+  uint64_t fall = bench.time_ps + offset;
+  uint64_t release = fall + 40000;
+  bench.run_until(fall);
+  bool dropped = !bench.top->reg_ack;
+  bench.top->rst_n = 0;
+  bench.top->eval();
+
+  // reg_ack falls by the third reg_clk edge and stays low until the core
+  // side is out of reset. The watch ends at the first reg_clk edge after the
+  // second clk edge of the release, before which no fresh access can have
+  // been acknowledged.
+  std::string problem;
+  int reg_edges = 0;
+  int clk_edges = 0;
+  bool reg_rise = false;
+  auto watch = [&]() {
+    bool clk_before = bench.top->clk;
+    bool reg_before = bench.top->reg_clk;
+    bench.step();
+    reg_rise = !reg_before && bench.top->reg_clk;
+    reg_edges += reg_rise;
+    clk_edges += bench.top->rst_n && !clk_before && bench.top->clk;
+    if (!bench.top->reg_ack) {
+      dropped = true;
+    } else if (problem.empty() && dropped) {
+      problem = bench.top->rst_n ? "reg_ack high before the core was out of reset" : "reg_ack rose during the core reset";
+    } else if (problem.empty() && reg_edges >= 3) {
+      problem = "reg_ack still high at the third reg_clk edge of the core reset";
+    }
+  };
+  while (std::min(bench.next_clk, bench.next_reg) < release) {
+    watch();
+  }
+  bench.run_until(release);
+  bench.top->rst_n = 1;
+  bench.top->eval();
+  bool waiting = bench.reg_state == Bench::REG_WAIT_ACK;
+  while (clk_edges < 2) {
+    watch();
+  }
+  do {
+    watch();
+  } while (!reg_rise);
+
+  // A request still waiting at the release is served afresh after the reset
+  // of the bank, and one acknowledged before it was undone by that reset
+  uint64_t limit = bench.time_ps + 2000000;
+  while (bench.reg_busy && bench.time_ps < limit) {
+    bench.step();
+  }
+  if (bench.reg_busy) {
+    return problem.empty() ? "request not acknowledged after the core reset" : problem;
+  }
+  uint32_t result = write ? bench.reg_read(0x24) : bench.reg_result;
+  uint32_t expected = write ? (waiting ? data : 0) : (waiting ? 0 : held);
+  if (problem.empty() && result != expected) {
+    char text[120];
+    std::snprintf(text, sizeof text, "%s %08x expected %08x", write ? "SCRATCH read back" : "read data", result,
+                  expected);
+    problem = text;
+  }
+  return problem;
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -533,6 +720,7 @@ int main(int argc, char **argv) {
   std::string root = "tests/cases";
   bool corrupt = false;
   bool workload = false;
+  std::string workload_case = "workload";
   unsigned seed = 1;
   int percent = 70;
   for (int i = 1; i < argc; i++) {
@@ -545,6 +733,10 @@ int main(int argc, char **argv) {
     }
     if (arg == "+workload") {
       workload = true;
+    }
+    if (arg.rfind("+workload=", 0) == 0) {
+      workload = true;
+      workload_case = arg.substr(10);
     }
     if (arg.rfind("+seed=", 0) == 0) {
       seed = static_cast<unsigned>(std::stoul(arg.substr(6)));
@@ -711,10 +903,60 @@ int main(int argc, char **argv) {
     fail("SCRATCH lost by a register reset");
   }
 
+  // Result beats held back while the descriptors are taken
+  Case held = pass_case("held results", std::vector<uint32_t>(30, 3), 0x3C);
+  bench.reg_write(0x28, 1);
+  bench.hold_res_until = bench.cycles + 400;
+  bench.run_case(held, 0, 30000);
+  bench.hold_res_until = 0;
+  check_counters(bench, held);
+  std::printf("%s: %zu results, %zu records\n", held.name.c_str(), bench.sink.descs.size(), bench.sink.records.size());
+  bench.core_reset();
+
+  // Each channel takes one transfer every 7 or 14 cycles. A result of two
+  // beats among every nine lets the descriptors run further ahead of the
+  // beats with each one. The stand-in lane needs the slower consumer to
+  // build that lead.
+  std::vector<uint32_t> sizes;
+  for (int key = 0; key < 90; key++) {
+    sizes.push_back(key % 9 == 0 ? 20 : 3);
+  }
+  for (int interval : {7, 14}) {
+    Case paced = pass_case("results taken every " + std::to_string(interval) + " cycles", sizes, 0x3D);
+    bench.reg_write(0x28, 1);
+    bench.take_interval = interval;
+    bench.run_case(paced, 0, 30000);
+    bench.take_interval = 0;
+    check_counters(bench, paced);
+    std::printf("%s: %zu results, %zu records\n", paced.name.c_str(), bench.sink.descs.size(),
+                bench.sink.records.size());
+    bench.core_reset();
+  }
+
+  // Core reset swept over register writes and reads of SCRATCH
+  bench.raise_request(false, 0x00, 0);
+  uint64_t start = bench.time_ps;
+  while (bench.reg_busy) {
+    bench.step();
+  }
+  uint64_t transfer = bench.time_ps - start;
+  for (bool write : {true, false}) {
+    int positions = 0;
+    int failed = 0;
+    for (uint64_t offset = 0; offset <= transfer; offset += 500, positions++) {
+      std::string problem = reset_in_transfer(bench, write, offset);
+      if (!problem.empty()) {
+        fail("core reset " + std::to_string(offset) + " ps into a " + (write ? "write: " : "read: ") + problem);
+        failed++;
+      }
+    }
+    std::printf("core reset in a %s: %d of %d positions failed\n", write ? "write" : "read", failed, positions);
+  }
+
   // Sustained workload: cycles per pair at the result port, each stretch
   // from its pair 12 to its last pair
   if (workload) {
-    Case work = load_case(root, "workload");
+    Case work = load_case(root, workload_case);
     bench.reg_write(0x28, 1);
     bench.a_first_cycles.clear();
     bench.run_case(work, 0, 400000);
