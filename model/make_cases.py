@@ -594,6 +594,24 @@ def stretch_streams(stretches, pairs, combinations):
     return streams
 
 
+def case_interval_worst(rng):
+    # The turnaround review's array ANDNOT run pair (review_andnot_array_gaps)
+    # in every pair of one stretch, for the pair interval on the worst data
+    # known. The testbench's workload keeps its own stretches.
+    odd = list(range(1, 256, 2))
+    values = [256 * word + index for word in odd[:124] for index in range(33)] + [256 * word for word in odd[124:]]
+    b_runs = single_runs(range(0, 32, 2), 121) + single_runs([32], 112)
+    stretches = [
+        ("array ANDNOT run, the worst data of the turnaround review", m.ANDNOT,
+         [lambda key: m.array_container(key, values)], [lambda key: m.run_container(key, b_runs)]),
+    ]
+    return stretch_streams(stretches, WORKLOAD_PAIRS, combinations=True), [
+        "Pair interval on the worst data known: one ANDNOT query of %d pairs, every pair A an array of 4,096" % WORKLOAD_PAIRS,
+        "values (33 from bit 0 of each odd word 1 to 247, one at bit 0 of words 249, 251, 253 and 255) and B a",
+        "run list of 2,048 single-value runs at a pitch of 2 (121 in each even word 0 to 30, 112 in word 32).",
+    ]
+
+
 def clustered_bitmaps(rng, words):
     target = []
     for word in range(256):
@@ -995,6 +1013,13 @@ def review_pairs(bounds):
     b_runs = single_runs(range(0, 32, 2), 121) + single_runs([32], 112)
     pairs.append(WorstPair("review_andnot_array_gaps", m.ANDNOT, m.ARRAY, m.bits_from_values(values),
                            m.RUN, m.bits_from_runs(b_runs), bounds["r8_stream_and_andnot_array"], True))
+
+    # The same A against one run fewer, 122 in word 14 and 119 in word 28
+    counts = {word: 121 for word in range(0, 32, 2)}
+    counts.update({14: 122, 28: 119, 32: 112})
+    b_runs = [run for word, count in counts.items() for run in single_runs([word], count)]
+    pairs.append(WorstPair("review_andnot_array_uneven", m.ANDNOT, m.ARRAY, m.bits_from_values(values),
+                           m.RUN, m.bits_from_runs(b_runs), bounds["r8_stream_and_andnot_array"], True))
     return pairs
 
 
@@ -1136,6 +1161,7 @@ CASES = (
     ("queued", case_queued, 108),
     ("worst", case_worst, 109),
     ("lane_copies", case_lane_copies, 110),
+    ("interval_worst", case_interval_worst, 111),
 )
 
 
