@@ -420,7 +420,8 @@ Both resets are asserted asynchronously. Both clocks must run while either
 reset is low, because the logic behind the synchronizers resets
 synchronously and the 40 ns covers the clock edges of the synchronizers,
 the lane reset pipeline and the other domain (the specification, section
-Clocks and resets).
+Clocks and resets). Outside the resets, reg_clk may stop while no register
+access is under way. The streams do not need it.
 
 The resets need no order. At power-up both must be asserted, together or
 one after the other, for every register to reach its reset value. Later
@@ -596,10 +597,19 @@ the project's own open items:
    * - Item
      - Figure
      - Run
-   * - Lane turnaround on the bench's worst data
-     - 1,496 cycles against 1,100, and 1,545 on the worst data known
-       since (the specification's Lane turnaround)
-     - bench runs of make signoff on b4db76a and on 9146729
+   * - Lane turnaround
+     - at most 1,584 cycles for any data and 1,567 for an array ANDNOT
+       run (the specification's Lane turnaround), against 1,100; 1,547
+       measured on an array ANDNOT run pair alone in a lane, and 1,549 in
+       the engine on 60 such pairs back to back
+     - lane unit test and the top's smoke test with the lane RTL (case
+       interval_worst) at f19e6eb
+   * - Pair interval on the worst pairs
+     - 259.17 cycles a pair against 256 on 60 pairs of the array ANDNOT
+       run data, since their jobs take longer than 1,520 cycles; 256.00 on
+       the bench's workload
+     - the top's smoke test with the lane RTL (case interval_worst) at
+       f19e6eb
    * - Lane outline and die
      - 37,298 um2 against 33,300, and 262,079 um2 against 236,000
      - whole sign-off runs of make signoff on b4db76a

@@ -131,11 +131,12 @@ channel's output register, because a registered ready would halve the rate.
      - west
      - scan chains; scan_out is driven by the stitched chains
 
-A result's descriptor and its beats travel on separate channels. The
-descriptor of a result is offered no later than its first beat, and the
-descriptors and beats of successive results keep one order. The consumer may
-take them in any interleaving. cmp_valid rises only after every result of its
-query has been taken on both result channels.
+On an operand stream, a container's beats may be offered before, with or after
+its descriptor. A result's descriptor and its beats travel on separate
+channels. The descriptor of a result is offered no later than its first beat,
+and the descriptors and beats of successive results keep one order. The
+consumer may take them in any interleaving. cmp_valid rises only after every
+result of its query has been taken on both result channels.
 
 Lane ports
 ----------
@@ -304,7 +305,8 @@ synchronizer.
        operand write to the last beat of its result leaving the lane;
        saturates at 65,535
 
-Counters are 32 bits and wrap. A read of any other address returns 0, and a
+Counters are 32 bits and wrap. Bits that the table does not list read as 0,
+and writes to them have no effect. A read of any other address returns 0, and a
 write to it, or to a read-only register, has no effect. Every access is
 acknowledged.
 
@@ -357,12 +359,11 @@ ended and a new access has completed.
        reset of the bank. reg_ack stays low until the core is out of reset;
        the request is then served afresh
    * - 2 (reg_ack high)
-     - reg_ack falls by the third reg_clk edge after rst_n falls, with
-       reg_req still high. The read data shown before was valid. The request
-       is served again after the reset if it is still high
+     - reg_ack falls as rst_n falls, without waiting for a reg_clk edge,
+       with reg_req still high. The read data shown before was valid. The
+       request is served again after the reset if it is still high
    * - 3 (reg_req low, reg_ack high)
-     - reg_ack falls by the third reg_clk edge after rst_n falls, or earlier
-       as the handshake ends
+     - reg_ack falls as rst_n falls, without waiting for a reg_clk edge
    * - the first reg_clk cycle after rst_n rises
      - a request raised then is held and served once the core side is out of
        reset, about 6 reg_clk cycles later

@@ -242,7 +242,8 @@ that are not in B). Its type follows from its cardinality c:
 * c up to 4,096: array;
 * otherwise: bitmap.
 
-A passed container is returned in its own type with the same values. Its
+A passed container is returned in its own type with the same values. A passed
+run list keeps its runs as they came, so touching runs are not merged. Its
 cardinality is computed by the lane, a passed run that reaches past 65,535 is
 returned cut at 65,535, and a passed empty container is not returned.
 
@@ -303,8 +304,10 @@ runs, 256 for a bitmap and for a reserved type, computed from the count as
 given even where a count out of range makes it more than 256. Beats past the
 expected number, up to ``last``, are discarded, and a ``last`` before it ends
 the container early. A lane stores at most 256 beats of a container, and a
-job with more is bad anyway. Either way the count flag is set and the container's job is
-marked bad, so that the lane returns no result for it.
+job with more is bad anyway. Either way the container's job is marked bad, so
+that the lane returns no result for it. The count flag is set only where the
+beats disagree with the count. A count out of range whose beats agree with it
+sets the descriptor flag alone, and its job is bad.
 
 The pairing loop compares two 16-bit keys held in flip-flops at the heads of
 the descriptor FIFOs, pops one or both, and loads the next heads in the same
@@ -480,7 +483,8 @@ Lane
 A job runs in up to four phases: load, compute, convert and drain. The
 buffers are single-port, so load and compute follow one another, but a
 conversion and the drain of its result overlap (below). The method depends
-on the types and the operation.
+on the types and the operation. A run list is written to its buffer with
+every run cut at 65,535, so a passed run list drains as a result must leave.
 
 .. list-table:: Lane methods
    :header-rows: 1
@@ -644,7 +648,10 @@ Throughput and latency
      - Steady-state cycles per pair of full containers at the result port:
        the cycles between the last result beats of pair 12 and pair N, over
        N minus 12, with N at least 60. Taken for each type-pair stretch of
-       the workload and reported as the worst.
+       the workload and reported as the worst. A stretch holds one type pair
+       and operation, containers drawn from pools of two a stream (pair k,
+       counted from 0, takes A[k mod 2] and B[(k div 2) mod 2]), and a
+       result for every pair.
    * - lane_turnaround_cycles
      - at most 1,100
      - The most cycles from a lane's first operand write to its last result
@@ -691,7 +698,8 @@ around in
    T = 256 + C + X + 23
 
 cycles, where C is the compute after the load and X the convert and drain
-cycles. For a result drained from R, X is its beat count N, at most 256.
+cycles. For a result drained from R, X is its beat count N, at most 256. A pass
+counts during its load, so C = 0 and it turns around within 535 cycles.
 For a converted result the lane publishes 8 + max(0, B - N) cycles after
 the conversion starts, where B is the converter's cycle count (Lane
 section), so X is at most 8 + max(B, N). To meet 1,100 cycles with a full
@@ -810,11 +818,11 @@ The bounds below follow from the schedule's rules and hold for any data:
      - 520
      - 1,567
      - array ANDNOT run, A with 33 values from bit 0 of each odd word 1
-       to 247 and one in each of words 249 to 255, B with 121 single-
-       value runs at a pitch of 2 in each even word 0 to 30 and 112 in
-       word 32
-     - 1,544
-     - 1,545
+       to 247 and one at bit 0 of each of words 249, 251, 253 and 255, B
+       with 2,047 single-value runs at a pitch of 2, 121 in each even word
+       0 to 30 except 122 in word 14 and 119 in word 28, and 112 in word 32
+     - 1,543
+     - 1,547
    * - word stream, run AND run, run result
      - 768
      - 537
@@ -855,7 +863,9 @@ at every word: a side pays nearly two steps for every 16 values of words
 that hold a little over 16 values or 8 runs, an OR takes the sides' words
 one after the other where they lie in words of their own, and the converter
 pays three cycles for a word of 33 values. The turnaround goal is open in
-the project's pending list with the bench's figure.
+the project's pending list, with the bound and the largest turnaround
+measured. The pair interval is open there too for a stretch of such pairs,
+since its jobs take longer than 1,520 cycles.
 
 Schedules without rounding at every word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1019,8 +1029,14 @@ straight through, so that a tester controls every reset.
 
 Each side sees the other's reset through two ordinary flip-flops
 (``soe_sync``) in its own clock, for both edges, before any logic uses it.
+The one exception is reg_ack. An acknowledge that the core side raised just
+before its reset would pass its own synchronizer up to two edges ahead of the
+core's reset state, so the core reset also clears reg_ack at once, through a
+reset synchronizer in reg_clk that is released with the two-flop copy. This
+flip-flop has an asynchronous clear and stays out of the scan chains.
 Every ready, valid and acknowledge output is low while the logic behind it is
-in reset.
+in reset. The stream outputs fall at the first clk edge after rst_n falls, so
+a transfer at that edge belongs to the traffic that the reset cuts.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -1031,17 +1047,17 @@ in reset.
    * - rst_n
      - 40 ns
      - 2 clk edges of synchronizer, 4 of lane reset pipeline, the collector
-       and dispatcher, and 3 reg_clk edges for the register side to see it
-       (15 ns), with margin
+       and dispatcher, and 3 reg_clk edges for the register side's request
+       gate and acknowledge synchronizer to clear (15 ns), with margin
    * - reg_rst_n
      - 40 ns
      - 2 reg_clk edges of synchronizer and 2 clk edges for the core side to
        see it, with margin
 
 A core reset alone clears the ingress units, dispatcher, lanes, collector and
-register bank. The register side drops reg_ack by the third reg_clk edge
-after rst_n falls, and holds any new request until the core side is out of
-reset. A register reset alone clears the register side; the core side drops
+register bank. The register side clears reg_ack as soon as rst_n falls,
+through a reset synchronizer of the core reset in reg_clk, and holds it and
+any new request until the core side is out of reset. A register reset alone clears the register side; the core side drops
 its acknowledge and the stream traffic goes on. :doc:`interface` states the
 outcome of a transfer cut in each phase.
 
