@@ -4,7 +4,7 @@
 # again, and takes back a round that ends worse. Cell moves and the finish
 # of setup repair are left out, since both may change the clock tree.
 proc repair_routed {} {
-  repair_routed_timing -rounds 3 \
+  repair_routed_timing -rounds 10 \
     -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
     -repair_args {-skip_cell_moves -skip_last_gasp} -hold_args {-skip_cell_moves} \
