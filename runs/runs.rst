@@ -645,3 +645,47 @@ and the mutation check run on every landing.
      - 0
      - 535 added, 419 resized
      - make_signoff.rst
+   * - cut of passed runs as a compare on the write side
+     - soe_lane
+     - 00a83c6
+     - GDS (flow's final report)
+     - +37.1
+     - 0
+     - +19.0
+     - n/a
+     - 0
+     - n/a
+     - stream_and_reset_faults.rst
+   * - cut as a prefix tree on the write side (not committed)
+     - soe_lane
+     - n/a
+     - global route, failed (GRT-0116)
+     - n/a
+     - n/a
+     - n/a
+     - congested, 19% of the die over capacity
+     - n/a
+     - 86,761
+     - stream_and_reset_faults.rst
+   * - runs to cut flagged in the forward register, and the other mends
+     - soe_lane
+     - 8e7bf72
+     - GDS (flow's final report)
+     - +24.8
+     - 0
+     - +18.8
+     - 13,043 tracks, 1 edge short
+     - 0
+     - 85,714
+     - stream_and_reset_faults.rst
+   * - the mends, lane sized for the top's aspect
+     - soe_top
+     - 8e7bf72
+     - GDS (flow's final report)
+     - +12.4
+     - 0
+     - +11.9
+     - 731 tracks
+     - 0
+     - 20,333
+     - stream_and_reset_faults.rst
