@@ -8,10 +8,12 @@ reset synchronizers and scan chains, and six copies of the lane partition
 comes in two revisions with the same outline, pins and power grid, the base
 revision and the ECO revision with tighter hold and transition margins.
 
-Measured figures come from make signoff on a clean checkout of commit
-cb60c57. Release 1.0 (commit b4db76a) has the same RTL, flow and
-constraints, and its make signoff built the same layouts byte for byte.
-Each figure names its run: the whole sign-off run of a level, one of the
+Commit 9b14cb2 mends faults of release 1.0's RTL and lays out both levels
+again, with the lane 0.864 um wider so that the block keeps 1.3 tall to 1
+wide. The outline, the pins and the open items below are measured on its
+make signoff. The other figures come from make signoff on a clean checkout
+of commit cb60c57, whose layouts release 1.0 (commit b4db76a) has byte for
+byte, and have not been taken again on 9b14cb2. Each figure names its run: the whole sign-off run of a level, one of the
 project's own checks (clock, target, scan flush or flat-timing check), or
 the layout itself (the final DEF, the lane's abstract and the logs of the
 flow's stages). No level is signed off (see Open items).
@@ -19,7 +21,7 @@ flow's stages). No level is signed off (see Open items).
 Outline and pins
 ----------------
 
-.. list-table:: Outline, final DEF of make signoff on cb60c57
+.. list-table:: Outline, final DEF of make signoff on 9b14cb2
    :header-rows: 1
 
    * - Level
@@ -27,15 +29,15 @@ Outline and pins
      - Area (um2)
      - Goal (um2)
    * - soe_top
-     - 447.930 x 585.090
-     - 262,079
+     - 449.658 x 585.090
+     - 263,090
      - 236,000, open
    * - soe_lane, six inside the top
-     - 216.864 x 171.990
-     - 37,298
+     - 217.728 x 171.990
+     - 37,447
      - 33,300, open
 
-The block is built in R0, 1.31 times as tall as it is wide, with the six
+The block is built in R0, 1.30 times as tall as it is wide (1.3012), with the six
 lanes in two columns over a band of top logic along the south edge. All
 signal pins are on the south and west edges, and the north and east edges
 carry none. The west pins lie between y = 1.6 and 40.6 um, level with the
@@ -45,7 +47,7 @@ band.
    :width: 240
    :alt: soe_top after routing, six lanes over the band of top logic
 
-.. list-table:: Signal pins, final DEF of make signoff on cb60c57 (centres
+.. list-table:: Signal pins, final DEF of make signoff on 9b14cb2 (centres
    from the south-west corner, R0)
    :header-rows: 1
 
@@ -57,22 +59,22 @@ band.
    * - opa_* (operand A)
      - south
      - M5
-     - x 1.308 to 149.436
+     - x 1.308 to 150.012
      - 293
    * - res_* (result)
      - south
      - M5
-     - x 149.820 to 297.804
+     - x 150.396 to 299.244
      - 325
    * - clk
      - south
      - M5
-     - x 223.932, among the result pins
+     - x 224.940, among the result pins
      - 1
    * - opb_* (operand B)
      - south
      - M5
-     - x 298.572 to 446.652
+     - x 299.628 to 448.380
      - 293
    * - rst_n
      - west
@@ -587,9 +589,8 @@ layout, so these figures are estimates:
 Open items
 ----------
 
-Release 1.0 is commit b4db76a, whose layouts are those of cb60c57 byte for
-byte. The sign-off pending list carries the goals that the block misses and
-the project's own open items:
+The sign-off pending list carries the goals that the block misses and the
+project's own open items, here as of make signoff on 9b14cb2:
 
 .. list-table::
    :header-rows: 1
@@ -611,20 +612,24 @@ the project's own open items:
      - the top's smoke test with the lane RTL (case interval_worst) at
        f19e6eb
    * - Lane outline and die
-     - 37,298 um2 against 33,300, and 262,079 um2 against 236,000
-     - whole sign-off runs of make signoff on b4db76a
+     - 37,447 um2 against 33,300, and 263,090 um2 against 236,000
+     - whole sign-off runs of make signoff on 9b14cb2
    * - Bench time
-     - 58 to 63 s against 40 s
-     - the four whole sign-off runs of make signoff on b4db76a
-   * - Mutation survivors that no test catches and no proof settles
-     - three in the lane and two at the top, every share passing (lane
-       93.3% and 90.0%, top 90.0% and 95.0%)
-     - make signoff on b4db76a, and the top's mutation check on e54f542
+     - 55 to 66 s against 40 s
+     - the four whole sign-off runs of make signoff on 9b14cb2
+   * - Top's clk tree
+     - insertion 606.4 ps against 600 ps, spread 113.9 ps against 100 ps
+     - own clock check of make signoff on 9b14cb2
+   * - Mutation survivors that no test of the bench catches
+     - five in the lane and four at the top, every share passing (lane
+       90.0% and 90.0%, top 90.0% and 95.0%)
+     - make signoff on 9b14cb2
 
-Every level of make signoff on b4db76a ends in SIGNOFF OPEN, open only on
-these goals, and at the top on the lane's verdict. The release runs
-(``signoff run --release``) fail on the same items and on nothing else,
-since a release run fails every open item.
+Every level of make signoff on 9b14cb2 ends in SIGNOFF OPEN, open only on
+these goals, and at the top on the lane's verdict. The release runs of
+release 1.0 (``signoff run --release``) failed on the same items and on
+nothing else, since a release run fails every open item; none was run on
+9b14cb2.
 Beyond the pending list, these limits of the checks matter to the chip:
 
 - The DRC deck ran on 531 of the top's 2,655 windows and on 80 of the

@@ -1,6 +1,92 @@
 Sign-off from a clean checkout
 ==============================
 
+After the stream, run and reset mends (9b14cb2)
+-----------------------------------------------
+
+``make signoff THREADS=12 CPUS=0-14 ROUTE_THREADS=12 ROUTE_CPUS=0-14
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran on a clean clone of 658dc0d
+with an empty build folder and the locked limits beside the clone. The
+build took about 14 minutes. A sign-off run of the lane's ECO revision on
+its own (``--only electrical``) then failed on 26 pins over the revision's
+100 ps transition limit, so the ECO stage's repair loop was given 10 rounds
+(9b14cb2, a change to the ECO stage alone). While the lane's base run went
+on, the clone took 9b14cb2 and ``make eco`` built both ECO levels again,
+before their sign-off runs began. The base layouts of both commits are the
+same byte for byte, so every figure below is of 9b14cb2. The runs wrote the
+record (``runs/signoff.csv``). The verdict lines:
+
+.. code-block:: text
+
+   soe_lane: SIGNOFF OPEN soe_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   soe_top: SIGNOFF OPEN soe_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   soe_lane_eco: SIGNOFF OPEN soe_lane_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   soe_top_eco: SIGNOFF OPEN soe_top_eco (not signed off): 28 passed; open: levels, goals; not applicable: antenna, rebuilt, faults, record
+   flat timing: PASS
+   soe_lane floorplan: PASS
+   soe_lane targets: PASS
+   soe_lane clocks: PASS
+   soe_lane scan flush: PASS
+   soe_top floorplan: PASS
+   soe_top targets: PASS
+   soe_top clocks: FAIL, see build/signoff_logs/soe_top clocks.log
+   soe_top scan flush: PASS
+   reset from unknown: PASS
+   ECO flat timing: PASS
+   soe_lane ECO targets: PASS
+   soe_lane ECO clocks: PASS
+   soe_lane ECO scan flush: PASS
+   soe_top ECO targets: PASS
+
+The target fails, since it asks for SIGNOFF PASS at every level. The
+top's clock check fails: its clk tree reaches the lanes' registers in 606.4 ps with a spread of 113.9 ps, against 600 ps and 100 ps (538.5 and 94.3 ps on 9146729), and the lane's own insertion rose from 298 to 329 ps. It stands in the pending list as the project's own open item. The top ECO revision's clock and scan flush checks had not ended when this record was written (4 hours 47 minutes into the run), so their verdicts are not in it. Every other own check passed.
+
+Every level is open only on the goals of the pending list and, at the top,
+on the lane's verdict. The bench's largest turnaround is 1,547 cycles at
+every level (the array ANDNOT run pair with one run fewer, now in the
+worst-case run).
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - soe_lane
+     - soe_top
+     - soe_lane_eco
+     - soe_top_eco
+   * - setup and hold slack, ps
+     - +25.1, +18.7
+     - +13.2, +11.8
+     - +29.3, +8.7
+     - +18.8, +6.8
+   * - synthesized cells
+     - 85,708
+     - 20,327
+     - 85,708
+     - 20,327
+   * - power, mW
+     - 52.7
+     - 328.4
+     - 52.7
+     - 328.6
+   * - bench_worst_turnaround_cycles
+     - 1,547
+     - 1,547
+     - 1,547
+     - 1,547
+   * - mutants caught, all and control
+     - 90.0%, 90.0%
+     - 90.0%, 95.0%
+     - 90.0%, 90.0%
+     - 90.0%, 95.0%
+   * - bench run time
+     - 66 s
+     - 55 s
+     - 58 s
+     - 62 s
+
+The own checks' figures: flat func setup +6.4 ps (res_ready to the collector's desc_lead[1]) and hold +11.8 ps (reg_wdata[26]), lane clk insertion 329.2 ps and spread 70.5 ps, reg_clk 78.0 ps and 13.5 ps, hold buffers 1.78% of the lane's cell area and 4.86% of the top's, channels 11.976 to 11.994 um, and the die 1.3012 tall to 1 wide.
+
 After the turnaround analysis and the top's input margin (9146729)
 ------------------------------------------------------------------
 

@@ -689,3 +689,47 @@ and the mutation check run on every landing.
      - 0
      - 20,333
      - stream_and_reset_faults.rst
+   * - make signoff, clean clone
+     - soe_lane
+     - 9b14cb2
+     - GDS, whole sign-off (OPEN: goals)
+     - +25.1
+     - 0
+     - +18.7
+     - n/a
+     - 0
+     - 85,708
+     - make_signoff.rst
+   * - make signoff, clean clone
+     - soe_top
+     - 9b14cb2
+     - GDS, whole sign-off (OPEN: levels, goals)
+     - +13.2
+     - 0
+     - +11.8
+     - n/a
+     - 0
+     - 20,327
+     - make_signoff.rst
+   * - make signoff, clean clone, ECO
+     - soe_lane
+     - 9b14cb2
+     - GDS, whole sign-off (OPEN: goals)
+     - +29.3
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - 829 added, 847 resized
+     - make_signoff.rst
+   * - make signoff, clean clone, ECO
+     - soe_top
+     - 9b14cb2
+     - GDS, whole sign-off (OPEN: levels, goals)
+     - +18.8
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 554 added, 439 resized
+     - make_signoff.rst
