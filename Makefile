@@ -383,7 +383,7 @@ model-check:
 # Unit tests of the lane's units, the lane and the top, one after another,
 # each with its log under build/unit. They run without the flow's LIBS,
 # which the simulator's build would take for its link libraries.
-UNIT_TESTS := array_merge bitmap_unit type_convert lane top record_hold desc_latency run_overlap
+UNIT_TESTS := array_merge bitmap_unit type_convert lane top record_hold desc_latency run_overlap record_release
 
 unit:
 	@mkdir -p build/unit

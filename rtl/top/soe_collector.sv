@@ -59,6 +59,7 @@ module soe_collector
   localparam int TOKEN_DEPTH = 3;
   localparam int ORDER_DEPTH = 7;
   localparam int SEQUENCE_BITS = 5;
+  localparam int SEQUENCE_LIMIT = 2 ** (SEQUENCE_BITS - 1) - 1;
 
   function automatic logic [2:0] lane_id_of(input logic [2:0] lane);
     lane_id_of = lane >= 3'd3 ? {1'b1, 2'(lane - 3'd3)} : {1'b0, lane[1:0]};
@@ -533,8 +534,8 @@ module soe_collector
   // A stored record is released once the counts of results sent reach its
   // own. It may then wait behind a record that the consumer has not taken
   // while later queries' results go on, so the counts run on past it without
-  // bound. The release is kept in a flip-flop from the cycle the distances
-  // reach zero, before they could wrap, until the record is taken.
+  // bound. The release is kept in a flip-flop from the first cycle the
+  // record is due, before the distances could wrap, until it is taken.
   logic record_load;
   logic record_released;
   logic record_due;
@@ -581,10 +582,18 @@ module soe_collector
   lead_range: assert property (@(posedge clk) disable iff (!rst_n)
     desc_lead >= -1 && desc_lead <= DATA_DEPTH);
 
-  // The results sent move by one a cycle at most, so a waiting record meets
-  // its release at zero
-  record_release_in_step: assert property (@(posedge clk) disable iff (!rst_n)
-    record_peek_valid && !record_released |-> result_distance[SEQUENCE_BITS-1] || result_distance == '0);
+  // A record reaches the peek as it is stored, with neither count past it,
+  // or behind one loaded in the cycle it fell due, when each count may have
+  // moved one further. It is released in its first cycle due, so it waits
+  // unreleased at most one past zero on the nearer count. With the two
+  // counts at most SEQUENCE_LIMIT - 1 apart, the farther one can't wrap.
+  record_release_window: assert property (@(posedge clk) disable iff (!rst_n)
+    record_peek_valid && !record_released
+    |-> $signed(result_distance) <= 1 || $signed(desc_distance) <= 1);
+
+  counts_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    $signed(descs_sent - results_sent) <= SEQUENCE_LIMIT - 1
+    && $signed(results_sent - descs_sent) <= SEQUENCE_LIMIT - 1);
 
   order_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(order_push && !order_pop && 32'(order_level) == ORDER_DEPTH + 1));
