@@ -37,9 +37,32 @@ record (``runs/signoff.csv``). The verdict lines:
    soe_lane ECO clocks: PASS
    soe_lane ECO scan flush: PASS
    soe_top ECO targets: PASS
+   soe_top ECO clocks: FAIL, see build/signoff_logs/soe_top ECO clocks.log
 
 The target fails, since it asks for SIGNOFF PASS at every level. The
-top's clock check fails: its clk tree reaches the lanes' registers in 606.4 ps with a spread of 113.9 ps, against 600 ps and 100 ps (538.5 and 94.3 ps on 9146729), and the lane's own insertion rose from 298 to 329 ps. It stands in the pending list as the project's own open item. The top ECO revision's clock and scan flush checks had not ended when this record was written (4 hours 47 minutes into the run), so their verdicts are not in it. Every other own check passed.
+top's clock check fails: its clk tree reaches the lanes' registers in 606.4 ps with a spread of 113.9 ps, against 600 ps and 100 ps (538.5 and 94.3 ps on 9146729), and the lane's own insertion rose from 298 to 329 ps. It stands in the pending list as the project's own open item. The top ECO revision's clock check ended after the first version of this record was written, and fails with the same figures, since the ECO stage keeps the clock tree:
+
+.. code-block:: text
+
+   FAIL clk insertion 606.4 ps, target at most 600 ps
+   FAIL clk spread 113.9 ps, target at most 100 ps
+   ok   reg_clk insertion 78.0 ps, target at most 350 ps
+   ok   reg_clk spread 13.5 ps, target at most 100 ps
+
+The top ECO revision's scan flush, the last check, had not ended when the
+run was stopped, and its log was empty. It was run again in the same clone
+(at 9b14cb2) on the same build folder, with the arguments that make
+signoff-checks gives it::
+
+   make scan-flush LEVEL=soe_top CPUS=0-7 THREADS=8 CHECK_DIR=build/checks/eco \
+     FLUSH_NETLIST=build/soe_top_eco/6_final_logic.v FLUSH_LANE_NETLIST=build/soe_lane_eco/6_final_logic.v
+
+and passed in 17 minutes::
+
+   chain 31:    79 flip-flops,    79 inversions
+   scan flush soe_top: pass, 32 chains over 5736 shifts
+
+Every other own check passed.
 
 Every level is open only on the goals of the pending list and, at the top,
 on the lane's verdict. The bench's largest turnaround is 1,547 cycles at
