@@ -8,12 +8,8 @@ reset synchronizers and scan chains, and six copies of the lane partition
 comes in two revisions with the same outline, pins and power grid, the base
 revision and the ECO revision with tighter hold and transition margins.
 
-Commit 9b14cb2 mends faults of release 1.0's RTL and lays out both levels
-again, with the lane 0.864 um wider so that the block keeps 1.3 tall to 1
-wide. The outline, the pins and the open items below are measured on its
-make signoff. The other figures come from make signoff on a clean checkout
-of commit cb60c57, whose layouts release 1.0 (commit b4db76a) has byte for
-byte, and have not been taken again on 9b14cb2. Each figure names its run: the whole sign-off run of a level, one of the
+The figures in these notes come from make signoff on commit 9b14cb2. Each
+figure names its run: the whole sign-off run of a level, one of the
 project's own checks (clock, target, scan flush or flat-timing check), or
 the layout itself (the final DEF, the lane's abstract and the logs of the
 flow's stages). No level is signed off (see Open items).
@@ -138,13 +134,13 @@ Layers and power
      - supply mesh over the die, M9 straps as the VDD and VSS pins
 
 The lanes route to M6 and take their supply through their own M6 pins. In
-the whole sign-off run of make signoff on cb60c57 the routing check found
+the whole sign-off run of make signoff on 9b14cb2 the routing check found
 no signal net above M7 and no supply above M9, and the top's wire by layer
-was 123.4 mm on M2, 83.5 on M3, 141.2 on M4, 70.8 on M5, 92.2 on M6, 22.8
+was 124.2 mm on M2, 79.6 on M3, 140.5 on M4, 68.6 on M5, 91.9 on M6, 20.3
 on M7 and none on M8 or M9. The chip must route no signal over the block,
 since M2 to M7 are the block's and its mesh covers M8 and M9.
 
-.. list-table:: Supply mesh, final DEF of make signoff on cb60c57 (R0, from
+.. list-table:: Supply mesh, final DEF of make signoff on 9b14cb2 (R0, from
    the south-west corner)
    :header-rows: 1
 
@@ -163,7 +159,7 @@ since M2 to M7 are the block's and its mesh covers M8 and M9.
    * - M8
      - horizontal
      - 1.6, 21.6
-     - y = 5.08 + 21.6k and 7.68 + 21.6k, x 2.8 to 446.9
+     - y = 5.08 + 21.6k and 7.68 + 21.6k, x 2.808 to 446.888
      - 27
      - no
    * - M7
@@ -178,12 +174,12 @@ its Pad layer, must land on all 21 straps of each net, because sign-off
 held every one of them at an ideal supply. The simplest join runs the
 chip's M9 straps across the block on the block's own centres, which means
 a chip M9 pitch of 21.6 um and each engine placed on that pitch. Under MY
-the centres become x = 442.85 - 21.6k (VSS) and 440.25 - 21.6k (VDD). The
+the centres become x = 444.578 - 21.6k (VSS) and 441.978 - 21.6k (VDD). The
 chip's M8 straps end at the block's edge, and the block's M8 rows carry
 the mesh inside.
 
 .. list-table:: Static IR drop, whole sign-off runs of make signoff on
-   cb60c57 (VDD 0.7 V)
+   9b14cb2 (VDD 0.7 V)
    :header-rows: 1
 
    * - Level
@@ -193,18 +189,18 @@ the mesh inside.
      - Ideal supply at
    * - soe_top
      - 2.0% (14 mV)
-     - 1.73% (12.1 mV, at lane 2)
-     - 1.44% (10.1 mV, at lane 4)
+     - 1.69% (11.85 mV, at lane 2)
+     - 1.69% (11.80 mV, at lane 4)
      - the 21 + 21 M9 straps
    * - soe_lane
      - 1.0% (7 mV)
-     - 0.24% (1.66 mV)
-     - 0.22% (1.52 mV)
+     - 0.30% (2.10 mV)
+     - 0.22% (1.56 mV)
      - the lane's M6 pins
    * - both, added
      - 3.0% (21 mV)
-     - 1.97% (13.8 mV)
-     - 1.66% (11.6 mV)
+     - 1.99% (13.95 mV)
+     - 1.91% (13.35 mV)
      -
 
 The drops of the two levels add (the specification, section Layers and
@@ -213,9 +209,9 @@ down to those pins is outside this share, and the chip's budget must leave
 the block the whole 21 mV. Both analyses are static. Dynamic drop and
 electromigration were not analysed.
 
-In the same runs an engine drew 325.3 mW on the bench's workload at the
-typical corner (about 0.46 A at 0.7 V), of which 313.3 mW is the six lanes
-at 52.22 mW each. The activity comes from a run without cell delays, so
+In the same runs an engine drew 328.4 mW on the bench's workload at the
+typical corner (about 0.47 A at 0.7 V), of which 316.4 mW is the six lanes
+at 52.73 mW each. The activity comes from a run without cell delays, so
 glitch power is left out. Power and IR drop are estimates (see Estimates
 from the SRAM model).
 
@@ -228,9 +224,9 @@ Clocks
    * - Figure
      - clk
      - reg_clk
-     - Run (make signoff on cb60c57)
+     - Run (make signoff on 9b14cb2)
    * - Pin
-     - south, M5, x = 223.932 um
+     - south, M5, x = 224.940 um
      - west, M4, y = 14.124 um
      -
    * - Period in function
@@ -242,24 +238,24 @@ Clocks
      - 10 ns
      -
    * - Insertion at the registers, slow corner
-     - 536.3 ps at most (target 600 ps)
-     - 78.3 ps at most (target 350 ps)
+     - 606.4 ps at most (target 600 ps, not met)
+     - 78.0 ps at most (target 350 ps)
      - own clock check
    * - Spread
-     - 93.7 ps (target 100 ps)
-     - 14.1 ps (target 100 ps)
+     - 113.9 ps (target 100 ps, not met)
+     - 13.5 ps (target 100 ps)
      - own clock check
    * - Mean arrival at the registers (the budgets' reference), slow,
        typical, fast
-     - 459.8, 352.6, 291.2 ps
-     - 67.7, 49.8, 39.8 ps
+     - 514.0, 390.8, 320.2 ps
+     - 67.1, 49.4, 39.6 ps
      - whole sign-off run
    * - Port registers away from that mean, at most
-     - 9.7, 6.9, 6.7 ps (limit 58.8 ps)
+     - 13.3, 8.9, 7.3 ps (limit 58.8 ps)
      - under 1 ps (limit 250 ps)
      - whole sign-off run
    * - Transition at the register clock pins, typical corner
-     - 34.4 ps over both clocks (limit 60 ps)
+     - 36.3 ps over both clocks (limit 60 ps)
      -
      - whole sign-off run
    * - Transition at the slow corner, and at the clock pins
@@ -270,7 +266,7 @@ Clocks
 The own clock check reports insertion and spread only, so the transition
 comes from sign-off's clock check, which reads the typical corner alone.
 The clk figures include the lanes' registers through the lane's timing
-view (the lane's own tree spans 228.5 to 298.1 ps with a spread of 62.2
+view (the lane's own tree spans 249.3 to 329.2 ps with a spread of 70.5
 ps, own clock check). The constraints limit clock nets to 80 ps of
 transition and take a BUFx2_ASAP7_75t_R as the driver of each clock pin.
 
@@ -278,11 +274,11 @@ The port budgets below count from the clock's arrival at the block's
 registers, not at its pins. Each mode's constraints take as reference a
 register near the mean clock arrival. The chip must therefore reach each
 engine's clk pin earlier than its own registers at the engine's ports by
-that insertion, which is about 460 ps at the slow corner, 353 ps at the
-typical and 291 ps at the fast one. Its tree builder can take
+that insertion, which is about 514 ps at the slow corner, 391 ps at the
+typical and 320 ps at the fast one. Its tree builder can take
 the engine's clk pin as a sink with that much delay behind it. Whatever
 skew remains between the chip's registers and the engine's reference comes
-out of the port budgets. reg_clk is balanced the same way against its 68
+out of the port budgets. reg_clk is balanced the same way against its 67
 ps, with far more room in its budgets. The block contains the whole tree of
 both clocks, and the chip adds nothing inside it. In shift both clocks
 come from the tester at 10 ns through the same trees.
@@ -304,7 +300,7 @@ of their output registers (the interface, section Top ports). The budgets
 are those of the top's sign-off limits.
 
 .. list-table:: Functional mode, with the worst slack by interface from the
-   whole sign-off run of make signoff on cb60c57
+   whole sign-off run of make signoff on 9b14cb2
    :header-rows: 1
 
    * - Interface
@@ -320,83 +316,83 @@ are those of the top's sign-off limits.
      - clk
      - 765 ps
      - 411 ps
-     - +13.1 ps
-     - +29.3 ps
+     - +19.5 ps
+     - +24.3 ps
    * - operand A outputs (opa_desc_ready, opa_ready)
      - south
      - clk
      - 765 ps
      - 411 ps
-     - +171.2 ps
-     - +80.9 ps
+     - +145.2 ps
+     - +84.0 ps
    * - operand B inputs
      - south
      - clk
      - 765 ps
      - 411 ps
-     - +32.6 ps
-     - +22.7 ps
+     - +30.7 ps
+     - +16.2 ps
    * - operand B outputs
      - south
      - clk
      - 765 ps
      - 411 ps
-     - +148.6 ps
-     - +60.5 ps
+     - +101.0 ps
+     - +57.1 ps
    * - result inputs (res_desc_ready, res_ready)
      - south
      - clk
      - 765 ps
      - 411 ps
-     - +21.5 ps
-     - +29.8 ps
+     - +13.2 ps
+     - +20.1 ps
    * - result outputs (res_desc_valid, res_desc, res_valid, res_data,
        res_last)
      - south
      - clk
      - 765 ps
      - 411 ps
-     - +133.8 ps
-     - +52.3 ps
+     - +141.7 ps
+     - +51.7 ps
    * - completion input (cmp_ready)
      - west
      - clk
      - 530 ps
      - 646 ps
-     - +58.7 ps
-     - +57.9 ps
+     - +153.4 ps
+     - +34.1 ps
    * - completion outputs (cmp_valid, cmp_record)
      - west
      - clk
      - 530 ps
      - 646 ps
-     - +415.4 ps
-     - +61.1 ps
+     - +421.2 ps
+     - +66.1 ps
    * - register inputs (reg_req, reg_write, reg_addr, reg_wdata)
      - west
      - reg_clk
      - 2,250 ps
      - 2,750 ps
-     - +2,586.9 ps
-     - +11.9 ps
+     - +2,599.3 ps
+     - +11.8 ps
    * - register outputs (reg_ack, reg_rdata)
      - west
      - reg_clk
      - 2,250 ps
      - 2,750 ps
-     - +2,538.7 ps
-     - +57.4 ps
+     - +2,531.9 ps
+     - +57.7 ps
 
 The input margins are small, so the chip must keep within the 765 ps.
 Timed flat across both levels (own flat-timing check on the layouts of make
-signoff on cb60c57), the worst setup path of the block is the same operand
-A input, opa_desc[4] to its pin register, at +2.2 ps. In make signoff that
-check failed, because it counted an adder output that the netlist leaves
-unconnected as a loaded net without parasitics. Once the check was fixed it
-passed on the same layouts with the same slacks. The scan ports and the
-resets are timed as their sections give. In shift every port has 4.0 ns
-(40% of the shift period) outside each way, against clk, or against reg_clk
-for the register port, reg_rst_n and scan chain 31.
+signoff on 9b14cb2), the worst setup path of the block is a result
+input, res_ready to the collector's desc_lead[1] register, at +6.4 ps, and
+the worst hold path is reg_wdata[26] to its pin register at +11.8 ps. The
+check found no driver with loads that lacks parasitics, and it passed in
+both modes. The scan ports and the resets are timed as their sections give.
+In shift every port has 4.0 ns (40% of the shift period) outside each way,
+against clk, or against reg_clk for the register port, reg_rst_n and scan
+chain 31.
 
 Resets
 ------
@@ -411,7 +407,8 @@ Resets
    * - rst_n
      - west, M4, y = 1.644 um
      - clk, by a two-stage synchronizer, and up each lane column by the
-       top's reset pipeline
+       top's reset pipeline (reg_ack in reg_clk, by a synchronizer of its
+       own)
      - 40 ns
    * - reg_rst_n
      - west, M4, y = 14.316 um
@@ -436,11 +433,11 @@ marker (the specification, section Restart after a core reset).
 
 In function the release from each pin is bounded to one core period
 (1,176 ps) and hold is not checked, and the whole sign-off run of make
-signoff on cb60c57 read +932.8 ps of recovery slack at the core
-synchronizer (slow corner). In test mode the synchronizers pass their reset
-input straight through, so the tester drives both resets against the clocks
-with the shift budget of 4.0 ns. The same run read +14.9 ps of removal
-slack at reg_rst_n in shift (fast corner).
+signoff on 9b14cb2 read +964.5 ps of recovery slack at the core
+synchronizer and +866.5 ps at the reg_ack flip-flop (slow corner). In test mode the
+synchronizers pass their reset input straight through, so the tester drives
+both resets against the clocks with the shift budget of 4.0 ns. The same
+run read +17.7 ps of removal slack at reg_rst_n in shift (fast corner).
 
 Scan
 ----
@@ -449,7 +446,7 @@ Scan is full and muxed, with 32 chains. Each chain stays in one clock
 domain, and each hop goes from a flip-flop's QN to the next SI, so the data
 inverts at every flip-flop of a chain.
 
-.. list-table:: Chains, stitching logs of make signoff on cb60c57
+.. list-table:: Chains, stitching logs of make signoff on 9b14cb2
    :header-rows: 1
 
    * - Chains
@@ -459,20 +456,20 @@ inverts at every flip-flop of a chain.
    * - 0 to 23 (chain 4n + j is chain j of lane n)
      - scan_in[23:0], scan_out[23:0]
      - clk
-     - 2,831 or 2,832
+     - 2,836
    * - 24 to 30
      - scan_in[30:24], scan_out[30:24]
      - clk
-     - 1,143 or 1,144
+     - 1,139 or 1,140
    * - 31
      - scan_in[31], scan_out[31]
      - reg_clk
-     - 80
+     - 79
 
-The chains hold 76,036 flip-flops, so a load takes 2,832 shift cycles (28.3
-us at 10 ns). The four flip-flops of the two reset synchronizers are on no
-chain, because ASAP7 has no scan flip-flop with an asynchronous reset.
-Clock gates take scan_en as their test enable.
+The chains hold 76,121 flip-flops, so a load takes 2,836 shift cycles (28.4
+us at 10 ns). The three reset synchronizers (six flip-flops) and reg_ack
+are on no chain, because ASAP7 has no scan flip-flop with an asynchronous
+reset. Clock gates take scan_en as their test enable.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -497,8 +494,8 @@ Clock gates take scan_en as their test enable.
 Both modes hold scan_en and test_mode constant, so their switching is not
 timed, and no capture mode with test_mode at 1 and scan_en at 0 was timed.
 Sign-off's equivalence checks compare the netlists with scan off and leave
-scan_out out. In make signoff on cb60c57 the project's own scan flush
-passed at both levels and in both revisions.
+scan_out out. On the layouts of make signoff on 9b14cb2 the project's own
+scan flush passed at both levels and in both revisions.
 
 ECO revision
 ------------
@@ -509,7 +506,7 @@ in both modes (the specification, section ECO revision). It repairs the
 routed layout of each level and leaves the outline, pins and power grid
 unchanged, so the chip can place either revision in the same place.
 
-.. list-table:: Base and ECO revision, make signoff on cb60c57
+.. list-table:: Base and ECO revision, make signoff on 9b14cb2
    :header-rows: 1
 
    * - Figure
@@ -526,46 +523,48 @@ unchanged, so the chip can place either revision in the same place.
      - comparison of the files
    * - Cells added and resized, top
      -
-     - 278 and 424 (1.77% of 39,631)
+     - 554 and 439 (2.52% of 39,431)
      - ECO stage's count
    * - Cells added and resized, lane
      -
-     - 385 and 450 (0.70% of 118,514)
+     - 829 and 847 (1.40% of 120,045)
      - ECO stage's count
    * - Setup, hold slack, top
-     - +13.1, +11.9 ps
-     - +27.7, +7.8 ps
+     - +13.2, +11.8 ps
+     - +18.8, +6.8 ps
      - whole sign-off run
    * - Setup, hold slack, lane
-     - +62.3, +17.4 ps
-     - +52.1, +10.6 ps
+     - +25.1, +18.7 ps
+     - +29.3, +8.7 ps
      - whole sign-off run
    * - Worst port slack, top
-     - +13.1 ps setup (opa_desc[4]), +11.9 ps hold (reg_addr[1])
-     - +27.7 ps setup (res_ready), +7.8 ps hold (reg_addr[5])
+     - +13.2 ps setup (res_ready), +11.8 ps hold (reg_wdata[26])
+     - +18.8 ps setup (res_ready), +6.8 ps hold (reg_wdata[26])
      - whole sign-off run
    * - Worst data transition, slow, top and lane
-     - 124.8 and 128.7 ps (limit 150 ps)
-     - 93.0 and 93.5 ps (limit 100 ps)
+     - 114.9 and 140.1 ps (limit 150 ps)
+     - 97.5 and 97.0 ps (limit 100 ps)
      - whole sign-off run
    * - Mean clk arrival at the registers, slow
-     - 459.8 ps
-     - 459.7 ps
+     - 514.0 ps
+     - 514.0 ps
      - whole sign-off run
    * - Power, top
-     - 325.3 mW
-     - 325.4 mW
+     - 328.4 mW
+     - 328.6 mW
      - whole sign-off run
    * - IR drop, top and lane
-     - 1.73% and 0.24%
-     - 1.73% and 0.24%
+     - 1.69% and 0.30%
+     - 1.69% and 0.30%
      - whole sign-off run
 
-In the same make signoff the project's own targets, clocks and scan flush
-passed on the ECO layouts. Their flat timing read a setup slack of +12.5 ps
-and a hold slack of +6.6 ps in function, and failed on the same unconnected
-adder output as the base (see Port budgets). The fixed check was run on the
-base layouts only.
+In the same make signoff the project's own targets and scan flush passed
+on the ECO layouts of both levels (the top's flush in a run of its own on
+the same build), and its clock check on the lane's.
+The top's clock check fails on its ECO layout with the figures of the base
+(clk insertion 606.4 ps and spread 113.9 ps, reg_clk 78.0 ps and 13.5 ps),
+see Open items. The flat timing of the ECO layouts passed, with a setup
+slack of +16.0 ps and a hold slack of +6.8 ps in function.
 
 Estimates from the SRAM model
 -----------------------------
@@ -578,7 +577,7 @@ layout, so these figures are estimates:
   minimum period. The slow and fast corners use the typical view with a
   derate of 10% each way. The block's port timing passes no SRAM, because
   the ports of both levels meet flip-flops at the pins.
-- The power of a lane (52.22 mW) and of an engine (325.3 mW), in which each
+- The power of a lane (52.73 mW) and of an engine (328.4 mW), in which each
   SRAM counts with its view's power plus 3 mW assigned by the sign-off
   limits.
 - The static IR drop of both levels, which rests on that power.
@@ -619,17 +618,17 @@ project's own open items, here as of make signoff on 9b14cb2:
      - the four whole sign-off runs of make signoff on 9b14cb2
    * - Top's clk tree
      - insertion 606.4 ps against 600 ps, spread 113.9 ps against 100 ps
-     - own clock check of make signoff on 9b14cb2
+     - own clock check of both revisions in make signoff on 9b14cb2
    * - Mutation survivors that no test of the bench catches
      - five in the lane and four at the top, every share passing (lane
        90.0% and 90.0%, top 90.0% and 95.0%)
      - make signoff on 9b14cb2
 
 Every level of make signoff on 9b14cb2 ends in SIGNOFF OPEN, open only on
-these goals, and at the top on the lane's verdict. The release runs of
-release 1.0 (``signoff run --release``) failed on the same items and on
-nothing else, since a release run fails every open item; none was run on
-9b14cb2.
+these goals, and at the top on the lane's verdict. A release run
+(``signoff run --release``) fails every open item, so it would fail on
+these, and none was run on 9b14cb2.
+
 Beyond the pending list, these limits of the checks matter to the chip:
 
 - The DRC deck ran on 531 of the top's 2,655 windows and on 80 of the
@@ -647,4 +646,4 @@ timing model for each corner, the netlists, the extracted parasitics (SPEF)
 and the SDC of each mode. The chip takes soe_top's views, and soe_lane's
 where its tools need the level below, since the top's netlist holds six
 lane instances. The figures in these notes come from the build and the
-sign-off runs of make signoff on cb60c57, not from the views.
+sign-off runs of make signoff on 9b14cb2, not from the views.
